@@ -1,0 +1,661 @@
+Milonga-RAKE specification
+==========================
+
+Milonga-RAKE is the receive demodulator of an outdoor access-point chip. It takes
+802.11b samples from four antennas at two samples per chip, combines them with a
+rake of ``FINGERS`` chip-spaced fingers per antenna and maximum-ratio combining,
+decides each 8-chip CCK codeword with a fast Walsh transform, regenerates the
+decided chips through the finger paths, subtracts that interference and decides
+the codeword a second time. The second decision goes to the MAC as an 8-bit data
+byte and an 8-bit quality byte. The block is flat, in IHP SG13G2, with eight SRAMs,
+and its core clock runs at 143 MHz.
+
+``FINGERS`` is 4. The read-port pattern of `Frame and slot pattern`_ needs at least
+four finger units, one for each antenna read in a cycle, and the latency of
+`Latency`_ leaves no room for five.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function
+     - period in ``func``
+     - period in ``shift``
+   * - ``clk_core``
+     - datapath, tap banks, interference banks, sample buffer read ports
+     - 6.993 ns (143 MHz, 13 times the chip rate)
+     - 40 ns
+   * - ``clk_smp``
+     - sample capture and sample buffer write ports, forwarded with the samples
+     - 45.45 ns (22 MHz)
+     - 40 ns
+   * - ``clk_mac``
+     - decision output
+     - 25 ns (40 MHz)
+     - 40 ns
+   * - ``clk_ring``
+     - configuration ring
+     - 40 ns (25 MHz)
+     - 40 ns
+
+In ``func`` the four clocks are unrelated. In ``shift`` the tester drives all four
+clock pins from one 25 MHz source, so they are timed together and scan chains may
+cross domains through lockup latches.
+
+Each domain has an asynchronous active-low reset pin: ``rst_core_n``, ``rst_smp_n``,
+``rst_mac_n`` and ``rst_ring_n``. Assertion acts at once. Release passes a two-stage
+synchronizer in the domain's own clock. A reset is also synchronized into each
+domain that receives a crossing from it or sends one to it, where it clears that
+side of the crossing. ``test_mode`` bypasses every reset synchronizer, so that scan
+controls every flip-flop.
+
+.. list-table:: Reset copies
+   :header-rows: 1
+
+   * - reset pin
+     - domains that see it
+   * - ``rst_smp_n``
+     - ``clk_smp``, ``clk_core``
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_mac``, ``clk_ring``
+   * - ``rst_mac_n``
+     - ``clk_mac``, ``clk_core``
+   * - ``rst_ring_n``
+     - ``clk_ring``, ``clk_core``
+
+The sample domain does not see ``rst_core_n``, because its write pointer and sample
+pairing must run through a core reset (see `Reset of clk_core alone`_).
+
+A reset ends at the fourth rising edge of its domain's clock after the pin rises.
+The synchronizer releases the logic after the second edge, or after the third when
+the first edge is missed, so a port can take a transfer from the fourth edge on and
+must be given none before it. Special cases of each reset are in `Resets`_.
+
+Data formats
+------------
+
+Samples
+~~~~~~~
+
+A sample is 16 bits: I in bits 7 to 0 and Q in bits 15 to 8, each a two's-complement
+integer from -128 to 127. The sample bus interleaves the antennas bit by bit:
+``smp_data[4*j+a]`` is bit ``j`` of antenna ``a``'s sample. Each cycle of ``clk_smp``
+with ``smp_valid`` high carries one sample of every antenna. The first valid word
+after a sample reset is the first sample (phase 0) of chip 0, the next is the second
+sample (phase 1) of chip 0, and pairs follow in order. Cycles with ``smp_valid`` low
+carry nothing and may come anywhere.
+
+Chips are numbered from 0 at the packet start, and symbol ``k`` holds chips ``8k`` to
+``8k+7``. The receiver sees on antenna ``a``, at chip position ``n`` and sample phase
+``p``,
+
+.. math::
+
+   r_a[n] = \sum_g h_a[\delta_g] \, s[n - \delta_g] + \text{noise}
+
+where ``s[m]`` is transmitted chip ``m`` and ``h_a[d]`` the channel at delay ``d``
+chips. A finger with delay ``d`` therefore finds chip ``m`` at position ``m + d``.
+
+Taps
+~~~~
+
+A tap is 24 bits: I in bits 11 to 0 and Q in bits 23 to 12, each a two's-complement
+integer from -2048 to 2047. Taps are scaled by 16 against samples, so a tap of
+``h`` stands for a path that adds ``h/16`` to a sample per unit chip.
+
+Chips
+~~~~~
+
+A decided chip is one of 1, j, -1 and -j, held as a 2-bit phase code ``p`` (the chip
+is ``j^p``). Multiplying a tap ``h = (hi, hq)`` by a chip is a rotation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - rot(h, p)
+   * - 0
+     - (hi, hq)
+   * - 1
+     - (-hq, hi)
+   * - 2
+     - (-hi, -hq)
+   * - 3
+     - (hq, -hi)
+
+Arithmetic
+~~~~~~~~~~
+
+Every sum and product is exact, in a width that cannot overflow. Precision is lost
+only where this document says so: ``x >>> n`` is an arithmetic shift right, which
+rounds toward minus infinity, and ``sat_w(x)`` limits ``x`` to the range of a
+``w``-bit two's-complement number.
+
+Normal operation
+----------------
+
+Sample capture
+~~~~~~~~~~~~~~
+
+``u_smp_write`` registers ``smp_valid`` and ``smp_data`` at the pins on the rising
+edge of ``clk_smp``, pairs the two samples of a chip and writes one word per antenna
+into the four sample buffers ``u_smp_buf[0..3]``. A word holds phase 0 in bits 15
+to 0 and phase 1 in bits 31 to 16, at address ``n mod 256`` for chip ``n``. The
+registers that drive the buffers' write port launch on the falling edge of
+``clk_smp``, half a period before the macro's clock edge, so a chip's word is written
+at the rising edge one period after its second sample is taken at the pins.
+
+A 9-bit chip count ``w`` (chips written, modulo 512) is sent to the core as a Gray
+code through a two-stage synchronizer. The count moves one full ``clk_smp`` period
+after the word's write edge, so the core never reads a word whose write is still
+in progress.
+
+Symbol start
+~~~~~~~~~~~~
+
+``u_smp_read`` keeps the number ``k`` of the next symbol to start (modulo 64, from
+the packet start). Symbol ``k`` is ready when the synchronized count has passed its
+last finger sample:
+
+.. math::
+
+   (w - 8k) \bmod 512 \ge 8 + \max_f d_f
+
+The core starts a symbol when it is ready, the previous symbol's pass 1 has read
+its last sample, a symbol context is free and the tracker rule of `Tap tracking`_
+allows it. At the start it takes the latest configuration received from the ring
+(finger delays ``d_0`` to ``d_{F-1}``, sample phase, tracker step and threshold)
+into the symbol's context, and the readiness test above uses those delays. A
+configuration change therefore applies from a symbol start, never inside a symbol.
+Symbols in flight keep their own context to the end, through both passes, the
+regeneration and the tracker.
+
+The parity of ``k`` is the parity of the symbol within its packet, taken from the
+chip count, so it stays right across a core reset.
+
+Tap snapshot
+~~~~~~~~~~~~
+
+The taps sit in two single-port banks ``u_tap_bank[0..1]`` (256 words of 64 bits).
+Bank 0 holds antennas 0 and 1, bank 1 antennas 2 and 3. Antenna ``a`` and tap
+``t`` (delay ``t`` chips) are at address ``128*half + t`` of bank ``a/2``, in bits 23
+to 0 for an even antenna and bits 55 to 32 for an odd one. The other bits are never
+written or used.
+
+One half is active. After its tap context is allocated, a starting symbol loads a
+snapshot of the taps ``h_a[d_f]`` of its fingers, for every antenna, from the active
+half (``F`` reads of each bank), and records which half that was. Both passes, the
+regeneration and the tracker of that symbol use the snapshot.
+
+Pass 1
+~~~~~~
+
+Pass 1 of symbol ``k`` forms, for every antenna ``a``, finger ``f`` and chip ``c``
+(0 to 7), the finger sample at the symbol's sample phase
+
+.. math::
+
+   x_{a,f,c} = r_a[8k + c + d_f]
+
+subtracts the regenerated inter-symbol interference (`Regeneration`_) and
+multiplies by the conjugate tap:
+
+.. math::
+
+   x'_{a,f,c} = \mathrm{sat_8}(x_{a,f,c} - (S^{(1)}_{a,f,c} >>> 4))
+
+   P_{a,f,c} = x'_{a,f,c} \cdot \overline{h_a[d_f]}
+
+I and Q are saturated separately. The product is exact: its I part is
+``xi*hi + xq*hq`` and its Q part ``xq*hi - xi*hq``. The chip estimate is the
+maximum-ratio sum over fingers and antennas:
+
+.. math::
+
+   y_c = \mathrm{sat_{12}}\Big(\big(\sum_{a,f} P_{a,f,c}\big) >>> 8\Big)
+
+Decision
+~~~~~~~~
+
+``u_fwht1`` correlates the eight chip estimates with all 64 CCK codewords. With
+``phi1 = 0``, the codeword of ``(phi2, phi3, phi4)``, each a phase code 0 to 3, has the
+chip phases below, chip 0 first in time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - phase code
+     - phi2+phi3+phi4
+     - phi3+phi4
+     - phi2+phi4
+     - phi4+2
+     - phi2+phi3
+     - phi3
+     - phi2+2
+     - 0
+
+All sums are modulo 4. The correlation is
+
+.. math::
+
+   X = \sum_{i=0}^{7} y_i \cdot \overline{c_i}
+
+and it is computed by three radix-4 stages (over ``phi2``, then ``phi3``, then
+``phi4``), which need only additions and rotations. Each codeword gives four
+candidates, one for each ``phi1 = q``, with the score ``Re(X * (-j)^q)``: ``XI``,
+``XQ``, ``-XI`` and ``-XQ`` for ``q`` from 0 to 3. The candidate index is
+``4*(phi2 + 4*phi3 + 16*phi4) + q``. The decision is the candidate with the largest
+score, and of equal scores the one with the lowest index.
+
+The decided chips are ``s_i = j^(q + phase_i)``, and the quality of the decision is
+
+.. math::
+
+   Q = \min(255, \max(0, \mathrm{score} >>> 4))
+
+Regeneration
+~~~~~~~~~~~~
+
+``u_regen`` keeps the decided chips of the last nine symbols. Each symbol has a
+first-pass version (from ``u_fwht1``) and a second-pass version (from ``u_fwht2``).
+The chips that a symbol's regeneration uses depend only on symbol numbers: for
+target symbol ``k``, both passes use the history
+
+.. math::
+
+   H_k = \{ s^{(1)}_k, s^{(1)}_{k-1}, s^{(2)}_{k-2}, \dots, s^{(2)}_{k-8} \}
+
+that is, first-pass chips for the two newest decided symbols and second-pass chips
+for older ones. Pass 1 of symbol ``k+1`` uses ``H_k`` as well, since it needs only
+chips of symbol ``k`` and earlier. A chip of a symbol that was not decided in the
+current run (before the packet start, before a core reset, or skipped at an
+overrun) contributes nothing. When a needed second-pass decision is late, the
+regeneration waits for it.
+
+The regenerated interference of finger sample ``(a, f, c)`` of symbol ``k`` is a sum
+over the finger paths ``g`` of the target symbol's own snapshot:
+
+.. math::
+
+   S_{a,f,c} = \sum_{g \in G} \mathrm{rot}(h_a[d_g], \hat s[8k + c + d_f - d_g])
+
+Pass 1 takes the terms of earlier symbols only, ``G = {g : 8k + c + d_f - d_g < 8k}``,
+so only inter-symbol interference is cancelled there. Pass 2 takes every decided
+term except the wanted one, ``G = {g : d_g != d_f and 8k + c + d_f - d_g <= 8k + 7}``,
+which adds the inter-chip terms of symbol ``k`` itself. Terms of later symbols are not
+cancelled, because waiting for their decisions would break the latency bound.
+
+For pass 1, ``S^{(1)}`` is streamed to the combiner in step with its reads. For pass
+2, ``S^{(2)} >>> 4`` (I and Q, each in 12 bits) is written to the interference banks
+``u_int_bank[0..1]`` once symbol ``k``'s first-pass decision exists, and read back in
+step with pass 2's reads. Bank 0 holds antennas 0 and 1 (bits 23 to 0 and 47 to 24),
+bank 1 antennas 2 and 3. The word of read step ``t`` of symbol ``k`` is at address
+``64*(k mod 2) + t``, and holds the two antennas' values for the finger that each reads
+in that step (see `Frame and slot pattern`_).
+
+Pass 2
+~~~~~~
+
+Pass 2 of symbol ``k`` repeats pass 1 on the same samples with the stored
+interference:
+
+.. math::
+
+   x''_{a,f,c} = \mathrm{sat_8}(x_{a,f,c} - (S^{(2)}_{a,f,c} >>> 4))
+
+and ``u_fwht2`` decides as in `Decision`_. The second-pass decision is the output.
+
+Output
+~~~~~~
+
+The data byte follows the 802.11b 11 Mb/s CCK mapping, with ``d0`` in bit 0 of
+``dec_data`` and ``d7`` in bit 7. ``(d2, d3)``, ``(d4, d5)`` and ``(d6, d7)`` give
+``phi2``, ``phi3`` and ``phi4`` as ``2*d2 + d3`` and so on. ``(d0, d1)`` gives the
+DQPSK phase change of ``phi1``:
+
+.. math::
+
+   \Delta = (q_k - q_{k-1} - 2\,(k \bmod 2)) \bmod 4
+
+where ``q_k`` is symbol ``k``'s second-pass ``phi1`` and ``q_{k-1}`` the previous
+symbol's. The term ``2 (k mod 2)`` removes the extra 180 degrees that 802.11b adds to
+every odd-numbered symbol of a packet. The first symbol of a run (after a packet
+start, a core reset or an overrun) takes ``q_{k-1} = 0``, which is the phase reference
+of the seeded taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delta
+     - d0
+     - d1
+   * - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 1
+   * - 2
+     - 1
+     - 1
+   * - 3
+     - 1
+     - 0
+
+``dec_quality`` is the second-pass quality ``Q``. ``u_out`` carries each codeword
+across to ``clk_mac`` through a four-entry asynchronous FIFO and presents it with
+``dec_valid`` high for exactly one ``clk_mac`` cycle. Codewords leave in symbol order.
+If the FIFO is full the second decision waits, which cannot happen at the stated
+clock rates.
+
+Tap tracking
+~~~~~~~~~~~~
+
+``u_tracker`` correlates each finger's cleaned pass-2 samples with the first-pass
+chips of the same symbol:
+
+.. math::
+
+   e_{a,f} = \sum_{c=0}^{7} x''_{a,f,c} \cdot \overline{s^{(1)}_c}
+
+When the two passes of symbol ``k`` decide the same candidate (codeword and ``q``)
+and the second-pass quality is greater than the threshold, it updates every
+finger tap of every antenna:
+
+.. math::
+
+   h_\text{new} = \mathrm{sat_{12}}\big(h_\text{bank} + ((2 e_{a,f} - h_{a}[d_f]) >>> \mu)\big)
+
+for I and Q separately, where ``h_a[d_f]`` is the symbol's snapshot, ``mu`` its step
+size and ``h_bank`` the value in the bank when the update is made. The update is a
+read-modify-write of the word in the half that the symbol's snapshot came from,
+made in finger order, so two fingers at one delay both count. It is dropped if that
+half is no longer active.
+
+Updates are ordered against snapshots so that the result depends only on symbol
+numbers. Symbol ``k``'s update is made after symbol ``k+2``'s snapshot is loaded and
+before symbol ``k+3``'s snapshot starts, so symbol ``k+3`` is the first to use it. An
+update still waiting at a packet start, a core reset or an overrun is dropped. A
+threshold of 255 turns the tracker off, since the quality never exceeds 255.
+
+Seeding
+~~~~~~~
+
+The acquisition block writes taps over the seed port on ``clk_core``. ``seed_addr[7:6]``
+is the antenna, ``seed_addr[5:0]`` the tap, ``seed_data[23:0]`` the tap value and
+``seed_data[31]`` the commit bit. ``seed_data[30:24]`` are ignored. A seed write goes
+into the idle half. A write with the commit bit set makes the idle half active
+once its tap is written, so the write after it goes into the other half.
+
+Seed writes win the tap bank port. A snapshot load or a tracker access that meets a
+seed write on the same bank waits for a free cycle. The core starts no symbol after
+a core reset until the first commit has made a seeded half active.
+
+Frame and slot pattern
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is the 104 ``clk_core`` cycles of one symbol at the chip rate. Each sample
+buffer's read port serves one read a cycle. A pass reads ``8F`` samples from each
+buffer in ``8F`` read steps. In step ``t`` (0 to ``8F-1``) antenna ``a`` reads chip
+``c = t div F`` for finger
+
+.. math::
+
+   f(a, t) = (t - a) \bmod F
+
+so the four antennas serve four different finger units in every step, and each
+finger unit multiplies one sample a cycle. The finger units' products for chip
+``c`` add into that chip's accumulator.
+
+The read ports, the regeneration unit and the interference banks are shared by
+fixed priorities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - first
+     - second
+   * - sample buffer read ports
+     - pass 1
+     - pass 2
+   * - regeneration unit
+     - pass 1 stream
+     - interference bank writes
+   * - interference banks
+     - regeneration writes
+     - pass 2 reads
+   * - tap banks
+     - seed writes
+     - snapshot loads, then tracker accesses
+
+Pass 2 of a symbol starts after its interference is written and reads only in
+cycles that pass 1 leaves free. Pass 1 of symbol ``k+1`` starts as soon as symbol
+``k+1`` is ready, its snapshot is loaded and ``H_k`` exists, so a first-pass decision
+is regenerated and subtracted from the next symbol within a frame. When symbols
+wait, they run back to back, one every ``16F`` read cycles or so, and a backlog
+drains.
+
+In the steady state at ``F = 4``, with symbol ``k`` ready at cycle 0 of frame A, the
+read ports are used as follows (cycle numbers are approximate, from the pipeline
+depths of `Latency`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - sample read ports
+     - regeneration unit
+     - interference banks
+   * - A 18 to 49
+     - pass 1 of ``k``
+     - pass 1 stream of ``k``
+     - pass 2 of ``k-1`` waits
+   * - A 50 to 64
+     - pass 2 of ``k-1``
+     - idle
+     - pass 2 reads of ``k-1``
+   * - A 76 to 110
+     - pass 2 of ``k-1``, then idle
+     - bank writes for ``k``
+     - regeneration writes for ``k``
+   * - B 18 to 49
+     - pass 1 of ``k+1``
+     - pass 1 stream of ``k+1``
+     - pass 2 of ``k`` waits
+   * - B 50 to 81
+     - pass 2 of ``k``
+     - idle
+     - pass 2 reads of ``k``
+
+The tap bank port pattern over two frames is the snapshot load of each symbol (``F``
+reads of each bank near cycle 10), the tracker's read-modify-write of symbol ``k-2``
+(``2F`` cycles of each bank, once symbol ``k``'s snapshot is loaded), and seed writes
+whenever they come.
+
+Latency
+~~~~~~~
+
+The latency runs from the write edge of the last sample that a symbol's fingers use
+(chip ``8k + 7 + max d_f``) to its codeword at ``dec_valid``. The table gives the
+steady state at ``F = 4`` with fixed finger delays and no seed traffic, the workload
+of the bound. The testbench measures the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk_core`` cycles
+   * - chip count moves and passes the synchronizer
+     - 10
+   * - symbol start and snapshot load
+     - 8
+   * - pass 1 (``8F`` reads and the pipeline)
+     - 39
+   * - first transform and decision
+     - 19
+   * - regeneration into the banks
+     - 35
+   * - pass 2, held back while pass 1 of the next symbol reads
+     - 71
+   * - second transform and decision
+     - 19
+   * - FIFO, a missed synchronizer edge and the output register
+     - 16
+   * - total, against 240
+     - 217
+
+At ``F = 5`` the same pattern gives about 245 cycles, over the bound.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+``u_ring`` holds a shift register of ``6F + 13`` bits on ``clk_ring``. In each cycle with
+``ring_shift`` high, ``ring_in`` enters at the top bit, every bit moves down by one, and
+``ring_out`` shows bit 0, so a word is shifted in bit 0 first and the old contents come
+out in the same order. In a cycle with ``ring_update`` high and ``ring_shift`` low, the
+register is copied to the shadow register and sent to the core. The field map is in
+the interface description.
+
+A transfer is a toggle handshake with held data. The ring flips its request toggle,
+the core sees it through a synchronizer, copies the shadow register and flips its
+acknowledge toggle back. The shadow register holds still until the acknowledge
+returns. An update that comes while a transfer is in flight is ignored. The core
+applies a received configuration at the next symbol start.
+
+The ring sends one transfer when its own reset ends and one when it sees a core
+reset end, so the core always holds the ring's configuration before its first
+symbol. The core starts no symbol after its reset until that transfer has arrived.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it clears
+     - what the other domains see
+     - configuration the core then holds
+     - minimum length
+   * - ``rst_smp_n``
+     - sample pairing, chip count, the sample-side registers
+     - the core drops every symbol in flight, clears the history, the DQPSK
+       reference and its copy of the chip count. Codewords already in the output
+       FIFO are delivered.
+     - unchanged
+     - 3 periods of ``clk_smp`` (136.4 ns)
+   * - ``rst_core_n``
+     - every core register: symbols in flight, contexts, history, tracker,
+       active half (half 0), configuration (ring reset values), output FIFO write
+       side
+     - the MAC side empties the FIFO. The ring clears its handshake and sends one
+       transfer when the reset ends. The sample side is not reset.
+     - the ring's configuration, from the transfer
+     - 3 periods of ``clk_ring`` (120 ns)
+   * - ``rst_mac_n``
+     - output FIFO read side and output register
+     - the core empties the FIFO write side. Codewords decided while the core sees
+       the reset are dropped.
+     - unchanged
+     - 3 periods of ``clk_mac`` (75 ns)
+   * - ``rst_ring_n``
+     - shift register, shadow register (reset values), handshake
+     - the core clears its handshake side. The ring sends its reset values when
+       its reset ends.
+     - ring reset values from the next symbol start after the transfer
+     - 3 periods of ``clk_ring`` (120 ns)
+
+Each length is three periods of the slowest clock that the reset must clear, which
+covers both synchronizer stages and a missed edge.
+
+Reset of clk_smp alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A sample reset is a packet start. The next valid sample is the first sample of chip
+0, and symbol numbering, the odd-symbol rotation, the history and the DQPSK
+reference all restart. The core finishes no symbol of the old packet after it sees
+the reset, so no regenerated interference or phase reference crosses packets.
+
+Reset of clk_core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip count and sample pairing run through a core reset. When the core is out
+of reset, has the ring's configuration and a committed seed, it starts at the first
+symbol boundary at or beyond the synchronized chip count, ``k = ceil(w / 8)``, with an
+empty history and a DQPSK reference of 0. The symbol's parity still comes from the
+chip count.
+
+Reset of clk_mac alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides of the output FIFO empty, so no codeword is repeated. The core goes on
+deciding symbols. Codewords that it decides while it sees the reset are dropped, and
+the first one decided after that is delivered.
+
+Reset of clk_ring alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring returns to its reset values and sends them. The core's symbols in flight
+keep their contexts, and the reset values apply from the next symbol start after
+the transfer arrives.
+
+Resets together
+~~~~~~~~~~~~~~~
+
+All four resets together, each at least its own minimum length, return the block to
+its power-on state. After the last one ends the core waits for the ring's transfer
+and a seed commit, and the first symbol is chip 0 of the new packet.
+
+Special cases
+-------------
+
+Finger delay changes
+~~~~~~~~~~~~~~~~~~~~
+
+A new set of delays applies from the first symbol that starts after the transfer
+arrives. When the largest delay rises, that symbol becomes ready later. When it falls
+from ``D_old`` to ``D_new``, the next ``ceil((D_old - D_new) / 8)`` symbols or so become
+ready at once and run back to back. Their latency exceeds the bound by at most the
+backlog, and at most ``ceil((D_old - D_new) / 8) + 1`` symbols exceed 240 cycles before
+the backlog drains, at about 30 cycles a frame.
+
+Gaps and overrun
+~~~~~~~~~~~~~~~~
+
+Gaps in ``smp_valid`` delay the chip count and nothing else. If, when the core is
+about to start symbol ``k``, the chip count is more than 160 chips ahead of chip
+``8k``, samples of the symbols still to come may be overwritten before they are
+read. The core then skips forward as after a core reset: it moves to
+``k = ceil(w / 8)``, and clears the history and the DQPSK reference. Skipped symbols
+give no codeword.
+
+Seed traffic
+~~~~~~~~~~~~
+
+A seed write in every cycle to one bank stops that bank's snapshot loads and tracker
+accesses for as long as it lasts, so symbols wait and the latency bound does not
+apply. A commit in the middle of a snapshot load restarts the load from the new
+active half. Symbols whose snapshot was complete before the commit keep the old half,
+and their tracker updates are dropped when they come.
+
+Verification
+------------
+
+The reference model in ``model/`` computes the codewords from the samples, seed and
+configuration by the rules above, bit for bit. Events whose cycle the rules leave
+open (the symbol at which a commit, a configuration or a restart takes effect) are
+given to the testbench as one expected stream per possible symbol, and the
+testbench accepts exactly one of them.
