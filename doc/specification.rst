@@ -270,16 +270,16 @@ Regeneration
 
 ``u_regen`` keeps the decided chips of the last nine symbols. Each symbol has a
 first-pass version (from ``u_fwht1``) and a second-pass version (from ``u_fwht2``).
-The chips that a symbol's regeneration uses depend only on symbol numbers: for
-target symbol ``k``, both passes use the history
+The chips that a symbol's regeneration uses depend only on symbol numbers. Once
+symbol ``k``'s first-pass decision exists, the history is
 
 .. math::
 
    H_k = \{ s^{(1)}_k, s^{(1)}_{k-1}, s^{(2)}_{k-2}, \dots, s^{(2)}_{k-8} \}
 
 that is, first-pass chips for the two newest decided symbols and second-pass chips
-for older ones. Pass 1 of symbol ``k+1`` uses ``H_k`` as well, since it needs only
-chips of symbol ``k`` and earlier. A chip of a symbol that was not decided in the
+for older ones. Pass 2 of symbol ``k`` and pass 1 of symbol ``k+1`` both use ``H_k``,
+so pass 1 of symbol ``k`` uses ``H_{k-1}``. A chip of a symbol that was not decided in the
 current run (before the packet start, before a core reset, or skipped at an
 overrun) contributes nothing. When a needed second-pass decision is late, the
 regeneration waits for it.
