@@ -252,8 +252,11 @@ All sums are modulo 4. The correlation is
 
    X = \sum_{i=0}^{7} y_i \cdot \overline{c_i}
 
-and it is computed by three radix-4 stages (over ``phi2``, then ``phi3``, then
-``phi4``), which need only additions and rotations. Each codeword gives four
+It needs only additions and rotations. The decision unit visits one ``(phi2, phi3)``
+pair a cycle, in increasing order, and forms the rotated four-chip sums of chips 0
+to 3 and 4 to 7. Since ``phi4`` and ``q`` rotate the two halves independently, the
+best of the pair's 16 candidates follows from the largest rotation of each half,
+without a third adder stage. A decision takes 19 cycles. Each codeword gives four
 candidates, one for each ``phi1 = q``, with the score ``Re(X * (-j)^q)``: ``XI``,
 ``XQ``, ``-XI`` and ``-XQ`` for ``q`` from 0 to 3. The candidate index is
 ``4*(phi2 + 4*phi3 + 16*phi4) + q``. The decision is the candidate with the largest
