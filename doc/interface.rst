@@ -314,7 +314,9 @@ A transfer at that edge is taken, and one before it must not be given.
        core saw the reset end
      - 75 ns
    * - ``rst_ring_n``
-     - ``ring_shift`` and ``ring_update`` at that edge are taken
+     - ``ring_shift`` at that edge is taken. ``ring_update`` there can meet the
+       transfer that the reset's end starts and be ignored, which loses nothing,
+       because the ring still holds its reset values
      - 120 ns
 
 While a reset is low its port ignores its inputs (``smp_valid``, ``seed_valid``,
