@@ -1,0 +1,223 @@
+Milonga-RAKE verification
+=========================
+
+The top-level testbench ``milonga_rake_tb`` (``tb/milonga_rake_tb.sv``) drives the
+block only at its ports and checks every codeword against the streams that the
+reference model computes from the same samples, seed and configuration. It was
+written from the specification and the interface description, not from the RTL.
+Each run reads one case directory under ``tests/cases``, written by
+``model/make_cases.py``, and is selected by ``+test=<case>``. The design stands once
+as ``dut`` with its default parameters, and the bench uses no DPI, writes no file
+and does not reach inside the design.
+
+Testbench
+---------
+
+Every clock runs at its functional period with a random phase. ``clk_core`` takes
+its period from ``+period_ns``, which the sign-off appends to every run. ``scan_en``,
+``test_mode`` and ``scan_in`` are held low.
+
+At the start all four reset pins fall 1 ns into the run, so that every
+asynchronous reset sees an edge, and stay low for 300 ns. Outputs are not judged
+before then. The pins are released in a random order, each just after a rising edge
+of its own clock. The ring is then loaded with configuration line 0 and updated, and
+``seed.hex`` is written with its commit on the last write. Samples start once the
+transfer has landed, so the first symbol already runs with the loaded
+configuration.
+
+Inputs change 1 ns after the rising edge of their clock and are taken at the next
+edge. The decision outputs are sampled at the falling edge of ``clk_mac``, and a
+codeword counts from the rising edge before it. Every cycle with ``dec_valid`` high is
+one codeword.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - rule
+   * - every codeword belongs to a candidate stream of the case, and at the end one
+       stream is complete with no codeword missing, repeated or extra
+     - specification, Verification and Output
+   * - ``dec_valid`` is low while ``rst_mac_n`` or ``rst_core_n`` is low (assertion)
+     - interface, First access after each reset, and specification, Resets
+   * - ``dec_valid`` is low at the first three ``clk_mac`` edges after ``rst_mac_n``
+       rises
+     - interface, First access after each reset
+   * - no codeword comes before the first seed commit after a core reset (assertion)
+     - specification, Seeding
+   * - ``dec_data`` and ``dec_quality`` hold their value while ``dec_valid`` is low,
+       apart from the clearing by a reset
+     - interface, Decision port
+   * - while a word is shifted in, ``ring_out`` gives the old contents bit 0 first,
+       and after 37 shifts it shows bit 0 of the new word
+     - interface, Configuration ring
+   * - the ring holds its reset values after power-up and after each ring reset
+     - interface, Configuration ring
+   * - latency and throughput within the bounds where they apply
+     - specification, Latency and Finger delay changes
+
+Candidate streams
+~~~~~~~~~~~~~~~~~
+
+Where the specification leaves open the symbol at which an event takes effect, the
+case holds one stream for each possible symbol. The bench keeps the set of
+(stream, position) pairs that still match the codewords so far and fails when the
+set becomes empty. A restart family allows the full stream to end after any
+number of codewords and go on with the restart stream of a symbol no lower than
+that number. After a sample reset or a reset of all domains, the packet B stream
+follows a prefix of packet A. After a ``rst_mac_n`` pulse the next codeword may skip up
+to eight codewords forward, never back.
+
+The event symbol is also bounded by the time of the event, because a symbol cannot
+start before its last finger sample has been sent and a delivered codeword was
+decided before it left. The chip count seen by the core lags the chips sent by at
+most two chips, and the bounds allow three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - event
+     - lowest symbol
+     - highest symbol
+   * - seed commit
+     - codewords delivered before the commit edge
+     - first symbol not ready at the commit edge
+   * - ring update
+     - codewords delivered before the update edge
+     - first symbol not ready, under the old delays, 8 ``clk_ring`` cycles after
+       the update edge
+   * - ring reset
+     - codewords delivered before the pin falls
+     - first symbol not ready, under the old delays, 16 ``clk_ring`` cycles after
+       the release
+   * - core reset
+     - ``ceil((c - 3) / 8)`` for ``c`` chips sent at the last release
+     - ``ceil(c / 8)`` for ``c`` chips sent 1 us after the commit
+   * - overrun
+     - ``ceil((c - 3) / 8)`` for ``c`` chips sent when the seed writes stop
+     - ``ceil(c / 8)`` for ``c`` chips sent 2 us later
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol's latency runs from the write edge of its last finger sample, one
+``clk_smp`` period after the edge that took the second sample of that chip, to the
+``clk_mac`` edge at which its codeword appears. It is counted in ``clk_core`` cycles.
+The ``workload`` run prints the worst latency as ``FIGURE latency_cycles`` and the
+mean spacing of the codewords from symbol 8 to the last as
+``FIGURE cycles_per_codeword``. The bench fails if either exceeds its limit in the
+specification. The latency bound is also held in ``fingers`` and ``gaps``, which keep
+fixed delays and have no seed traffic. In ``ring_update`` the symbols over the bound
+are counted against the limit of Finger delay changes.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 26 15 15
+
+   * - run
+     - drives
+     - checks
+     - specification
+     - review finding
+   * - ``workload``
+     - 200 symbols at the full sample rate, tracker on
+     - codewords, both figures
+     - Latency, Normal operation
+     - pass-1 subtraction within 104 cycles, F = 6 schedule
+   * - ``fingers``
+     - 60 noisy symbols, delays 0, 5, 6 and 63, phase 1, tracker off
+     - codewords, including symbols that pass 2 corrects, latency
+     - Regeneration, Pass 2
+     - interference per chip position, first-pass chips in the history
+   * - ``gaps``
+     - 60 symbols with random ``smp_valid`` gaps and random data in them
+     - codewords, latency
+     - Gaps and overrun
+     -
+   * - ``seed_commit``
+     - 400 cycles of seed writes to random taps without commit, then ``seed_b.hex``
+       in 256 cycles with its commit, during traffic with the tracker on
+     - codewords, switch symbol within its bounds
+     - Seeding, Tap tracking, Seed traffic
+     - tracker write over a new seed, commit rule
+   * - ``ring_update``
+     - configuration line 1 shifted in, an update in mid-symbol, then a shift with
+       an update and an update in flight, both to be ignored
+     - codewords, ``ring_out`` read-back of line 0, symbols over the latency bound
+     - Configuration ring, Finger delay changes
+     - fixed frame after a delay change, delays in the symbol context
+   * - ``reset_smp``
+     - ``rst_smp_n`` pulses of 136.4 ns with valid samples while low, the first in
+       mid-traffic and seven more on short partial packets at different points of
+       the chip count crossing, then packet B from the fourth edge
+     - prefix of packet A, then all of packet B
+     - Reset of clk_smp alone
+     - sample reset across the Gray pointer, packet start, first access
+   * - ``reset_core``
+     - a ``rst_core_n`` pulse of 120 ns in mid-traffic with seed writes while low,
+       six more during the ring transfer that follows, then ``seed.hex`` from the
+       fourth edge
+     - prefix, then one restart stream within its bounds, no codeword before the
+       commit
+     - Reset of clk_core alone
+     - core reset and the ring toggle, chip count through a core reset
+   * - ``reset_mac``
+     - eight ``rst_mac_n`` pulses of 75 ns, each one ``clk_mac`` cycle earlier against
+       the expected FIFO transfer
+     - codewords in order with forward skips only, ``dec_valid`` low in reset and for
+       three edges after
+     - Reset of clk_mac alone
+     - repeated codewords after a FIFO side reset
+   * - ``reset_ring``
+     - eight ``rst_ring_n`` pulses of 120 ns, 0 to 7 cycles after an update, with
+       shifts and an update while low, each followed by a reload from the fourth
+       edge
+     - codewords, switch to the ring reset values within its bounds, reset values on
+       ``ring_out``
+     - Reset of clk_ring alone
+     - configuration after a reset
+   * - ``reset_all``
+     - all four resets together in mid-traffic with every port busy, released in a
+       random order, then setup and packet B
+     - prefix of packet A, then all of packet B, reset values on ``ring_out``
+     - Resets together
+     - resets of each domain
+   * - ``overrun``
+     - seed writes to bank 0 in every cycle for 2200 ``clk_core`` cycles during
+       traffic, tracker off
+     - prefix, then one restart stream within its bounds
+     - Gaps and overrun
+     -
+
+The overrun run holds bank 0 long enough for the core to fall more than 160 chips
+behind, about 185 chips, but short of the 225 chips after which the samples of the
+symbol waiting for its snapshot would be overwritten.
+
+Running the bench
+-----------------
+
+``make bench`` runs ``scripts/run_bench.py``, which builds the bench with Verilator in
+``build/bench`` from the RTL, bench and run list in ``design.json``, the PDK's models
+of the SRAMs and the standard cells, and then makes every run with ``+period_ns``
+appended. It prints one line per run, then ``N passed, M failed``, and exits non-zero
+when a run fails or the bench cannot be built or run. Plusargs given on its command
+line replace the run list, for example ``scripts/run_bench.py +test=gaps``. Logs are
+in ``build/bench/run.<run>.log``. Adding ``+trace`` to a run prints each symbol's
+latency.
+
+Not covered
+-----------
+
+The subtraction of a first-pass decision from the next symbol within 104 cycles is
+not visible at the ports, so only its effect on the codewords is checked. Tap bank
+contents are checked only through the codewords that depend on them. Scan shift is
+simulated separately, and ``scan_out`` is not checked here because after scan
+insertion it carries the chains. Port timing budgets are left to the timing checks.
