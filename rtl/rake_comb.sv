@@ -1,0 +1,284 @@
+module rake_comb #(
+  parameter  int FINGERS  = 4,
+  localparam int SUB_BITS = $clog2(FINGERS)
+) (
+  input  logic                               clock,
+  input  logic                               reset_n,
+  input  logic                               scan_en,
+  input  logic                               flush,
+  input  logic                               sample_valid,
+  input  logic [2:0]                         sample_chip,
+  input  logic [SUB_BITS-1:0]                sample_sub,
+  input  logic [1:0]                         sample_slot,
+  input  logic [3:0][31:0]                   sample_word,
+  input  logic [3:0][11:0]                   interference_i,
+  input  logic [3:0][11:0]                   interference_q,
+  input  logic [2:0]                         context_phase,
+  input  logic [2:0][3:0][FINGERS-1:0][23:0] context_taps,
+  output logic                               finger_valid,
+  output logic [2:0]                         finger_chip,
+  output logic [SUB_BITS-1:0]                finger_sub,
+  output logic [1:0]                         finger_slot,
+  output logic [FINGERS-1:0][7:0]            finger_i,
+  output logic [FINGERS-1:0][7:0]            finger_q,
+  input  logic                               decision_free,
+  output logic                               decision_start,
+  output logic [7:0][11:0]                   chip_i,
+  output logic [7:0][11:0]                   chip_q,
+  output logic                               idle
+);
+
+  localparam int SUM_BITS = 21 + $clog2(FINGERS);
+  localparam int ACCUMULATOR_BITS = SUM_BITS + $clog2(FINGERS);
+
+  function automatic logic [7:0] saturate_8(input logic signed [12:0] value);
+    if (value > 13'sd127) begin
+      return 8'h7f;
+    end else if (value < -13'sd128) begin
+      return 8'h80;
+    end
+    return value[7:0];
+  endfunction
+
+  function automatic logic [11:0] saturate_12(input logic signed [ACCUMULATOR_BITS-9:0] value);
+    if (value > (ACCUMULATOR_BITS-8)'(2047)) begin
+      return 12'h7ff;
+    end else if (value < -(ACCUMULATOR_BITS-8)'(2048)) begin
+      return 12'h800;
+    end
+    return value[11:0];
+  endfunction
+
+  // antenna served by a finger in a read step
+  function automatic int antenna_of(input logic [SUB_BITS-1:0] sub, input int finger);
+    int antenna;
+    antenna = int'(sub) - finger;
+    if (antenna < 0) begin
+      antenna = antenna + FINGERS;
+    end
+    return antenna;
+  endfunction
+
+  logic                                     unit_clock;
+  logic [7:0]                               chip_clock;
+  logic                                     sample_phase;
+  logic [3:0][FINGERS-1:0][23:0]            slot_taps;
+  logic [FINGERS-1:0][7:0]                  input_i;
+  logic [FINGERS-1:0][7:0]                  input_q;
+  logic [FINGERS-1:0][11:0]                 input_tap_i;
+  logic [FINGERS-1:0][11:0]                 input_tap_q;
+  logic [3:0][7:0]                          clean_i;
+  logic [3:0][7:0]                          clean_q;
+  logic [FINGERS-1:0][11:0]                 tap_i;
+  logic [FINGERS-1:0][11:0]                 tap_q;
+  logic [FINGERS-1:0][20:0]                 product_i;
+  logic [FINGERS-1:0][20:0]                 product_q;
+  logic signed [SUM_BITS-1:0]               total_i;
+  logic signed [SUM_BITS-1:0]               total_q;
+  logic signed [SUM_BITS-1:0]               total_i_next;
+  logic signed [SUM_BITS-1:0]               total_q_next;
+  logic signed [ACCUMULATOR_BITS-1:0]       accumulator_i;
+  logic signed [ACCUMULATOR_BITS-1:0]       accumulator_q;
+  logic                                     product_valid;
+  logic [2:0]                               product_chip;
+  logic [SUB_BITS-1:0]                      product_sub;
+  logic                                     sum_valid;
+  logic [2:0]                               sum_chip;
+  logic [SUB_BITS-1:0]                      sum_sub;
+  logic                                     total_valid;
+  logic [2:0]                               total_chip;
+  logic [SUB_BITS-1:0]                      total_sub;
+  logic                                     accumulator_valid;
+  logic [2:0]                               accumulator_chip;
+  logic [SUB_BITS-1:0]                      accumulator_sub;
+  logic                                     chip_done;
+  logic                                     pending;
+  logic                                     busy;
+
+  assign busy = sample_valid | finger_valid | product_valid | sum_valid | total_valid | accumulator_valid;
+  assign idle = ~busy & ~pending;
+
+  rake_clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (busy),
+    .scan_en     (scan_en),
+    .gated_clock (unit_clock)
+  );
+
+  // interference removal
+  assign sample_phase = context_phase[sample_slot];
+  assign slot_taps = context_taps[sample_slot];
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : u_clean
+    logic [15:0] sample;
+
+    assign sample = sample_phase ? sample_word[antenna][31:16] : sample_word[antenna][15:0];
+    assign clean_i[antenna] = saturate_8(13'(signed'(sample[7:0])) - 13'(signed'(interference_i[antenna])));
+    assign clean_q[antenna] = saturate_8(13'(signed'(sample[15:8])) - 13'(signed'(interference_q[antenna])));
+  end
+
+  // finger inputs
+  // At more than four fingers some units have no antenna in a step and multiply zero.
+  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_input
+    logic [3:0][23:0] column;
+    logic [1:0]       antenna;
+    logic             present;
+    logic [23:0]      tap;
+
+    for (genvar row = 0; row < 4; row++) begin : u_row
+      assign column[row] = slot_taps[row][finger];
+    end
+
+    assign present = antenna_of(sample_sub, finger) < 4;
+    assign antenna = 2'(antenna_of(sample_sub, finger));
+    assign tap = column[antenna];
+
+    assign input_i[finger] = present ? clean_i[antenna] : '0;
+    assign input_q[finger] = present ? clean_q[antenna] : '0;
+    assign input_tap_i[finger] = present ? tap[11:0] : '0;
+    assign input_tap_q[finger] = present ? tap[23:12] : '0;
+  end
+
+  always_ff @(posedge unit_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      finger_i <= '0;
+      finger_q <= '0;
+      tap_i <= '0;
+      tap_q <= '0;
+    end else begin
+      finger_i <= input_i;
+      finger_q <= input_q;
+      tap_i <= input_tap_i;
+      tap_q <= input_tap_q;
+    end
+  end
+
+  // finger units
+  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_finger
+    rake_finger u_unit (
+      .clock     (unit_clock),
+      .reset_n   (reset_n),
+      .sample_i  (finger_i[finger]),
+      .sample_q  (finger_q[finger]),
+      .tap_i     (tap_i[finger]),
+      .tap_q     (tap_q[finger]),
+      .product_i (product_i[finger]),
+      .product_q (product_q[finger])
+    );
+  end
+
+  // sum over fingers
+  always_comb begin
+    total_i_next = '0;
+    total_q_next = '0;
+    for (int finger = 0; finger < FINGERS; finger++) begin
+      total_i_next = total_i_next + SUM_BITS'(signed'(product_i[finger]));
+      total_q_next = total_q_next + SUM_BITS'(signed'(product_q[finger]));
+    end
+  end
+
+  always_ff @(posedge unit_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      total_i <= '0;
+      total_q <= '0;
+    end else begin
+      total_i <= total_i_next;
+      total_q <= total_q_next;
+    end
+  end
+
+  // chip accumulator
+  always_ff @(posedge unit_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      accumulator_i <= '0;
+      accumulator_q <= '0;
+    end else if (total_valid & (total_sub == '0)) begin
+      accumulator_i <= ACCUMULATOR_BITS'(total_i);
+      accumulator_q <= ACCUMULATOR_BITS'(total_q);
+    end else if (total_valid) begin
+      accumulator_i <= accumulator_i + ACCUMULATOR_BITS'(total_i);
+      accumulator_q <= accumulator_q + ACCUMULATOR_BITS'(total_q);
+    end
+  end
+
+  // chip estimates
+  assign chip_done = accumulator_valid & (accumulator_sub == SUB_BITS'(FINGERS - 1));
+
+  for (genvar chip = 0; chip < 8; chip++) begin : u_chip
+    rake_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (chip_done & (accumulator_chip == 3'(chip))),
+      .scan_en     (scan_en),
+      .gated_clock (chip_clock[chip])
+    );
+
+    logic [11:0] estimate_i;
+    logic [11:0] estimate_q;
+
+    always_ff @(posedge chip_clock[chip] or negedge reset_n) begin
+      if (!reset_n) begin
+        estimate_i <= '0;
+        estimate_q <= '0;
+      end else begin
+        estimate_i <= saturate_12(accumulator_i[ACCUMULATOR_BITS-1:8]);
+        estimate_q <= saturate_12(accumulator_q[ACCUMULATOR_BITS-1:8]);
+      end
+    end
+
+    assign chip_i[chip] = estimate_i;
+    assign chip_q[chip] = estimate_q;
+  end
+
+  // step tags
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      finger_valid <= 1'b0;
+      finger_chip <= '0;
+      finger_sub <= '0;
+      finger_slot <= '0;
+      product_valid <= 1'b0;
+      product_chip <= '0;
+      product_sub <= '0;
+      sum_valid <= 1'b0;
+      sum_chip <= '0;
+      sum_sub <= '0;
+      total_valid <= 1'b0;
+      total_chip <= '0;
+      total_sub <= '0;
+      accumulator_valid <= 1'b0;
+      accumulator_chip <= '0;
+      accumulator_sub <= '0;
+    end else begin
+      finger_valid <= sample_valid & ~flush;
+      finger_chip <= sample_chip;
+      finger_sub <= sample_sub;
+      finger_slot <= sample_slot;
+      product_valid <= finger_valid & ~flush;
+      product_chip <= finger_chip;
+      product_sub <= finger_sub;
+      sum_valid <= product_valid & ~flush;
+      sum_chip <= product_chip;
+      sum_sub <= product_sub;
+      total_valid <= sum_valid & ~flush;
+      total_chip <= sum_chip;
+      total_sub <= sum_sub;
+      accumulator_valid <= total_valid & ~flush;
+      accumulator_chip <= total_chip;
+      accumulator_sub <= total_sub;
+    end
+  end
+
+  // hand-over to the decision unit
+  assign decision_start = pending & decision_free & ~flush;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pending <= 1'b0;
+    end else if (flush | decision_start) begin
+      pending <= 1'b0;
+    end else if (chip_done & (accumulator_chip == 3'd7)) begin
+      pending <= 1'b1;
+    end
+  end
+
+endmodule
