@@ -1,0 +1,64 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# column from north to south: sample buffers, tap banks, interference banks
+set column_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist 4
+    RM_IHPSG13_1P_256x64_c2_bm_bist 2
+    RM_IHPSG13_1P_256x48_c2_bm_bist 2
+}
+set column {}
+dict for {master_name count} $column_masters {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    if {[llength $found] != $count} {
+        utl::error FLW 911 "expected $count instances of $master_name, found [llength $found]"
+    }
+    foreach entry [lsort -dictionary -index 0 $found] {
+        lappend column [lindex $entry 1]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [lsearch -exact $column $inst] < 0} {
+        utl::error FLW 912 "macro [$inst getName] has no place in the column"
+    }
+}
+
+# channel height
+# pairs face their pin edges across a channel and abut back to back across two halos, and the column fills the core height
+set macro_height 0
+foreach inst $column {
+    incr macro_height [[$inst getMaster] getHeight]
+}
+set back_gap [expr {round(2 * $halo_y * $dbu)}]
+set channel [expr {([$core dy] - $macro_height - 3 * $back_gap) / 4}]
+if {$channel < $::env(MACRO_CHANNEL_MIN) * $dbu} {
+    utl::error FLW 913 "channel of [expr {$channel / double($dbu)}] um is below $::env(MACRO_CHANNEL_MIN) um"
+}
+utl::info FLW 914 "macro channel [expr {$channel / double($dbu)}] um, back gap [expr {$back_gap / double($dbu)}] um"
+
+# place flush east, R0 above each channel with pins down, MX below it with pins up
+set top [$core yMax]
+set index 0
+foreach inst $column {
+    set master [$inst getMaster]
+    set x [expr {[$core xMax] - [$master getWidth]}]
+    set y [expr {$top - [$master getHeight]}]
+    if {$index % 2 == 0} {
+        set orientation R0
+        set top [expr {$y - $channel}]
+    } else {
+        set orientation MX
+        set top [expr {$y - $back_gap}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    incr index
+}
