@@ -118,7 +118,7 @@ module rake_comb #(
   end
 
   // finger inputs
-  // At more than four fingers some units have no antenna in a step and multiply zero.
+  // at more than four fingers some units have no antenna in a step and multiply zero
   for (genvar finger = 0; finger < FINGERS; finger++) begin : u_input
     logic [3:0][23:0] column;
     logic [1:0]       antenna;

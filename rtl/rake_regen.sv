@@ -56,18 +56,21 @@ module rake_regen #(
     return 6'(chip) * 6'(FINGERS) + 6'(sub);
   endfunction
 
-  // tap times chip, as a 13-bit value
-  function automatic logic [25:0] rotate(input logic [23:0] tap, input logic [1:0] code);
-    logic signed [12:0] tap_i;
-    logic signed [12:0] tap_q;
-    tap_i = 13'(signed'(tap[11:0]));
-    tap_q = 13'(signed'(tap[23:12]));
-    case (code)
-      2'd0: return {tap_q, tap_i};
-      2'd1: return {tap_i, -tap_q};
-      2'd2: return {-tap_q, -tap_i};
-      default: return {-tap_i, tap_q};
-    endcase
+  // tap times chip, as the I and Q parts before negation and the two negation flags
+  function automatic logic [25:0] rotate(input logic [23:0] tap, input logic [1:0] code, input logic enable);
+    logic [11:0] part_i;
+    logic [11:0] part_q;
+    part_i = code[0] ? tap[23:12] : tap[11:0];
+    part_q = code[0] ? tap[11:0] : tap[23:12];
+    if (!enable) begin
+      return '0;
+    end
+    return {code[1], part_q, code[0] ^ code[1], part_i};
+  endfunction
+
+  // a negated term enters inverted, and its carry is added alongside
+  function automatic logic [13:0] extend(input logic [12:0] term);
+    return 14'(signed'(term[11:0] ^ {12{term[12]}}));
   endfunction
 
   logic                                   pipe_clock;
@@ -147,9 +150,9 @@ module rake_regen #(
   end
 
   // history update
-  // A symbol moves to the second-pass part only once its second decision is in, which is the wait of the H_k rule.
-  // The shift also waits for older pass-2 reads. Otherwise a backlog settles into an order in which the bank
-  // writes of k hold off pass 2 of k-1 and symbols take about 125 cycles each instead of about 100.
+  // a symbol moves to the second-pass part only once its second decision is in, which is the wait of the H_k rule
+  // the shift also waits for older pass-2 reads, because otherwise a backlog settles into an order in which the
+  // bank writes of k hold off pass 2 of k-1 and a symbol takes about 125 cycles instead of 97
   assign history_shift = slot_decided[shift_pointer] & ~write_active & ~second_valid & ~second_waiting
                         & (~recent_valid[0] | recent_has_second[0]) & ~flush;
   assign shift_valid = history_shift;
@@ -346,16 +349,18 @@ module rake_regen #(
     logic [FINGERS-1:0][25:0] term;
 
     for (genvar finger = 0; finger < FINGERS; finger++) begin : u_term
-      assign term[finger] = code_enable[antenna][finger] ? rotate(code_taps[antenna][finger], code[antenna][finger]) : '0;
+      assign term[finger] = rotate(code_taps[antenna][finger], code[antenna][finger], code_enable[antenna][finger]);
     end
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : u_pair
       if (2 * pair + 1 < FINGERS) begin : u_two
-        assign pair_i_next[antenna][pair] = 14'(signed'(term[2 * pair][12:0])) + 14'(signed'(term[2 * pair + 1][12:0]));
-        assign pair_q_next[antenna][pair] = 14'(signed'(term[2 * pair][25:13])) + 14'(signed'(term[2 * pair + 1][25:13]));
+        assign pair_i_next[antenna][pair] = extend(term[2 * pair][12:0]) + extend(term[2 * pair + 1][12:0])
+                                          + 14'(term[2 * pair][12]) + 14'(term[2 * pair + 1][12]);
+        assign pair_q_next[antenna][pair] = extend(term[2 * pair][25:13]) + extend(term[2 * pair + 1][25:13])
+                                          + 14'(term[2 * pair][25]) + 14'(term[2 * pair + 1][25]);
       end else begin : u_one
-        assign pair_i_next[antenna][pair] = 14'(signed'(term[2 * pair][12:0]));
-        assign pair_q_next[antenna][pair] = 14'(signed'(term[2 * pair][25:13]));
+        assign pair_i_next[antenna][pair] = extend(term[2 * pair][12:0]) + 14'(term[2 * pair][12]);
+        assign pair_q_next[antenna][pair] = extend(term[2 * pair][25:13]) + 14'(term[2 * pair][25]);
       end
     end
 

@@ -253,7 +253,7 @@ module rake_smp_read #(
     end
   end
 
-  assign start_allowed = running & (settle == '0) & ~flush & (stage[start_pointer] == FREE) & ~awaiting_first
+  assign start_allowed = running & (settle == '0) & ~config_valid & ~flush & (stage[start_pointer] == FREE) & ~awaiting_first
                        & ~first_active & ~first_delay_valid & ~first_read & symbol_ready;
   assign start = start_allowed & ~symbol_behind;
   assign restart = ~running & ~flush & (settle == '0) & config_received & seed_committed;

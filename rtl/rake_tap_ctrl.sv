@@ -109,7 +109,7 @@ module rake_tap_ctrl #(
   assign port_free = ~pin_valid;
 
   // snapshot load
-  // A commit during a load starts it again from the new active half.
+  // a commit during a load starts it again from the new active half
   assign load_read = load_busy & port_free & (update_state != UPDATE_CAPTURE) & (update_state != UPDATE_WRITE);
   assign load_read_finger = (load_finger != '0) & (active_half != load_half) ? '0 : load_finger;
   assign load_last = load_read_finger == FINGER_BITS'(FINGERS - 1);

@@ -184,7 +184,6 @@ module rake_tracker #(
   );
 
   assign update_taps = context_taps[track_slot];
-  assign update_step = context_step[track_slot];
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : u_delta
     logic [1:0][11:0]           finger_i_sets;
@@ -210,17 +209,18 @@ module rake_tracker #(
     assign step_q[antenna] = signed'(error_difference_q[antenna]) >>> update_step;
   end
 
-  // The step takes two cycles from the finger number, which the tap controller holds
-  // from its read until its write.
+  // the step takes two cycles from the finger number, which the tap controller holds from its read until its write
   always_ff @(posedge delta_clock or negedge reset_n) begin
     if (!reset_n) begin
       error_difference_i <= '0;
       error_difference_q <= '0;
+      update_step <= '0;
       delta_i <= '0;
       delta_q <= '0;
     end else begin
       error_difference_i <= error_step_i;
       error_difference_q <= error_step_q;
+      update_step <= context_step[track_slot];
       delta_i <= step_i;
       delta_q <= step_q;
     end
