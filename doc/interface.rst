@@ -189,7 +189,7 @@ Decision port
 
 Each codeword is presented for exactly one ``clk_mac`` cycle with ``dec_valid`` high.
 Outside those cycles ``dec_data`` and ``dec_quality`` hold their last value. Codewords
-come in symbol order, at most one per 64 ``clk_core`` cycles on average and one per
+come in symbol order, at most one per 97 ``clk_core`` cycles on average and one per
 104 in the steady state.
 
 .. list-table:: Decision fields
@@ -274,8 +274,8 @@ Conflicts and their outcome
    * - ``ring_shift`` and ``ring_update`` high together
      - the ring shifts and the update is ignored
    * - finger-delay change that lowers the largest delay from ``D_old`` to ``D_new``
-     - up to ``ceil((D_old - D_new) / 8) + 1`` symbols exceed the latency bound while the
-       backlog drains, and no codeword is lost or repeated
+     - up to ``ceil((13 D - 16) / 6) + 1`` symbols exceed the latency bound while the
+       backlog drains, for a fall of ``D`` chips, and no codeword is lost or repeated
    * - finger-delay change that raises the largest delay
      - the next symbol waits for its new last sample
    * - two fingers at one delay

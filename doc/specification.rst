@@ -164,6 +164,9 @@ last finger sample:
 
    (w - 8k) \bmod 512 \ge 8 + \max_f d_f
 
+A distance of 504 or more means that chip ``8k`` lies up to 8 chips beyond the count,
+as right after a restart, so the symbol is neither ready nor behind.
+
 The core starts a symbol when it is ready, the previous symbol's pass 1 has read
 its last sample, a symbol context is free and the tracker rule of `Tap tracking`_
 allows it. At the start it takes the latest configuration received from the ring
@@ -447,9 +450,16 @@ fixed priorities:
 Pass 2 of a symbol starts after its interference is written and reads only in
 cycles that pass 1 leaves free. Pass 1 of symbol ``k+1`` starts as soon as symbol
 ``k+1`` is ready, its snapshot is loaded and ``H_k`` exists, so a first-pass decision
-is regenerated and subtracted from the next symbol within a frame. When symbols
-wait, they run back to back, one every ``16F`` read cycles or so, and a backlog
-drains.
+is regenerated and subtracted from the next symbol within a frame. ``H_k`` is formed
+only once the pass-2 reads of older symbols have reached their last chip, since the
+interference bank writes that it releases would otherwise hold those reads back.
+
+Pass 1, the interference bank writes and pass 2 each take ``8F`` cycles, and no two
+of them can overlap, because they share the read ports, the regeneration unit and
+the interference banks in pairs. When symbols wait, they therefore run back to back
+at one every ``24F`` cycles plus the pipeline, which is 97 cycles at ``F = 4``, and a
+backlog drains by about 7 cycles a frame. Five fingers would need 120 cycles a
+symbol, more than the frame.
 
 In the steady state at ``F = 4``, with symbol ``k`` ready at cycle 0 of frame A, the
 read ports are used as follows (cycle numbers are approximate, from the pipeline
@@ -630,18 +640,26 @@ Finger delay changes
 
 A new set of delays applies from the first symbol that starts after the transfer
 arrives. When the largest delay rises, that symbol becomes ready later. When it falls
-from ``D_old`` to ``D_new``, the next ``ceil((D_old - D_new) / 8)`` symbols or so become
-ready at once and run back to back. Their latency exceeds the bound by at most the
-backlog, and at most ``ceil((D_old - D_new) / 8) + 1`` symbols exceed 240 cycles before
-the backlog drains, at about 30 cycles a frame.
+by ``D`` chips, the symbols that the lower delay makes ready run back to back, and the
+first of them starts up to ``13 D`` cycles later than its new last sample allows. The
+backlog drains by at least 6 cycles a frame (`Frame and slot pattern`_), and the
+steady latency leaves at least 16 cycles below the bound, so at most
+
+.. math::
+
+   \lceil (13 D - 16) / 6 \rceil + 1
+
+symbols exceed 240 cycles before the backlog drains. A fall from 40 to 12 chips
+allows 59. The block was sized for fixed fingers, so a large fall of the largest
+delay costs many late codewords. None is lost or repeated.
 
 Gaps and overrun
 ~~~~~~~~~~~~~~~~
 
 Gaps in ``smp_valid`` delay the chip count and nothing else. If, when the core is
-about to start symbol ``k``, the chip count is more than 160 chips ahead of chip
-``8k``, samples of the symbols still to come may be overwritten before they are
-read. The core then skips forward as after a core reset: it moves to
+about to start symbol ``k`` or to start one of its passes, the chip count is more than
+160 chips ahead of chip ``8k``, samples of the symbols still to come may be
+overwritten before they are read. The core then skips forward as after a core reset: it moves to
 ``k = ceil(w / 8)``, and clears the history and the DQPSK reference. Skipped symbols
 give no codeword.
 

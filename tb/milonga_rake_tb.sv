@@ -1087,9 +1087,9 @@ module milonga_rake_tb;
         fail($sformatf("latency %0.1f clk_core cycles, over %0.0f", worst, LATENCY_LIMIT));
     end
 
-    // after the largest delay falls only a few symbols may exceed the bound
+    // after the largest delay falls, the backlog of 13 cycles a chip drains by at least 6 cycles a frame
     if (test_name == "ring_update") begin
-      allowed = (delay_a - delay_b + 7) / 8 + 1;
+      allowed = (13 * (delay_a - delay_b) - 16 + 5) / 6 + 1;
       fewest = -1;
       fewest_event = -1;
       foreach (complete[i]) begin
