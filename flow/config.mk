@@ -46,5 +46,6 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAINS = 8
 export SCAN_DOMAIN_ORDER = clk_smp clk_core clk_ring clk_core clk_mac

@@ -7,21 +7,13 @@ FLOW_THREADS = 8
 
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 
-# a stage whose own scripts are newer than its database is run again, and the stages after it follow.
-# Synthesis keeps its own copy of the flow SDC, so a newer one replaces it.
+# a stage is run again when its inputs' content changes, whatever their dates
 define flow_stale
-	@if [ -f $(FLOW_RESULTS)/1_2_yosys.sdc ] && [ $(FLOW_PROJECT)/flow/flow.sdc -nt $(FLOW_RESULTS)/1_2_yosys.sdc ]; then \
-	    cp $(FLOW_PROJECT)/flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; fi
-	@for stage in \
-	    "1_synth.odb $(FLOW_PROJECT)/constraints/func.sdc" \
-	    "2_1_floorplan.odb $(addprefix $(FLOW_PROJECT)/flow/,config.mk floorplan.tcl scan_replace.tcl make_tracks.tcl fastroute.tcl)" \
-	    "2_2_floorplan_macro.odb $(addprefix $(FLOW_PROJECT)/flow/,macro_place.tcl pins.tcl)" \
-	    "3_3_place_gp.odb $(FLOW_PROJECT)/flow/scan_stitch.tcl"; do \
-	    set -- $$stage; result=$(FLOW_RESULTS)/$$1; shift; \
-	    for script in "$$@"; do \
-	        if [ -f $$result ] && [ $$script -nt $$result ]; then echo "$$script changed, $$result is run again"; rm -f $$result; fi; \
-	    done; \
-	done
+	$(FLOW_PROJECT)/flow/stage_state.py check --results $(FLOW_RESULTS)
+endef
+
+define flow_record
+	$(FLOW_PROJECT)/flow/stage_state.py record --results $(FLOW_RESULTS)
 endef
 
 .PHONY: synth floorplan place check-floorplan
@@ -29,15 +21,27 @@ endef
 synth:
 	$(flow_stale)
 	$(FLOW_ORFS) synth
+	$(flow_record)
 
 floorplan:
 	$(flow_stale)
 	$(FLOW_ORFS) floorplan
+	$(flow_record)
 
 place:
 	$(flow_stale)
 	$(FLOW_ORFS) place
+	$(flow_record)
 
 check-floorplan: place
 	$(FLOW_PROJECT)/scripts/check_floorplan.py \
 	    --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG)
+
+.PHONY: check-place ci-flow
+
+check-place: place
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init $(FLOW_PROJECT)/flow/check_place.tcl
+
+# CI: the flow through placement, its own checks and the sign-off's early constraint checks
+ci-flow: check-floorplan check-place
+	signoff run $(FLOW_PROJECT)/signoff/milonga_rake.toml --early $(FLOW_RESULTS)/3_place.odb

@@ -1,0 +1,2 @@
+# repair buffers and scan cells added since the grid was built get their supply pins
+global_connect

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Keeps flow results whose inputs' content is unchanged, and removes the rest.
+
+ORFS judges a stage by file dates, which a fresh checkout renews. Before a run,
+each stage whose inputs hash as recorded is touched in stage order, so that make
+keeps it; a stage whose inputs changed is removed with every stage after it.
+After a run the hashes of the stages present are recorded.
+"""
+
+import argparse
+import glob
+import hashlib
+import os
+import sys
+import time
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+
+STAGES = [
+    ("1_synth", ["1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc", "clock_period.txt", "mem.json"],
+     ["rtl/*.sv", "constraints/func.sdc", "flow/flow.sdc", "flow/config.mk"]),
+    ("2_floorplan", ["2_1_floorplan.odb", "2_2_floorplan_macro.odb", "2_2_floorplan_macro.tcl", "2_3_floorplan_tapcell.odb",
+                     "2_4_floorplan_pdn.odb", "2_floorplan.odb", "2_floorplan.sdc"],
+     ["flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/make_tracks.tcl", "flow/fastroute.tcl", "flow/macro_place.tcl",
+      "flow/pins.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
+    ("3_place", ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_2_place_iop.tcl", "3_3_place_gp.odb", "3_4_place_resized.odb",
+                 "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"],
+     ["flow/scan_stitch.tcl", "flow/connect_supplies.tcl"]),
+]
+
+
+def digest(patterns):
+    hasher = hashlib.sha1()
+    for pattern in patterns:
+        for path in sorted(glob.glob(str(PROJECT / pattern))):
+            hasher.update(path.encode())
+            hasher.update(Path(path).read_bytes())
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["check", "record"])
+    parser.add_argument("--results", required=True)
+    args = parser.parse_args()
+    results = Path(args.results)
+    if not results.is_dir():
+        return 0
+
+    # each stage's key covers its own inputs and those of every stage before it
+    keys, inputs = [], []
+    for name, _, patterns in STAGES:
+        inputs += patterns
+        keys.append(digest(inputs))
+
+    if args.action == "record":
+        for (name, outputs, _), key in zip(STAGES, keys):
+            if all((results / output).exists() for output in outputs if output.endswith(".odb")):
+                (results / f".{name}.sha1").write_text(key + "\n")
+        return 0
+
+    now = time.time()
+    stale = False
+    for step, ((name, outputs, _), key) in enumerate(zip(STAGES, keys)):
+        stamp = results / f".{name}.sha1"
+        recorded = stamp.read_text().strip() if stamp.exists() else None
+        if stale or recorded != key:
+            if not stale and any((results / output).exists() for output in outputs):
+                print(f"stage {name}: inputs changed, run again with the stages after it")
+            stale = True
+            for output in outputs:
+                (results / output).unlink(missing_ok=True)
+            stamp.unlink(missing_ok=True)
+            continue
+        for offset, output in enumerate(outputs):
+            if (results / output).exists():
+                moment = now - 30 + step + offset / 100
+                os.utime(results / output, (moment, moment))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
