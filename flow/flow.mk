@@ -45,3 +45,10 @@ check-place: place
 # CI: the flow through placement, its own checks and the sign-off's early constraint checks
 ci-flow: check-floorplan check-place
 	signoff run $(FLOW_PROJECT)/signoff/milonga_rake.toml --early $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: picture
+
+# runs/placed.png is drawn from the placed database
+picture: place
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_TEXT=$(FLOW_WORK)/layout.txt openroad -exit -no_init $(FLOW_PROJECT)/scripts/layout_dump.tcl
+	$${PYTHON_EXE:-python3} $(FLOW_PROJECT)/scripts/layout_picture.py $(FLOW_WORK)/layout.txt $(FLOW_PROJECT)/runs/placed.png

@@ -62,6 +62,9 @@ Slow corner, estimated parasitics, before any timing repair:
      - -8.44
      - 27
 
+The layout picture ``runs/placed.png`` is drawn from this database by ``make picture``
+(``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``).
+
 The worst path runs from the read-step register ``u_smp_read.sample_slot`` through
 six levels of ``sg13g2_buf_1`` fan-out buffers (the kit's fan-out limit of 8 makes
 the resizer build such trees), a sample multiplexer, three more buffer levels and a
