@@ -2,11 +2,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/milonga_rake.toml
 
-.PHONY: all test model-test bench cases check-cases signoff-ci signoff-early signoff ci
+.PHONY: all test model-test bench fourstate cases check-cases signoff-ci
 
 all: test
 
-test: model-test bench
+test: model-test bench fourstate
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -14,11 +14,19 @@ model-test:
 bench:
 	$(PYTHON) scripts/run_bench.py
 
+# no control output unknown after reset, in a four-state simulator
+fourstate:
+	scripts/run_fourstate.sh
+
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
 # generated cases must match their generator
-check-cases:
+check-# no control output unknown after reset, in a four-state simulator
+fourstate:
+	scripts/run_fourstate.sh
+
+cases:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
 	diff -r tests/cases build/cases
