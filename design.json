@@ -30,6 +30,7 @@
       "+test=reset_smp",
       "+test=reset_core",
       "+test=reset_mac",
+      "+test=reset_mac +stall",
       "+test=reset_ring",
       "+test=reset_all",
       "+test=overrun"

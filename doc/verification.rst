@@ -15,7 +15,8 @@ Testbench
 
 Every clock runs at its functional period with a random phase. ``clk_core`` takes
 its period from ``+period_ns``, which the sign-off appends to every run. ``scan_en``,
-``test_mode`` and ``scan_in`` are held low.
+``test_mode`` and ``scan_in`` are held low, except in the stall run, which stops
+``clk_mac`` for a while and raises ``test_mode`` in one block (see Runs).
 
 At the start all four reset pins fall 1 ns into the run, so that every
 asynchronous reset sees an edge, and stay low for 300 ns. Outputs are not judged
@@ -47,6 +48,13 @@ Checks
    * - ``dec_valid`` is low at the first three ``clk_mac`` edges after ``rst_mac_n``
        rises
      - interface, First access after each reset
+   * - a codeword that reaches the output FIFO at the first or second ``clk_core``
+       edge after ``rst_mac_n`` rises is dropped, and one that reaches it at the
+       fourth edge is delivered
+     - specification, Clocks, modes and resets and Reset of clk_mac alone
+   * - after a ``rst_mac_n`` pulse with ``test_mode`` high and ``clk_mac`` stopped, no
+       codeword leaves that was not decided after the reset
+     - specification, Clocks, modes and resets and Reset of clk_mac alone
    * - no codeword comes before the first seed commit after a core reset (assertion)
      - specification, Seeding
    * - ``dec_data`` and ``dec_quality`` hold their value while ``dec_valid`` is low,
@@ -70,7 +78,8 @@ set becomes empty. A restart family allows the full stream to end after any
 number of codewords and go on with the restart stream of a symbol no lower than
 that number. After a sample reset or a reset of all domains, the packet B stream
 follows a prefix of packet A. After a ``rst_mac_n`` pulse the next codeword may skip up
-to eight codewords forward, never back.
+to eight codewords forward, never back. In the stall run the number of dropped
+codewords is known, and the next codeword must be the one right after them.
 
 The event symbol is also bounded by the time of the event, because a symbol cannot
 start before its last finger sample has been sent and a delivered codeword was
@@ -92,7 +101,7 @@ most two chips, and the bounds allow three.
      - first symbol not ready, under the old delays, 8 ``clk_ring`` cycles after
        the update edge
    * - ring reset
-     - codewords delivered before the pin falls
+     - codewords delivered before the pin rises
      - first symbol not ready, under the old delays, 16 ``clk_ring`` cycles after
        the release
    * - core reset
@@ -176,8 +185,20 @@ Runs
        three edges after
      - Reset of clk_mac alone
      - repeated codewords after a FIFO side reset
+   * - ``reset_mac,stall``
+     - the ``reset_mac`` case in blocks of 11 symbols, each sent with ``clk_mac``
+       stopped until the FIFO is full and a decision waits. The first block
+       restarts ``clk_mac`` at 1.9 ns to time that decision. The next two release a
+       ``rst_mac_n`` pulse so that the waiting codeword meets the second and the
+       fourth ``clk_core`` edge after the pin rises. The last resets with
+       ``test_mode`` high and ``clk_mac`` stopped throughout.
+     - exact number of codewords dropped by each reset, no codeword from a stale
+       FIFO pointer
+     - Reset of clk_mac alone, Output
+     -
    * - ``reset_ring``
-     - eight ``rst_ring_n`` pulses of 120 ns, 0 to 7 cycles after an update, with
+     - an update, then a ``rst_ring_n`` pulse of 4 us once that transfer has
+       landed, then eight pulses of 120 ns, 0 to 7 cycles after an update, with
        shifts and an update while low, each followed by a reload from the fourth
        edge
      - codewords, switch to the ring reset values within its bounds, reset values on
@@ -200,6 +221,55 @@ Runs
 The overrun run holds bank 0 long enough for the core to fall more than 160 chips
 behind, about 185 chips, but short of the 225 chips after which the samples of the
 symbol waiting for its snapshot would be overwritten.
+
+The stall run is the one run that leaves the clock and ``test_mode`` settings of
+`Testbench`_. Its samples stop between blocks, so the chip count stands still
+while ``clk_mac`` is stopped and the core cannot overrun. With the FIFO full, four
+codewords sit in the FIFO, the next one waits at its input and the decision after
+that waits to start. A reset empties the FIFO at once and takes the codeword at
+its input at the first ``clk_core`` edge. The waiting decision then reaches the FIFO
+after the time measured in the first block (21 cycles), so the release is placed
+in whole ``clk_core`` cycles from that edge.
+
+Surviving mutants
+-----------------
+
+Six mutants of the sign-off's draw passed the earlier runs. The stall run and the
+long ring reset catch three of them, and the other three cannot change any output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - result
+   * - ``u_core_mac_reset.first_stage`` stuck at 1
+     - caught by ``reset_mac,stall``. The core side of the FIFO leaves the reset one
+       ``clk_core`` edge early and keeps the codeword that meets the second edge.
+   * - ``u_out.u_write_gray_sync.first_stage`` never reset
+     - caught by ``reset_mac,stall``, in its ``test_mode`` block. In functional mode
+       the release of ``rst_mac_n`` takes two ``clk_mac`` edges, and the first of them
+       reloads the stage, so at most a codeword leaves one ``clk_mac`` cycle earlier,
+       which the specification allows.
+   * - ``u_ring.u_request_sync.data_sync`` never reset
+     - caught by ``reset_ring``. With the request toggle high and acknowledged, the
+       reset clears the acknowledge but not the synchronized request, so the core
+       loads the shadow register, already at the reset values, as soon as the pin
+       falls. The long reset lets codewords of the new values leave before the
+       release.
+   * - ``u_regen`` shift term ``~recent_valid[0] | recent_has_second[0]`` stuck at 1
+     - no output can differ. The shift of symbol ``k`` also waits until pass 2 of
+       ``k-1`` reads its last chip. That pass can only begin once the decision of
+       ``k-2`` has started, and the decision takes 19 cycles while the reads before
+       the last chip take at least 28, so the term is always true when the others
+       are. A probe of this case in a copy of the RTL did not fire in any run.
+   * - ``u_regen.recent_has_second`` set without ``second_valid``
+     - no output can differ. The flag only feeds the term above, and raising it
+       earlier cannot change a shift that the other terms already decide.
+   * - ``u_smp_read.first_owned`` never reset
+     - no output can differ. The flag only qualifies ``first_done``, and ``u_fwht1``
+       is cleared by the same reset, so no ``first_done`` can come before a
+       ``first_start``, which sets the flag in any case.
 
 Running the bench
 -----------------

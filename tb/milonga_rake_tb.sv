@@ -20,6 +20,8 @@ module milonga_rake_tb;
   localparam realtime CORE_RESET_LENGTH = 120.0;
   localparam realtime MAC_RESET_LENGTH = 75.0;
   localparam realtime RING_RESET_LENGTH = 120.0;
+  localparam realtime LONG_RING_RESET = 4000.0;
+  localparam realtime FAST_MAC_PERIOD = 1.9;
   localparam realtime QUIET = 6000.0;
 
   localparam real LATENCY_LIMIT = 240.0;
@@ -111,13 +113,18 @@ module milonga_rake_tb;
     end
   end
 
+  // clk_mac stops low while mac_running is clear
+  realtime mac_period = MAC_PERIOD;
+  bit mac_running = 1'b1;
+
   initial begin
     #($urandom_range(1, 999) * MAC_PERIOD / 1000.0);
     forever begin
       clk_mac = 1'b1;
-      #(MAC_PERIOD / 2);
+      #(mac_period / 2);
       clk_mac = 1'b0;
-      #(MAC_PERIOD / 2);
+      #(mac_period / 2);
+      wait (mac_running);
     end
   end
 
@@ -452,6 +459,13 @@ module milonga_rake_tb;
     $display("event symbol bounded to %0d .. %0d, %0d candidate states left", low, high, live_cand.size());
     if (live_cand.size() == 0)
       fail($sformatf("no candidate with its event symbol in %0d .. %0d matches the codewords so far", low, high));
+  endfunction
+
+  function automatic void skip_exactly(input int count);
+    foreach (live_pos[i]) begin
+      $display("%s codewords %0d to %0d dropped", describe(live_cand[i]), live_pos[i], live_pos[i] + count - 1);
+      live_pos[i] += count;
+    end
   endfunction
 
   // output monitor
@@ -913,13 +927,139 @@ module milonga_rake_tb;
     join
   endtask
 
+  // output FIFO held full by a stopped clk_mac
+
+  task automatic stop_mac_clock();
+    mac_running = 1'b0;
+    #(2 * mac_period);
+  endtask
+
+  task automatic start_mac_clock(input realtime period);
+    mac_period = period;
+    mac_running = 1'b1;
+  endtask
+
+  task automatic wait_quiet();
+    int seen;
+    do begin
+      seen = delivered;
+      #(4 * FRAME);
+    end while (delivered != seen);
+  endtask
+
+  // with the four entries full, the next codeword waits at the FIFO input and the
+  // decision after it waits for the decision unit
+  task automatic fill_stalled(output int stalled_at);
+    stop_mac_clock();
+    stalled_at = delivered;
+    send_samples(1'b0, 16 * 11, 1'b0);
+    #(4 * FRAME);
+    if (delivered != stalled_at)
+      fail($sformatf("%0d codewords left with clk_mac stopped", delivered - stalled_at));
+  endtask
+
+  // the codeword at the FIFO input leaves at the first clk_core edge of the reset,
+  // and the waiting decision then reaches the FIFO a measured number of cycles later
+  task automatic mac_reset_against_decision(input int edges_before, input int dropped, input bit bypass);
+    if ((edges_before + 1) * core_period < MAC_RESET_LENGTH)
+      fail($sformatf("a rst_mac_n pulse of %0d clk_core cycles is below the minimum length", edges_before + 1));
+    test_mode = bypass;
+    wait_edges(CORE, 1);
+    #1;
+    rst_mac_n = 1'b0;
+    outputs_known = 1'b0;
+    wait_edges(CORE, 1);
+    wait_edges(CORE, edges_before);
+    #1;
+    rst_mac_n = 1'b1;
+    skip_exactly(dropped);
+  endtask
+
+  task automatic run_mac_stall();
+    int stalled_at;
+    int decision_cycles;
+    int pointer_base;
+    int shortest;
+    setup();
+
+    // decision time after the FIFO input frees, seen through a fast clk_mac
+    fill_stalled(stalled_at);
+    start_mac_clock(FAST_MAC_PERIOD);
+    wait (delivered >= stalled_at + 6);
+    decision_cycles = int'($floor((arrival[stalled_at + 5] - arrival[stalled_at + 4]) / core_period + 0.5));
+    $display("the waiting decision reaches the FIFO %0d clk_core cycles after the one before it", decision_cycles);
+    if (decision_cycles < 19)
+      fail($sformatf("a decision took %0d clk_core cycles, the decision unit needs 19", decision_cycles));
+    start_mac_clock(MAC_PERIOD);
+    wait_quiet();
+
+    // release just before the second clk_core edge ahead of that codeword, which
+    // the core must still drop
+    fill_stalled(stalled_at);
+    mac_reset_against_decision(decision_cycles - 2, 6, 1'b0);
+    start_mac_clock(MAC_PERIOD);
+    wait_quiet();
+
+    // release before the fourth edge ahead of it, which the core must take
+    fill_stalled(stalled_at);
+    mac_reset_against_decision(decision_cycles - 4, 5, 1'b0);
+    pointer_base = stalled_at;
+    start_mac_clock(MAC_PERIOD);
+    wait_quiet();
+
+    // with the synchronizers bypassed and clk_mac stopped through the reset, the read
+    // side must come out empty. The write pointer is moved off zero first, because a
+    // stale pointer of zero could not be told from a cleared one.
+    while ((delivered - pointer_base) % 8 == 0) begin
+      send_samples(1'b0, 16, 1'b0);
+      wait_quiet();
+    end
+    shortest = int'($ceil(MAC_RESET_LENGTH / core_period)) - 1;
+    if (decision_cycles < shortest + 4)
+      fail($sformatf("the waiting decision comes %0d cycles after the reset, too soon to release before it",
+                     decision_cycles));
+    fill_stalled(stalled_at);
+    mac_reset_against_decision(shortest, 5, 1'b1);
+    start_mac_clock(FAST_MAC_PERIOD);
+    wait_edges(MAC, 4);
+    wait_edges(CORE, 4);
+    #1;
+    test_mode = 1'b0;
+    start_mac_clock(MAC_PERIOD);
+
+    send_samples(1'b0, 2 * chips_a - next_word, 1'b0);
+  endtask
+
   task automatic run_reset_ring();
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
       begin
         wait (delivered >= 25);
+
+        // a second update leaves the request toggle high and acknowledged, then a
+        // reset of several frames, so that codewords leave while the ring is in reset
+        wait_edges(RING, 1);
+        #1;
+        ring_update_pulse();
+        wait_edges(RING, 8);
+        #1;
+        rst_ring_n = 1'b0;
+        #(LONG_RING_RESET);
+        rst_ring_n = 1'b1;
+        ring_release_time = $realtime;
         pending_low = delivered;
+        $display("ring reset of %0.0f ns released with %0d codewords out", LONG_RING_RESET, pending_low);
+        fork
+          begin
+            #(ring_release_time + 16 * RING_PERIOD - $realtime);
+            narrow(pending_low, first_unready(chips_sent, delay_a));
+          end
+        join_none
+        wait_edges(RING, 3);
+        #1;
+        ring_load(RING_RESET, RING_RESET);
+
         for (int pulse = 0; pulse < 8; pulse++) begin
           // resend what the ring holds, then reset it a few cycles into the transfer
           wait_edges(RING, 1);
@@ -928,13 +1068,6 @@ module milonga_rake_tb;
           wait_edges(RING, pulse);
           #1;
           ring_reset_pulse();
-          if (pulse == 0)
-            fork
-              begin
-                #(ring_release_time + 16 * RING_PERIOD - $realtime);
-                narrow(pending_low, first_unready(chips_sent, delay_a));
-              end
-            join_none
           ring_load(RING_RESET, RING_RESET);
         end
       end
@@ -1146,7 +1279,7 @@ module milonga_rake_tb;
         "ring_update": run_ring_update();
         "reset_smp": run_reset_smp();
         "reset_core": run_reset_core();
-        "reset_mac": run_reset_mac();
+        "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
         "reset_ring": run_reset_ring();
         "reset_all": run_reset_all();
         default: run_overrun();
