@@ -52,3 +52,12 @@ ci-flow: check-floorplan check-place
 picture: place
 	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_TEXT=$(FLOW_WORK)/layout.txt openroad -exit -no_init $(FLOW_PROJECT)/scripts/layout_dump.tcl
 	$${PYTHON_EXE:-python3} $(FLOW_PROJECT)/scripts/layout_picture.py $(FLOW_WORK)/layout.txt $(FLOW_PROJECT)/runs/placed.png
+
+.PHONY: place-timing
+
+# placed slow-corner timing before and after a setup repair, as the placement target is judged
+place-timing: place
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc TIMED_ODB=$(FLOW_RESULTS)/3_place_timed.odb \
+	STDCELL_SLOW_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SRAM_SLOW_LIBS="$(foreach sram,2P_256x32 1P_256x64 1P_256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)" \
+	FLOW_HOME=$(FLOW_HOME) openroad -exit -threads $(FLOW_THREADS) $(FLOW_PROJECT)/flow/place_timing.tcl 2>&1 | tee $(FLOW_WORK)/place_timing.log

@@ -62,6 +62,12 @@ Slow corner, estimated parasitics, before any timing repair:
      - -8.44
      - 27
 
+A setup repair of the placed database with legalization (``make place-timing``)
+brought the worst slack from -13.00 to -5.84 ns (TNS -14,453 to -11,576 ns). What
+remained was led by the reset's fan-out to the regenerator's registers (-1.55 ns of
+recovery through nine levels of buffers) and by the datapath groups above, so
+repair alone cannot reach the target.
+
 The layout picture ``runs/placed.png`` is drawn from this database by ``make picture``
 (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``).
 
