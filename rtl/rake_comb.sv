@@ -62,13 +62,24 @@ module rake_comb #(
   logic                                     unit_clock;
   logic [7:0]                               chip_clock;
   logic                                     sample_phase;
-  logic [3:0][FINGERS-1:0][23:0]            slot_taps;
+  logic [2:0]                               slot_hot;
+  logic [FINGERS-1:0][3:0]                  antenna_hot;
+  logic [FINGERS-1:0][2:0][3:0]             tap_hot;
+  logic [3:0][15:0]                         phase_sample;
+  logic [FINGERS-1:0][15:0]                 select_sample_next;
+  logic [FINGERS-1:0][11:0]                 select_interference_i_next;
+  logic [FINGERS-1:0][11:0]                 select_interference_q_next;
+  logic [FINGERS-1:0][15:0]                 select_sample;
+  logic [FINGERS-1:0][11:0]                 select_interference_i;
+  logic [FINGERS-1:0][11:0]                 select_interference_q;
+  logic [FINGERS-1:0][2:0][3:0]             select_tap;
+  logic [FINGERS-1:0][23:0]                 input_tap;
+  logic                                     select_valid;
+  logic [2:0]                               select_chip;
+  logic [SUB_BITS-1:0]                      select_sub;
+  logic [1:0]                               select_slot;
   logic [FINGERS-1:0][7:0]                  input_i;
   logic [FINGERS-1:0][7:0]                  input_q;
-  logic [FINGERS-1:0][11:0]                 input_tap_i;
-  logic [FINGERS-1:0][11:0]                 input_tap_q;
-  logic [3:0][7:0]                          clean_i;
-  logic [3:0][7:0]                          clean_q;
   logic [FINGERS-1:0][11:0]                 tap_i;
   logic [FINGERS-1:0][11:0]                 tap_q;
   logic [FINGERS-1:0][20:0]                 product_i;
@@ -95,7 +106,7 @@ module rake_comb #(
   logic                                     pending;
   logic                                     busy;
 
-  assign busy = sample_valid | finger_valid | product_valid | sum_valid | total_valid | accumulator_valid;
+  assign busy = sample_valid | select_valid | finger_valid | product_valid | sum_valid | total_valid | accumulator_valid;
   assign idle = ~busy & ~pending;
 
   rake_clock_gate u_unit_gate (
@@ -105,38 +116,76 @@ module rake_comb #(
     .gated_clock (unit_clock)
   );
 
-  // interference removal
+  // sample, interference and tap select capture
+  // the taps are picked a cycle after the read with registered one-hot selects, which is safe because a slot
+  // is loaded again only after its symbol has been decided
   assign sample_phase = context_phase[sample_slot];
-  assign slot_taps = context_taps[sample_slot];
 
-  for (genvar antenna = 0; antenna < 4; antenna++) begin : u_clean
-    logic [15:0] sample;
-
-    assign sample = sample_phase ? sample_word[antenna][31:16] : sample_word[antenna][15:0];
-    assign clean_i[antenna] = saturate_8(13'(signed'(sample[7:0])) - 13'(signed'(interference_i[antenna])));
-    assign clean_q[antenna] = saturate_8(13'(signed'(sample[15:8])) - 13'(signed'(interference_q[antenna])));
+  for (genvar slot = 0; slot < 3; slot++) begin : u_slot_hot
+    assign slot_hot[slot] = sample_slot == 2'(slot);
   end
 
-  // finger inputs
-  // at more than four fingers some units have no antenna in a step and multiply zero
-  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_input
-    logic [3:0][23:0] column;
-    logic [1:0]       antenna;
-    logic             present;
-    logic [23:0]      tap;
-
-    for (genvar row = 0; row < 4; row++) begin : u_row
-      assign column[row] = slot_taps[row][finger];
+  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_select
+    for (genvar antenna = 0; antenna < 4; antenna++) begin : u_antenna
+      assign antenna_hot[finger][antenna] = antenna_of(sample_sub, finger) == antenna;
     end
 
-    assign present = antenna_of(sample_sub, finger) < 4;
-    assign antenna = 2'(antenna_of(sample_sub, finger));
-    assign tap = column[antenna];
+    for (genvar slot = 0; slot < 3; slot++) begin : u_slot
+      for (genvar antenna = 0; antenna < 4; antenna++) begin : u_antenna
+        assign tap_hot[finger][slot][antenna] = slot_hot[slot] & antenna_hot[finger][antenna];
+      end
+    end
+  end
 
-    assign input_i[finger] = present ? clean_i[antenna] : '0;
-    assign input_q[finger] = present ? clean_q[antenna] : '0;
-    assign input_tap_i[finger] = present ? tap[11:0] : '0;
-    assign input_tap_q[finger] = present ? tap[23:12] : '0;
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : u_sample
+    assign phase_sample[antenna] = sample_phase ? sample_word[antenna][31:16] : sample_word[antenna][15:0];
+  end
+
+  // at more than four fingers some units have no antenna in a step and multiply zero
+  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_input
+    always_comb begin
+      select_sample_next[finger] = '0;
+      select_interference_i_next[finger] = '0;
+      select_interference_q_next[finger] = '0;
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        select_sample_next[finger] = select_sample_next[finger] | ({16{antenna_hot[finger][antenna]}} & phase_sample[antenna]);
+        select_interference_i_next[finger] = select_interference_i_next[finger]
+                                           | ({12{antenna_hot[finger][antenna]}} & interference_i[antenna]);
+        select_interference_q_next[finger] = select_interference_q_next[finger]
+                                           | ({12{antenna_hot[finger][antenna]}} & interference_q[antenna]);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      select_sample <= '0;
+      select_interference_i <= '0;
+      select_interference_q <= '0;
+      select_tap <= '0;
+    end else begin
+      select_sample <= select_sample_next;
+      select_interference_i <= select_interference_i_next;
+      select_interference_q <= select_interference_q_next;
+      select_tap <= tap_hot;
+    end
+  end
+
+  // interference removal
+  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_clean
+    assign input_i[finger] = saturate_8(13'(signed'(select_sample[finger][7:0])) - 13'(signed'(select_interference_i[finger])));
+    assign input_q[finger] = saturate_8(13'(signed'(select_sample[finger][15:8])) - 13'(signed'(select_interference_q[finger])));
+  end
+
+  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_tap
+    always_comb begin
+      input_tap[finger] = '0;
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          input_tap[finger] = input_tap[finger] | ({24{select_tap[finger][slot][antenna]}} & context_taps[slot][antenna][finger]);
+        end
+      end
+    end
   end
 
   always_ff @(posedge unit_clock or negedge reset_n) begin
@@ -148,8 +197,10 @@ module rake_comb #(
     end else begin
       finger_i <= input_i;
       finger_q <= input_q;
-      tap_i <= input_tap_i;
-      tap_q <= input_tap_q;
+      for (int finger = 0; finger < FINGERS; finger++) begin
+        tap_i[finger] <= input_tap[finger][11:0];
+        tap_q[finger] <= input_tap[finger][23:12];
+      end
     end
   end
 
@@ -232,6 +283,10 @@ module rake_comb #(
   // step tags
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      select_valid <= 1'b0;
+      select_chip <= '0;
+      select_sub <= '0;
+      select_slot <= '0;
       finger_valid <= 1'b0;
       finger_chip <= '0;
       finger_sub <= '0;
@@ -249,10 +304,14 @@ module rake_comb #(
       accumulator_chip <= '0;
       accumulator_sub <= '0;
     end else begin
-      finger_valid <= sample_valid & ~flush;
-      finger_chip <= sample_chip;
-      finger_sub <= sample_sub;
-      finger_slot <= sample_slot;
+      select_valid <= sample_valid & ~flush;
+      select_chip <= sample_chip;
+      select_sub <= sample_sub;
+      select_slot <= sample_slot;
+      finger_valid <= select_valid & ~flush;
+      finger_chip <= select_chip;
+      finger_sub <= select_sub;
+      finger_slot <= select_slot;
       product_valid <= finger_valid & ~flush;
       product_chip <= finger_chip;
       product_sub <= finger_sub;

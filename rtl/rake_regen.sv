@@ -57,14 +57,12 @@ module rake_regen #(
   endfunction
 
   // tap times chip, as the I and Q parts before negation and the two negation flags
-  function automatic logic [25:0] rotate(input logic [23:0] tap, input logic [1:0] code, input logic enable);
+  // a disabled term has a zero tap, which stays zero when negated
+  function automatic logic [25:0] rotate(input logic [23:0] tap, input logic [1:0] code);
     logic [11:0] part_i;
     logic [11:0] part_q;
     part_i = code[0] ? tap[23:12] : tap[11:0];
     part_q = code[0] ? tap[11:0] : tap[23:12];
-    if (!enable) begin
-      return '0;
-    end
     return {code[1], part_q, code[0] ^ code[1], part_i};
   endfunction
 
@@ -75,6 +73,7 @@ module rake_regen #(
 
   logic                                   pipe_clock;
   logic                                   history_clock;
+  logic                                   shift_clock;
   logic                                   stored_clock;
   logic                                   history_shift;
   logic [1:0]                             shift_pointer;
@@ -100,7 +99,8 @@ module rake_regen #(
   logic [1:0]                             code_slot;
   logic [5:0]                             code_step;
   logic [3:0][FINGERS-1:0][1:0]           code;
-  logic [3:0][FINGERS-1:0]                code_enable;
+  logic [3:0][FINGERS-1:0][2:0]           code_select;
+  logic [3:0][FINGERS-1:0][2:0]           lookup_select;
   logic                                   pair_valid;
   logic                                   pair_stream;
   logic [1:0]                             pair_slot;
@@ -126,7 +126,8 @@ module rake_regen #(
   logic [1:0][1:0]                        recent_slot;
   logic [71:0][1:0]                       line_code;
   logic [71:0]                            line_valid;
-  logic [FINGERS-1:0][5:0]                issue_delays;
+  logic [FINGERS-1:0][5:0]                stream_delays;
+  logic [FINGERS-1:0][5:0]                write_delays;
   logic [3:0][FINGERS-1:0][1:0]           lookup_code;
   logic [3:0][FINGERS-1:0]                lookup_enable;
   logic [3:0][FINGERS-1:0][23:0]          code_taps;
@@ -158,6 +159,26 @@ module rake_regen #(
   assign shift_valid = history_shift;
   assign shift_slot = shift_pointer;
 
+  // the shifted registers take the shift only through their clock gate, to keep the wide shift enable off their inputs
+  rake_clock_gate u_shift_gate (
+    .clock       (clock),
+    .enable      (history_shift),
+    .scan_en     (scan_en),
+    .gated_clock (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      older_code <= '0;
+      recent_first <= '0;
+      recent_slot <= '0;
+    end else begin
+      older_code <= {recent_second[0], older_code[6:1]};
+      recent_first <= {context_chips[shift_pointer], recent_first[1]};
+      recent_slot <= {shift_pointer, recent_slot[1]};
+    end
+  end
+
   rake_clock_gate u_history_gate (
     .clock       (clock),
     .enable      (history_shift | second_valid),
@@ -167,15 +188,9 @@ module rake_regen #(
 
   always_ff @(posedge history_clock or negedge reset_n) begin
     if (!reset_n) begin
-      older_code <= '0;
-      recent_first <= '0;
       recent_second <= '0;
-      recent_slot <= '0;
     end else if (history_shift) begin
-      older_code <= {recent_second[0], older_code[6:1]};
-      recent_first <= {context_chips[shift_pointer], recent_first[1]};
       recent_second <= {recent_second[1], recent_second[1]};
-      recent_slot <= {shift_pointer, recent_slot[1]};
     end else begin
       if (recent_slot[0] == second_slot) begin
         recent_second[0] <= second_chips;
@@ -249,27 +264,33 @@ module rake_regen #(
   end
 
   // term indices on the history line
+  // the stream and the write job each get their own index logic, so that the stream flag only picks the results
   assign issue_valid = stream_valid | write_active;
   assign issue_stream = stream_valid;
   assign issue_slot = stream_valid ? stream_slot : write_slot;
   assign issue_chip = stream_valid ? stream_chip : write_chip;
   assign issue_sub = stream_valid ? stream_sub : write_sub;
-  assign issue_delays = context_delays[issue_slot];
+  assign stream_delays = context_delays[stream_slot];
+  assign write_delays = context_delays[write_slot];
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : u_index
-    logic [5:0] own_delay;
+    logic [5:0] stream_own_delay;
+    logic [5:0] write_own_delay;
 
-    assign own_delay = issue_delays[finger_of(issue_sub, antenna)];
+    assign stream_own_delay = stream_delays[finger_of(stream_sub, antenna)];
+    assign write_own_delay = write_delays[finger_of(write_sub, antenna)];
 
     for (genvar finger = 0; finger < FINGERS; finger++) begin : u_term
-      logic signed [8:0] offset;
+      logic signed [8:0] stream_offset;
+      logic signed [8:0] write_offset;
 
-      assign offset = 9'(issue_chip) + 9'(own_delay) - 9'(issue_delays[finger]);
+      assign stream_offset = 9'(stream_chip) + 9'(stream_own_delay) - 9'(stream_delays[finger]);
+      assign write_offset = 9'(write_chip) + 9'(write_own_delay) - 9'(write_delays[finger]);
 
       // the line ends with the newest decided symbol, which for the stream is the one before the target
-      assign issue_index[antenna][finger] = issue_stream ? 7'(offset + 9'sd72) : 7'(offset + 9'sd64);
-      assign issue_enable[antenna][finger] = issue_stream ? (offset < 0)
-                                           : (offset <= 9'sd7) & (own_delay != issue_delays[finger]);
+      assign issue_index[antenna][finger] = issue_stream ? 7'(stream_offset + 9'sd72) : 7'(write_offset + 9'sd64);
+      assign issue_enable[antenna][finger] = issue_stream ? (stream_offset < 0)
+                                           : (write_offset <= 9'sd7) & (write_own_delay != write_delays[finger]);
     end
   end
 
@@ -288,7 +309,7 @@ module rake_regen #(
       index_slot <= '0;
       index_step <= '0;
       code <= '0;
-      code_enable <= '0;
+      code_select <= '0;
       code_stream <= 1'b0;
       code_slot <= '0;
       code_step <= '0;
@@ -311,7 +332,7 @@ module rake_regen #(
       index_step <= step_of(issue_chip, issue_sub);
 
       code <= lookup_code;
-      code_enable <= lookup_enable;
+      code_select <= lookup_select;
       code_stream <= index_stream;
       code_slot <= index_slot;
       code_step <= index_step;
@@ -339,17 +360,28 @@ module rake_regen #(
       assign position = index[antenna][finger];
       assign lookup_code[antenna][finger] = line_code[position];
       assign lookup_enable[antenna][finger] = index_enable[antenna][finger] & line_valid[position];
+
+      for (genvar slot = 0; slot < 3; slot++) begin : u_slot
+        assign lookup_select[antenna][finger][slot] = lookup_enable[antenna][finger] & (index_slot == 2'(slot));
+      end
     end
   end
 
   // rotated taps, summed in pairs
-  assign code_taps = context_taps[code_slot];
-
+  // every term has its own registered slot select, gated by its enable, so that no select drives more than one tap
   for (genvar antenna = 0; antenna < 4; antenna++) begin : u_sum
     logic [FINGERS-1:0][25:0] term;
 
     for (genvar finger = 0; finger < FINGERS; finger++) begin : u_term
-      assign term[finger] = rotate(code_taps[antenna][finger], code[antenna][finger], code_enable[antenna][finger]);
+      always_comb begin
+        code_taps[antenna][finger] = '0;
+        for (int slot = 0; slot < 3; slot++) begin
+          code_taps[antenna][finger] = code_taps[antenna][finger]
+                                     | ({24{code_select[antenna][finger][slot]}} & context_taps[slot][antenna][finger]);
+        end
+      end
+
+      assign term[finger] = rotate(code_taps[antenna][finger], code[antenna][finger]);
     end
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : u_pair

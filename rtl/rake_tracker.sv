@@ -45,78 +45,104 @@ module rake_tracker #(
   logic [1:0]                                   track_slot;
   logic [1:0]                                   later_slot;
   logic                                         parity;
+  logic [2:0]                                   track_hot;
+  logic [FINGERS-1:0]                           update_finger_hot;
   logic [7:0][1:0]                              slot_chips;
   logic [1:0]                                   turn;
   logic [FINGERS-1:0][11:0]                     sum_i;
   logic [FINGERS-1:0][11:0]                     sum_q;
-  logic [FINGERS-1:0]                           enable;
-  logic [FINGERS-1:0][1:0]                      target;
+  logic                                         turn_clock;
+  logic                                         turn_valid;
+  logic [FINGERS-1:0][1:0][3:0]                 write;
   logic [FINGERS-1:0][1:0][3:0][11:0]           finger_view_i;
   logic [FINGERS-1:0][1:0][3:0][11:0]           finger_view_q;
   logic [3:0][FINGERS-1:0][1:0][11:0]           antenna_view_i;
   logic [3:0][FINGERS-1:0][1:0][11:0]           antenna_view_q;
   logic                                         update_parity;
-  logic [3:0][FINGERS-1:0][23:0]                update_taps;
   logic [3:0]                                   update_step;
-  logic [3:0][13:0]                             error_step_i;
-  logic [3:0][13:0]                             error_step_q;
-  logic [3:0][13:0]                             error_difference_i;
-  logic [3:0][13:0]                             error_difference_q;
+  logic [3:0][11:0]                             error_now_i;
+  logic [3:0][11:0]                             error_now_q;
+  logic [3:0][23:0]                             update_tap;
+  logic [3:0][11:0]                             error_held_i;
+  logic [3:0][11:0]                             error_held_q;
+  logic [3:0][23:0]                             tap_held;
   logic [3:0][13:0]                             step_i;
   logic [3:0][13:0]                             step_q;
   logic                                         delta_clock;
 
   // correlation with the first-pass chips, two sets by symbol parity
+  // the rotation and the set selects are registered first, which delays each accumulation by a cycle
   assign parity = context_parity[finger_slot];
   assign slot_chips = context_chips[finger_slot];
   assign turn = 2'd0 - slot_chips[finger_chip];
 
+  rake_clock_gate u_turn_gate (
+    .clock       (clock),
+    .enable      (finger_valid | turn_valid),
+    .scan_en     (scan_en),
+    .gated_clock (turn_clock)
+  );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      turn_valid <= 1'b0;
+    end else begin
+      turn_valid <= finger_valid;
+    end
+  end
+
   for (genvar finger = 0; finger < FINGERS; finger++) begin : u_accumulate
-    logic signed [8:0]  sample_i;
-    logic signed [8:0]  sample_q;
-    logic signed [8:0]  turned_i;
-    logic signed [8:0]  turned_q;
-    logic [3:0][11:0]   set_i;
-    logic [3:0][11:0]   set_q;
-    logic [1:0]         antenna;
-    logic               present;
-    logic [11:0]        previous_i;
-    logic [11:0]        previous_q;
+    logic [3:0]       antenna_hot;
+    logic [1:0][3:0]  write_next;
+    logic [1:0][3:0]  select_next;
+    logic [1:0][3:0]  select;
+    logic [8:0]       operand_i;
+    logic [8:0]       operand_q;
+    logic             negate_i;
+    logic             negate_q;
+    logic [11:0]      previous_i;
+    logic [11:0]      previous_q;
 
-    assign sample_i = 9'(signed'(finger_i[finger]));
-    assign sample_q = 9'(signed'(finger_q[finger]));
-
-    always_comb begin
-      case (turn)
-        2'd0: begin
-          turned_i = sample_i;
-          turned_q = sample_q;
-        end
-        2'd1: begin
-          turned_i = -sample_q;
-          turned_q = sample_i;
-        end
-        2'd2: begin
-          turned_i = -sample_i;
-          turned_q = -sample_q;
-        end
-        default: begin
-          turned_i = sample_q;
-          turned_q = -sample_i;
-        end
-      endcase
+    for (genvar antenna = 0; antenna < 4; antenna++) begin : u_antenna
+      assign antenna_hot[antenna] = antenna_of(finger_sub, finger) == antenna;
+      for (genvar set = 0; set < 2; set++) begin : u_set
+        assign write_next[set][antenna] = finger_valid & antenna_hot[antenna] & (parity == 1'(set));
+        assign select_next[set][antenna] = antenna_hot[antenna] & (parity == 1'(set)) & (finger_chip != 3'd0);
+      end
     end
 
-    assign present = antenna_of(finger_sub, finger) < 4;
-    assign antenna = 2'(antenna_of(finger_sub, finger));
-    assign set_i = finger_view_i[finger][parity];
-    assign set_q = finger_view_q[finger][parity];
-    assign previous_i = (finger_chip == 3'd0) ? '0 : set_i[antenna];
-    assign previous_q = (finger_chip == 3'd0) ? '0 : set_q[antenna];
-    assign sum_i[finger] = previous_i + 12'(turned_i);
-    assign sum_q[finger] = previous_q + 12'(turned_q);
-    assign enable[finger] = finger_valid & present;
-    assign target[finger] = antenna;
+    always_ff @(posedge turn_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        write[finger] <= '0;
+        select <= '0;
+        operand_i <= '0;
+        operand_q <= '0;
+        negate_i <= 1'b0;
+        negate_q <= 1'b0;
+      end else begin
+        write[finger] <= write_next;
+        select <= select_next;
+        operand_i <= 9'(signed'(turn[0] ? finger_q[finger] : finger_i[finger]));
+        operand_q <= 9'(signed'(turn[0] ? finger_i[finger] : finger_q[finger]));
+        negate_i <= turn[0] ^ turn[1];
+        negate_q <= turn[1];
+      end
+    end
+
+    always_comb begin
+      previous_i = '0;
+      previous_q = '0;
+      for (int set = 0; set < 2; set++) begin
+        for (int row = 0; row < 4; row++) begin
+          previous_i = previous_i | ({12{select[set][row]}} & finger_view_i[finger][set][row]);
+          previous_q = previous_q | ({12{select[set][row]}} & finger_view_q[finger][set][row]);
+        end
+      end
+    end
+
+    // a negated sample enters inverted, with its carry
+    assign sum_i[finger] = previous_i + 12'(signed'(operand_i ^ {9{negate_i}})) + 12'(negate_i);
+    assign sum_q[finger] = previous_q + 12'(signed'(operand_q ^ {9{negate_q}})) + 12'(negate_q);
   end
 
   for (genvar set = 0; set < 2; set++) begin : u_set
@@ -128,7 +154,7 @@ module rake_tracker #(
 
         rake_clock_gate u_gate (
           .clock       (clock),
-          .enable      (enable[finger] & (parity == 1'(set)) & (target[finger] == 2'(antenna))),
+          .enable      (write[finger][set][antenna]),
           .scan_en     (scan_en),
           .gated_clock (error_clock)
         );
@@ -183,43 +209,55 @@ module rake_tracker #(
     .gated_clock (delta_clock)
   );
 
-  assign update_taps = context_taps[track_slot];
+  for (genvar slot = 0; slot < 3; slot++) begin : u_track_hot
+    assign track_hot[slot] = track_slot == 2'(slot);
+  end
+
+  for (genvar finger = 0; finger < FINGERS; finger++) begin : u_update_hot
+    assign update_finger_hot[finger] = update_finger == FINGER_BITS'(finger);
+  end
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : u_delta
-    logic [1:0][11:0]           finger_i_sets;
-    logic [1:0][11:0]           finger_q_sets;
-    logic [11:0]                error_now_i;
-    logic [11:0]                error_now_q;
-    logic [FINGERS-1:0][23:0]   antenna_taps;
-    logic [23:0]                tap;
-    logic signed [13:0]         difference_i;
-    logic signed [13:0]         difference_q;
+    logic signed [13:0] difference_i;
+    logic signed [13:0] difference_q;
 
-    assign finger_i_sets = antenna_view_i[antenna][update_finger];
-    assign finger_q_sets = antenna_view_q[antenna][update_finger];
-    assign error_now_i = finger_i_sets[update_parity];
-    assign error_now_q = finger_q_sets[update_parity];
-    assign antenna_taps = update_taps[antenna];
-    assign tap = antenna_taps[update_finger];
-    assign difference_i = (14'(signed'(error_now_i)) <<< 1) - 14'(signed'(tap[11:0]));
-    assign difference_q = (14'(signed'(error_now_q)) <<< 1) - 14'(signed'(tap[23:12]));
-    assign error_step_i[antenna] = difference_i;
-    assign error_step_q[antenna] = difference_q;
-    assign step_i[antenna] = signed'(error_difference_i[antenna]) >>> update_step;
-    assign step_q[antenna] = signed'(error_difference_q[antenna]) >>> update_step;
+    always_comb begin
+      error_now_i[antenna] = '0;
+      error_now_q[antenna] = '0;
+      update_tap[antenna] = '0;
+      for (int finger = 0; finger < FINGERS; finger++) begin
+        for (int set = 0; set < 2; set++) begin
+          error_now_i[antenna] = error_now_i[antenna]
+                               | ({12{update_finger_hot[finger] & (update_parity == 1'(set))}} & antenna_view_i[antenna][finger][set]);
+          error_now_q[antenna] = error_now_q[antenna]
+                               | ({12{update_finger_hot[finger] & (update_parity == 1'(set))}} & antenna_view_q[antenna][finger][set]);
+        end
+        for (int slot = 0; slot < 3; slot++) begin
+          update_tap[antenna] = update_tap[antenna]
+                              | ({24{update_finger_hot[finger] & track_hot[slot]}} & context_taps[slot][antenna][finger]);
+        end
+      end
+    end
+
+    assign difference_i = (14'(signed'(error_held_i[antenna])) <<< 1) - 14'(signed'(tap_held[antenna][11:0]));
+    assign difference_q = (14'(signed'(error_held_q[antenna])) <<< 1) - 14'(signed'(tap_held[antenna][23:12]));
+    assign step_i[antenna] = difference_i >>> update_step;
+    assign step_q[antenna] = difference_q >>> update_step;
   end
 
   // the step takes two cycles from the finger number, which the tap controller holds from its read until its write
   always_ff @(posedge delta_clock or negedge reset_n) begin
     if (!reset_n) begin
-      error_difference_i <= '0;
-      error_difference_q <= '0;
+      error_held_i <= '0;
+      error_held_q <= '0;
+      tap_held <= '0;
       update_step <= '0;
       delta_i <= '0;
       delta_q <= '0;
     end else begin
-      error_difference_i <= error_step_i;
-      error_difference_q <= error_step_q;
+      error_held_i <= error_now_i;
+      error_held_q <= error_now_q;
+      tap_held <= update_tap;
       update_step <= context_step[track_slot];
       delta_i <= step_i;
       delta_q <= step_q;
