@@ -530,7 +530,9 @@ of the bound. The testbench measures the figure.
    * - total, against 240
      - 217
 
-At ``F = 5`` the same pattern gives about 245 cycles, over the bound.
+At ``F = 5`` the same pattern gives about 245 cycles, over the bound. The table is
+an estimate from the pipeline depths; the testbench's ``workload`` run measures the
+latency itself.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
