@@ -271,6 +271,12 @@ long ring reset catch three of them, and the other three cannot change any outpu
        is cleared by the same reset, so no ``first_done`` can come before a
        ``first_start``, which sets the flag in any case.
 
+After the pipelining of commit 0042db9 the draw changed. Its survivors are the three
+that cannot change an output above and two new ones, ``u_tracker`` operand
+registers never reset and ``u_regen.index_slot`` never reset. Those two are
+pipeline registers that are written before they are read, but no test or probe has
+shown that yet, so they stand as open survivors.
+
 Running the bench
 -----------------
 
