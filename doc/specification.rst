@@ -682,3 +682,25 @@ configuration by the rules above, bit for bit. Events whose cycle the rules leav
 open (the symbol at which a commit, a configuration or a restart takes effect) are
 given to the testbench as one expected stream per possible symbol, and the
 testbench accepts exactly one of them.
+
+Floorplan
+---------
+
+The die is exactly twice as tall as it is wide, with a uniform margin to the core,
+and is sized so that standard cells and macros fill 52% of the core at the
+floorplan. With the cell area of synthesis (scan flip-flops and tie cells counted,
+970,744 um2 in run ci-2) and the SRAMs' 713,127 um2, the core needs 3,238,214 um2,
+which the floorplan hook rounds to whole rows and sites. That gives a die of
+1300.32 by 2600.64 um with a core margin of 18.7 um, at 52.03%.
+
+The SRAMs stand flush against the east core edge in one column, because none is
+narrower than 596 um. Their pins all lie on one long edge, so they are paired with
+pin edges facing across a logic channel, and each pair's back edges abut across a
+10 um halo. From north to south the column holds the four sample buffers, the two
+tap banks and the two interference banks, beside the west pins they serve. The
+sample, seed and decision pins are on the west edge in the front end's order, the
+ring pins on the north edge and the test pins on the south edge.
+
+The grid has Metal1 rails and vertical TopMetal1 straps, which are the block's
+supply pins, and Metal5 straps over the SRAMs that cross their Metal4 supply pins.
+TopMetal2 is left to the chip grid, and signals use Metal1 to Metal5.
