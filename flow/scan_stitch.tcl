@@ -121,7 +121,7 @@ foreach domain $domain_order {
     lappend order {*}[lrange $group $first $last]
 }
 
-# helpers for new cells and nets
+# new cells and nets
 proc place_beside {inst neighbour} {
     set box [$neighbour getBBox]
     $inst setLocation [$box xMin] [$box yMin]
