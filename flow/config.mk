@@ -36,6 +36,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACE_HALO = 5 5
 export MACRO_CHANNEL_MIN = 40
+# height of the strip along each macro pin edge that stays open to placement: the rest of a channel is a soft blockage
+export MACRO_PIN_STRIP = 60
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

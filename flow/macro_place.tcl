@@ -62,3 +62,23 @@ foreach inst $column {
     $inst setPlacementStatus FIRM
     incr index
 }
+
+# Channel interiors: each channel keeps a strip along both pin edges for the flops, tie cells and hold
+# buffers at the macro pins, and its interior gets a soft placement blockage, which keeps the global
+# placer's logic in the west band while buffers of later repairs may still stand there. Logic placed
+# in two channels on either side of a macro pair is joined by nets that must detour around the column
+# through the west band, since the macros block both vertical layers (run route-2).
+set strip [expr {round($::env(MACRO_PIN_STRIP) * $dbu)}]
+for {set pair 0} {$pair < [llength $column]} {incr pair 2} {
+    set above [[lindex $column $pair] getBBox]
+    set below [[lindex $column [expr {$pair + 1}]] getBBox]
+    set x_min [expr {max([$above xMin], [$below xMin])}]
+    set y_min [expr {[$below yMax] + $strip}]
+    set y_max [expr {[$above yMin] - $strip}]
+    if {$y_max <= $y_min} {
+        utl::error FLW 915 "channel [expr {$pair / 2}] is too low for two pin strips of $::env(MACRO_PIN_STRIP) um"
+    }
+    set blockage [odb::dbBlockage_create $block $x_min $y_min [$core xMax] $y_max]
+    $blockage setSoft
+    utl::info FLW 916 "channel [expr {$pair / 2}]: soft blockage from ([expr {$x_min / double($dbu)}], [expr {$y_min / double($dbu)}]) to ([expr {[$core xMax] / double($dbu)}], [expr {$y_max / double($dbu)}])"
+}

@@ -1,11 +1,14 @@
-# Global routing capacity: signals and clocks on Metal2 to Metal5. Metal2 carries the
-# cells' pin access and Metal3 the short hops between rows, so both keep more spare
-# tracks for the detailed router than the long-haul layers above them.
+# Global routing capacity: signals and clocks on Metal2 to Metal5. The SRAM column blocks both vertical
+# layers over most of the core width, so every net between the north and the south of the block crosses
+# the macro rows in the west band, whose vertical tracks decide routability: Metal2 and Metal4 keep only
+# what the detailed router needs for pin access and spacing. With 0.65 on Metal2 and 0.15 on Metal4, ten
+# rounds left 8,723 overflowing tiles; with 0.25 and 0.05 they left 475, all over the widest macro row
+# (run route-2).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.1
 
 # clock nets lose the tree's double-spacing rule: the router otherwise drops it net by net, each time
 # followed by another ten rounds of rerouting around the SRAM column

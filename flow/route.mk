@@ -7,10 +7,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # the blocked tiles and then spends 30 rounds per pass on about 400 such nets; ten rounds, with the rest left
 # to the detailed router, which sees the blockages exactly.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# No repair at global routing: each repair is followed by an incremental route that again spends its rounds
-# on the detours around the SRAM column (over 12 minutes without end after the first repair). Setup and hold
-# are repaired after the clock tree, and the last misses are left to an ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global routing: repair_design and repair_timing on the routed wires, each followed by an
+# incremental route. With the overflow left over the SRAM column at 8,723 tiles, the first incremental route
+# ran over 12 minutes (run route-1); with 475 tiles it takes 16 seconds (run route-2). Placement estimates
+# a net between two channels straight across a macro pair, and only the routed wire shows its detour.
+export SKIP_INCREMENTAL_REPAIR = 0
 # No antenna repair at global routing: its reroute searches the overflowing tiles over the SRAM column for
 # nearby nets and ran over 30 minutes after placing 252 diodes. The detailed router's antenna repair remains.
 export SKIP_ANTENNA_REPAIR = 1
