@@ -20,7 +20,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 STAGES = [
     ("1_synth", ["clock_period.txt", "1_1_yosys_canonicalize.rtlil", "mem.json", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc"],
      ["rtl/*.sv", "constraints/func.sdc", "flow/flow.sdc", "flow/config.mk"]),
-    ("2_floorplan", ["2_1_floorplan.odb", "2_2_floorplan_macro.odb", "2_2_floorplan_macro.tcl", "2_3_floorplan_tapcell.odb",
+    ("2_floorplan", ["2_1_floorplan.odb", "2_1_floorplan.sdc", "2_2_floorplan_macro.odb", "2_2_floorplan_macro.tcl", "2_3_floorplan_tapcell.odb",
                      "2_4_floorplan_pdn.odb", "2_floorplan.odb", "2_floorplan.sdc"],
      ["flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/make_tracks.tcl", "flow/fastroute.tcl", "flow/macro_place.tcl",
       "flow/pins.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
