@@ -10,6 +10,9 @@ UTILIZATION = 52.0
 # the margin moves in whole rows of 3.78 um, each worth about 0.45 points here, so the nearest outline lies within about 0.25 points
 UTILIZATION_TOLERANCE = 0.5
 CHANNEL_MIN_UM = 40.0
+# the global placer treats a soft blockage as a density target: about 200 logic cells stand in
+# the channel blockages, most within 5 um of their edges
+LOGIC_IN_BLOCKAGE_MAX = 300
 CHAINS = 8
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -245,6 +248,33 @@ def check_keepouts(block, halo):
     result("cells placed", unplaced == 0, f"{unplaced} cells unplaced")
 
 
+def check_channel_blockages(block, strip_um):
+    core = block.getCoreArea()
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
+                    key=lambda inst: -inst.getBBox().yMax())
+    soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
+    strip = round(strip_um * block.getDbUnitsPerMicron())
+    for index in range(0, len(macros) - 1, 2):
+        upper, lower = macros[index].getBBox(), macros[index + 1].getBBox()
+        wanted = (max(upper.xMin(), lower.xMin()), lower.yMax() + strip, core.xMax(), upper.yMin() - strip)
+        found = [box for box in soft
+                 if (box.xMin(), box.yMin(), box.xMax(), box.yMax()) == wanted]
+        result(f"channel {index // 2} blockage", len(found) == 1,
+               f"soft blockage from ({um(block, wanted[0]):.2f}, {um(block, wanted[1]):.2f}) to "
+               f"({um(block, wanted[2]):.2f}, {um(block, wanted[3]):.2f}), {strip_um} um strips open")
+    logic = 0
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if inst.getMaster().isBlock() or re.match(r"sg13g2_(buf|inv|dly|fill|decap|tiel|tieh|antennanp)", master):
+            continue
+        box = inst.getBBox()
+        if any(box.xMin() < zone.xMax() and box.xMax() > zone.xMin() and box.yMin() < zone.yMax()
+               and box.yMax() > zone.yMin() for zone in soft):
+            logic += 1
+    result("logic in channel blockages", logic <= LOGIC_IN_BLOCKAGE_MAX,
+           f"{logic} cells other than buffers, inverters, delay, tie and filler cells, at most {LOGIC_IN_BLOCKAGE_MAX}")
+
+
 def check_pins(block):
     die = block.getDieArea()
     sides = {"west": [], "north": [], "south": [], "east": [], "none": []}
@@ -469,6 +499,7 @@ def main():
         check_outline_kept(floorplan, placed)
         check_macros(placed, halo)
         check_keepouts(placed, halo)
+        check_channel_blockages(placed, float(settings.get("MACRO_PIN_STRIP", "0")))
         check_pins(placed)
         check_layers(placed)
         check_swap(placed)
