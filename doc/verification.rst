@@ -280,10 +280,125 @@ long ring reset catch three of them, and the other three cannot change any outpu
        ``first_start``, which sets the flag in any case.
 
 After the pipelining of commit 0042db9 the draw changed. Its survivors are the three
-that cannot change an output above and two new ones, ``u_tracker`` operand
-registers never reset and ``u_regen.index_slot`` never reset. Those two are
-pipeline registers that are written before they are read, but no test or probe has
-shown that yet, so they stand as open survivors.
+above that cannot change an output and two new ones (numbers 25 and 29 of the draw),
+which cannot change an output either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - result
+   * - ``u_tracker.u_accumulate[3].operand_i`` never reset
+     - no output can differ. The register feeds only ``sum_i[3]``, which only the
+       eight correlation registers of finger 3 take, and each of them is clocked
+       only when its ``write`` bit is set. ``write`` is reset and is loaded at the
+       same ``turn_clock`` edge as the operand, so no correlation register takes the
+       operand before it has been loaded after the reset. With ``scan_en`` high the
+       correlation registers are clocked regardless of ``write`` and do take it,
+       which the sign-off sets aside because ``scan_en`` is low in functional mode.
+   * - ``u_regen.index_slot`` never reset
+     - no output can differ. Until the first ``pipe_clock`` edge after a reset,
+       ``index_enable`` and ``index_valid`` are low, so the slot selects of the
+       lookup stay zero. The unreset value then passes through ``code_slot``,
+       ``pair_slot`` and ``sum_slot`` only in stages whose valid bit is low. It
+       does reach the ``written_slot`` output of ``u_regen``, but only while
+       ``written_valid`` is low, and ``u_smp_read`` uses ``written_slot`` only
+       together with ``written_valid``. The bank address takes ``sum_parity`` only
+       while ``bank_write_now`` is high.
+
+Both were proved on a copy of their module and simulated in the bench. The proof
+copies and their SymbiYosys scripts are in ``tests/mutants/``, and ``make
+mutant-proofs`` (part of ``make test``) runs every task and expects each proof to
+pass and each negative task to fail. The simulation copies were made under
+``build/`` and are not kept.
+
+Each proof copy holds the mutant register as the sign-off makes it, with no reset,
+and beside it the register as the RTL has it, together with the logic that it
+feeds up to the registers or ports that must agree. SymbiYosys proves by
+k-induction (``smtbmc yices``, ``multiclock on``) that they agree in every step,
+with the reset asserted in the first step and every other input free. The clock
+gate cell is modelled as in the PDK, a latch that is open while the clock is low,
+followed by an AND gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - mutant
+     - asserted in every step
+     - assumed
+     - result
+   * - 25
+     - each correlation register of finger 3 equals its reference. Two lemmas
+       close the induction. ``write[3]`` is zero until the first ``turn_clock``
+       edge after the reset, and the two operands are equal after it.
+     - ``scan_en`` low
+     - proved, 8 steps
+   * - 29
+     - the slot selects and ``bank_address`` equal their references,
+       ``sum_parity`` does while ``sum_valid`` is high and ``written_slot`` does
+       while ``written_valid`` is high. Lemmas tie each stage's slot to its valid
+       bit and keep valid slots below 3.
+     - ``stream_slot`` is never 3, since ``u_smp_read`` counts it from 0 to 2
+     - proved with ``scan_en`` free and with it low, 12 steps
+
+Each proof also fails where it should. Cover statements reach a state after the
+reset in which each mutant register differs from its reference, and for number
+29 one in which ``written_slot`` differs at the port of ``u_regen``. The tracker
+proof fails at step 3 when ``scan_en`` is left free. Each proof fails in its base
+case when the register that guards the mutant (``write`` of finger 3 or
+``index_enable``) loses its reset as well.
+
+For the simulation each mutant was applied by hand to a copy of the RTL, in the
+same form, and the bench was built from it with the flags of
+``scripts/run_bench.py``. All twelve runs of ``design.json`` were made from 42
+starts: ``+verilator+rand+reset+1`` with ``+verilator+seed+1`` (the start that the
+sign-off's mutant runs use), ``+verilator+rand+reset+0``, and
+``+verilator+rand+reset+2`` with ``+verilator+seed+1`` to ``+verilator+seed+40``.
+The probe copies keep the RTL's register beside the mutant's and print a line when
+a correlation register or a lookup select, ``written_slot`` while
+``written_valid`` is high or the bank address while ``bank_write_now`` is high
+would take a value that differs from the one the RTL's register gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - build
+     - runs
+     - passed
+     - remarks
+   * - mutant 25
+     - 504
+     - 504
+     -
+   * - mutant 29
+     - 504
+     - 504
+     -
+   * - probe copy of mutant 25
+     - 504
+     - 504
+     - no probe line. The register differed from the RTL's after a reset in 495
+       runs.
+   * - probe copy of mutant 29
+     - 504
+     - 504
+     - no probe line. The slot registers differed from the RTL's after a reset in
+       428 runs.
+   * - RTL as frozen, starts of all ones and all zeros and seeds 1, 10, 32 and 36
+     - 72
+     - 72
+     -
+
+A reset synchronizer can begin low from a random start. Verilator then sees no
+falling edge when the pin falls, so registers behind a closed clock gate keep their
+random start in the frozen RTL too. With seeds 10, 32 and 36 this kept the ``write``
+bits of finger 3 at random values, and a first probe copy reported captures that
+the RTL's own register shared. The probe copies therefore start every reset
+synchronizer released, so that the first assertion of a pin is an edge as it is in
+hardware.
 
 Coverage
 --------
@@ -365,6 +480,13 @@ not visible at the ports, so only its effect on the codewords is checked. Tap ba
 contents are checked only through the codewords that depend on them. Scan shift is
 simulated separately, and ``scan_out`` is not checked here because after scan
 insertion it carries the chains. Port timing budgets are left to the timing checks.
+
+The reset at the start of each run is an edge only if every reset synchronizer
+starts released. From a random start (``+verilator+rand+reset+2``) a synchronizer can begin low, the falling
+pin is then no edge, and registers behind a closed clock gate keep their random
+value. With seeds 10, 32 and 36 this left the ``write`` bits of finger 3 in the
+tracker at random values in the frozen RTL. The bench does not guard against such a
+start.
 
 Scan shift simulation
 ---------------------

@@ -1,0 +1,40 @@
+#!/usr/bin/env python3
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+
+# each task and the status that shows it right: the negative tasks must fail
+TASKS = [
+    ("f25.sby", "prove", "PASS"),
+    ("f25.sby", "free_scan", "FAIL"),
+    ("f25.sby", "write_unreset", "FAIL"),
+    ("f25.sby", "cover", "PASS"),
+    ("f29.sby", "prove", "PASS"),
+    ("f29.sby", "hold_scan", "PASS"),
+    ("f29.sby", "enable_unreset", "FAIL"),
+    ("f29.sby", "cover", "PASS"),
+]
+
+
+def main():
+    work = PROJECT / "build" / "mutant_proofs"
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(PROJECT / "tests" / "mutants", work)
+    wrong = 0
+    for file, task, wanted in TASKS:
+        subprocess.run(["sby", "-f", file, task], cwd=work, stdout=subprocess.DEVNULL,
+                       stderr=subprocess.DEVNULL, timeout=600)
+        status_file = work / f"{Path(file).stem}_{task}" / "status"
+        status = status_file.read_text().split()[0] if status_file.exists() else "NONE"
+        good = status == wanted
+        wrong += not good
+        print(f"{'PASS' if good else 'FAIL'} {file} {task}: {status}, wanted {wanted}")
+    print(f"MUTANT PROOFS {'PASS' if not wrong else 'FAIL'}")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
