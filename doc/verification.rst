@@ -308,9 +308,11 @@ which cannot change an output either.
        while ``bank_write_now`` is high.
 
 Both were proved on a copy of their module and simulated in the bench. The proof
-copies and their SymbiYosys scripts are in ``tests/mutants/``, and ``make
-mutant-proofs`` (part of ``make test``) runs every task and expects each proof to
-pass and each negative task to fail. The simulation copies were made under
+copies are patches to the RTL in ``tests/mutants/``, beside their SymbiYosys
+scripts, and ``make mutant-proofs`` (part of ``make test``) applies them to copies
+of the modules, runs every task and expects each proof to pass and each negative
+task to fail. With the tracker patch's ``write`` reset removed in the proof task,
+the script reports that proof as failed. The simulation copies were made under
 ``build/`` and are not kept.
 
 Each proof copy holds the mutant register as the sign-off makes it, with no reset,

@@ -6,6 +6,12 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 
+# each proof reads a copy of its module with the mutant register beside the register as the RTL has it
+SOURCES = {
+    "f25.sby": ("m25.patch", ["rake_tracker.sv", "rake_clock_gate.sv"]),
+    "f29.sby": ("m29.patch", ["rake_regen.sv", "rake_clock_gate.sv"]),
+}
+
 # each task and the status that shows it right: the negative tasks must fail
 TASKS = [
     ("f25.sby", "prove", "PASS"),
@@ -25,9 +31,21 @@ def main():
     shutil.copytree(PROJECT / "tests" / "mutants", work)
     wrong = 0
     for file, task, wanted in TASKS:
-        subprocess.run(["sby", "-f", file, task], cwd=work, stdout=subprocess.DEVNULL,
+        patch, modules = SOURCES[file]
+        folder = work / f"{Path(file).stem}_{task}_src"
+        folder.mkdir()
+        for module in modules:
+            shutil.copy(PROJECT / "rtl" / module, folder / module)
+        shutil.copy(work / file, folder / file)
+        shutil.copy(work / "slgcp_model.sv", folder / "slgcp_model.sv")
+        applied = subprocess.run(["patch", "-s", "-p1", "-i", str(work / patch)], cwd=folder)
+        if applied.returncode != 0:
+            print(f"FAIL {file} {task}: {patch} does not apply to the RTL")
+            wrong += 1
+            continue
+        subprocess.run(["sby", "-f", file, task], cwd=folder, stdout=subprocess.DEVNULL,
                        stderr=subprocess.DEVNULL, timeout=600)
-        status_file = work / f"{Path(file).stem}_{task}" / "status"
+        status_file = folder / f"{Path(file).stem}_{task}" / "status"
         status = status_file.read_text().split()[0] if status_file.exists() else "NONE"
         good = status == wanted
         wrong += not good

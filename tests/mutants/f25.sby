@@ -24,6 +24,6 @@ cover: read_slang -D COVER --top rake_tracker rake_tracker.sv rake_clock_gate.sv
 prep -top rake_tracker
 
 [files]
-src25/rake_tracker.sv
-src25/rake_clock_gate.sv
+rake_tracker.sv
+rake_clock_gate.sv
 slgcp_model.sv

@@ -24,6 +24,6 @@ cover: read_slang -D COVER --top rake_regen rake_regen.sv rake_clock_gate.sv slg
 prep -top rake_regen
 
 [files]
-src29/rake_regen.sv
-src29/rake_clock_gate.sv
+rake_regen.sv
+rake_clock_gate.sv
 slgcp_model.sv
