@@ -103,10 +103,11 @@ scan-shift: finish
 own-checks:
 	python3 $(FLOW_PROJECT)/scripts/run_own_checks.py $(OWN_CHECKS)
 
-# the whole flow to GDS, the project's own checks, then every sign-off check in both modes
+# the whole flow to GDS, the project's own checks, then every sign-off check in both modes, whose
+# figures go to runs/signoff.csv to be committed with the run's record
 signoff: finish
 	python3 $(FLOW_PROJECT)/scripts/run_own_checks.py $(OWN_CHECKS); own=$$?; \
-	cd $(FLOW_PROJECT) && signoff run signoff/milonga_rake.toml; verdict=$$?; \
+	cd $(FLOW_PROJECT) && signoff run signoff/milonga_rake.toml --record; verdict=$$?; \
 	exit $$(( own | verdict ))
 
 include $(dir $(lastword $(MAKEFILE_LIST)))handoff.mk
