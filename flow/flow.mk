@@ -6,6 +6,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/milonga_rake/base
 # results repeat exactly only at a fixed thread count
 FLOW_THREADS = 7
 
+# detailed routing settings reach the flow through the environment
+include $(FLOW_PROJECT)/flow/detail_route.mk
+
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 
 # a stage is run again when its inputs' content changes, whatever their dates;

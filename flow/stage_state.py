@@ -29,8 +29,10 @@ STAGES = [
      ["flow/scan_stitch.tcl", "flow/connect_supplies.tcl"]),
     ("4_cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
      ["flow/backend.mk", "flow/post_cts.tcl", "flow/stage_summary.tcl"]),
-    ("5_route", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
-     ["flow/route.mk", "flow/pre_global_route.tcl", "flow/post_global_route.tcl", "flow/pre_detail_route.tcl"]),
+    ("5_1_grt", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"],
+     ["flow/route.mk", "flow/pre_global_route.tcl", "flow/post_global_route.tcl"]),
+    ("5_route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
+     ["flow/detail_route.mk"]),
     ("6_final", ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.def", "6_final.v", "6_final.gds", "6_final.spef"],
      []),
 ]
