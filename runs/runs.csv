@@ -7,4 +7,7 @@ ci-2,60bfa11,detailed placement and setup repair with legalization,4,58350,-3.19
 cts-0,76ad57f (flow files copied into a clone of 367a59d),clock tree and repair,4,,-4.90,-35716,-0.50,-0.008,,not run,,58,stock clock clusters; clk_core insertion 3.14 ns and skew 0.94 ns at slow; also the database of route-1
 route-1,98c77c5 (scratch),global routing only,4,,,,,,9273 tiles (3403 of zero capacity),not run,,,ten rounds with congestion allowed and no clock spacing rule; 3 minutes after 6 of pin access
 cts-1,c93601a (scratch),clock tree before repair,4,,,,,,,not run,,,sink clusters within 120 um and macro clusters of 8 within 150 um; clk_core 2.35 ns insertion and 0.39 ns skew at slow
-signoff-1,15c565a to e2c6871,global routing (detailed routing in progress),4,,-3.951,-822.36,-0.674,-1.122,8723 tiles at global routing,pending,,57,make signoff in a clone; wns_after_repair and hold columns: after the clock tree with placement parasitics and at global routing
+signoff-1,15c565a to e2c6871,detailed routing (stopped in its second pass),4,,-3.951,-822.36,-0.674,-1.122,8723 tiles at global routing,pending,,57,make signoff in a clone; wns_after_repair and hold columns: after the clock tree with placement parasitics and at global routing
+route-2 C,e2c6871 with adjustments (scratch),global routing without repair,4,,-4.020,-860.52,,-0.959,475 tiles,not run,,57,Metal2 0.25 Metal3 0.3 Metal4 0.05 Metal5 0.1 on the clock-tree database of signoff-1
+route-2 D,e2c6871 with adjustments (scratch),global routing and repair,4,,-2.019,-136.26,,-0.141,475 tiles,not run,,58,as C with repair at global routing; setup repair stayed at -1.91 ns on one u_comb1 product register
+route-2 E,6b57b63 (scratch),global routing and repair,4,,-1.236,-115.93,-0.764,-0.034,80 tiles,not run,,58,soft blockages over the channel interiors; wns_after_repair after the clock tree

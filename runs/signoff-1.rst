@@ -50,7 +50,9 @@ and ended with 52,495 violations, which the later passes have to remove::
    Completing 100% with 36737 violations.
    [INFO DRT-0199]   Number of violations = 52495.
 
-The final count, the GDS and the sign-off verdict are not in this record yet.
+The run stopped in the second pass and was not resumed, because the floorplan and
+the routing settings changed after run route-2. It has no final count, GDS or
+sign-off verdict. Run signoff-2 follows it.
 
 .. list-table::
    :header-rows: 1
