@@ -11,12 +11,12 @@ side clocks and a scan-shift mode.
 ![placed layout](runs/placed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 18f0c08 with the outline
-below. The first whole `make signoff` run (`signoff-1`, in a clean clone, last at
-commit e2c6871) has a clock tree that meets its insertion and skew targets and has
-passed global routing, and was in detailed routing when these figures were
-written. Routing, GDS and the full sign-off verdict are therefore open, and timing
-at global routing is far from closed because nets between macro channels detour
-around the SRAM column (run `route-1`). See Closed and open below.
+below. The whole `make signoff` run `signoff-2` (clean clones, commits 15c4d33 and
+eb71fa5) reached GDS and a full sign-off verdict in both modes: SIGNOFF FAIL.
+Detailed routing stops after two passes and leaves 22,970 violations, and timing
+is not closed (setup -4.40 ns, hold -0.42 ns). Every miss stands in
+`signoff/pending` with its figure, and run `signoff-2` records them. The figures
+below come from that run unless another run is named.
 
 ## Targets and results
 
@@ -31,13 +31,14 @@ around the SRAM column (run `route-1`). See Closed and open below.
 | cells | ceiling 64,000 (planned about 32,000) | 58,350 after synthesis, buffers and ties aside | run ci-2; the frozen RTL gives 0.3% less cell area (968,155 um2, CI at 98c77c5) |
 | outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2 | frozen at 18f0c08 |
 | utilization at floorplan | 52% | 51.95% | CI at 98c77c5 |
-| setup, slow corner | met | -0.67 ns after the clock tree and repair (placement parasitics), -3.95 ns (TNS -822 ns) at global routing | `signoff-1` |
-| hold, slow and fast corners | clean | +0.08 ns after the clock tree and repair (placement parasitics), -1.12 ns at global routing | `signoff-1` |
+| setup, slow corner | met | -4.40 ns, 907 of 14,933 endpoints | `signoff-2` sign-off |
+| hold, slow and fast corners | clean | -0.42 ns at fast (func), -1.42 ns (shift) | `signoff-2` sign-off |
 | clock insertion, per domain | at most 2.7 ns | clk_core 2.35, 1.68, 1.31 ns at slow, typical, fast; other domains lower | run `cts-1`, before repair |
 | clock skew, per domain | at most 0.6 ns | clk_core 0.39, 0.35, 0.35 ns; other domains lower | run `cts-1`, before repair |
 | hold cells | at most 8% of cell area | 1.7% after the first clock tree | `make hold-cells` on the tree of commit 76ad57f |
 | static IR drop | at most 3% per rail | 0.59% VDD, 0.53% VSS, estimated at 0.1 input activity | OpenROAD on the tree of commit 76ad57f |
-| DRC, LVS, antennas, routed timing | clean | not yet run | open |
+| DRC, LVS, antennas | clean | 6,818 DRC markers, 2,019 LVS shorts, 402 antenna nets | `signoff-2` sign-off |
+| clock tree on the routed database | 2.7 ns, 0.6 ns | clk_core 4.63 ns insertion, 2.59 ns skew at slow | `signoff-2`, `make clock-tree` |
 
 ## RTL freeze and outline
 
