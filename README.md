@@ -109,21 +109,19 @@ Closed:
 - hand-off view targets and IR-drop sources at the chip grid's crossings
 
 Open:
-- the first whole `make signoff` run (`signoff-1`): detailed routing, antennas, fill,
-  GDS and the full sign-off verdict in both modes, with every miss to be listed in
-  `signoff/pending` with its figure
-- routability of the floorplan: no vertical layer crosses the SRAM column, which
-  spans the core from south to north, so nets between macro channels detour through
-  the west band. Global routing leaves about 8,700 overflowing tiles to the detailed
-  router, and repair and antenna repair at global routing are skipped because their
-  reroutes stall (run `route-1`). A vertical routing corridor beside the column, or
-  clock clusters kept within one channel, would remove the cause
-- timing at global routing: setup -3.95 ns and hold -1.12 ns, from those detours;
-  an ECO on the routed database is not written yet
-- size: 58,350 cells against the planned 32,000, because each complex
-  multiplier and the symbol contexts are about twice the plan's estimate
+- routing: detailed routing stops after two passes and leaves 22,970 violations,
+  which fail routing, DRC and LVS; an unlimited run fell to 194 violations in a later
+  pass, so the limit in `flow/detail_route.mk` should be raised
+- antennas: 402 nets, with antenna repair after detailed routing skipped
+- timing: setup -4.40 ns and hold -0.42 ns (func), shift hold -1.42 ns, recovery
+  -0.93 ns; no ECO on the routed database exists yet
+- the routed clk_core tree: 4.63 ns insertion and 2.59 ns skew at slow, clock slew
+  257 ps on 7 pins, and fanout 32 on two gated clock roots
+- size: 58,350 cells against the planned 32,000, because each complex multiplier
+  and the symbol contexts are about twice the plan's estimate
 - after a fall of the largest finger delay, up to 59 symbols (48 measured) exceed
   the latency bound, because a backlog drains by only about 7 cycles a frame
-- two surviving mutants not yet shown to be unobservable
+- a bench start from random register values can leave reset synchronizers low
+  (doc/verification.rst, Not covered)
 - repeated helper functions (the finger numbering in `rake_regen` and `rake_smp_read`)
   and near-identical SRAM wrappers, left as they are since the RTL is frozen
