@@ -8,7 +8,7 @@ subtracts that interference and decides the codeword a second time. It is one fl
 block in IHP SG13G2 with eight SRAMs, clocked at 143 MHz, with three asynchronous
 side clocks and a scan-shift mode.
 
-![placed layout](runs/placed.png)
+![final layout](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 18f0c08 with the outline
 below. The whole `make signoff` run `signoff-2` (clean clones, commits 15c4d33 and
