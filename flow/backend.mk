@@ -6,8 +6,11 @@
 # Clock gates and SRAM clock pins form the macro tree, clustered by 8 within 150 um, and buffers stand every
 # 300 um. The stock clusters of 50 um, with macro clusters of 4 over the whole core, gave 2.87 ns of insertion
 # and 0.66 ns of skew in clk_core at the slow corner before repair, against 2.35 ns and 0.39 ns with these.
+# Macro clusters span at most 100 um: at 150 um the clock pins of u_smp_buf[1] and u_smp_buf[2], whose
+# centres lie 147 um apart back to back, shared one leaf buffer, and one of the two wires then ran round
+# the pair (run signoff-2). flow/clock_sides.tcl moves tree cells off the wrong side of a pair.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 120 -macro_clustering_size 8 -macro_clustering_max_diameter 150
+    -sink_clustering_size 8 -sink_clustering_max_diameter 120 -macro_clustering_size 8 -macro_clustering_max_diameter 100
 # the tree step itself repairs nothing: post_cts.tcl reads the constraints again once the tree exists,
 # so that the port budgets count from the mean clock arrival, and repairs then
 export SKIP_CTS_REPAIR_TIMING = 1

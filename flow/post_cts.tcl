@@ -5,6 +5,11 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# tree cells whose wires would run round a macro pair move to the side of their loads
+source $::env(FLOW_DIR)/clock_sides.tcl
+detailed_placement
+
 estimate_parasitics -placement
 repair_timing_helper
 
