@@ -28,7 +28,7 @@ STAGES = [
                  "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"],
      ["flow/scan_stitch.tcl", "flow/connect_supplies.tcl"]),
     ("4_cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
-     ["flow/backend.mk", "flow/post_cts.tcl", "flow/clock_sides.tcl", "flow/stage_summary.tcl"]),
+     ["flow/backend.mk", "flow/post_cts.tcl", "flow/clock_sides.tcl", "flow/clock_fanout.tcl", "flow/stage_summary.tcl"]),
     ("5_1_grt", ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"],
      ["flow/route.mk", "flow/pre_global_route.tcl", "flow/post_global_route.tcl"]),
     ("5_route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
