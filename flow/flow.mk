@@ -35,7 +35,7 @@ place:
 	$(flow_stale)
 	$(FLOW_ORFS) place; status=$$?; $(flow_record); exit $$status
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 cts:
 	$(flow_stale)
@@ -45,8 +45,17 @@ route:
 	$(flow_stale)
 	$(FLOW_ORFS) route; status=$$?; $(flow_record); exit $$status
 
+# ECO round on the routed database (flow/eco.tcl): it reads 5_2_route.odb and writes
+# 5_4_eco.odb, which then stands as 5_route.odb, the routed database that fill and GDS read
+eco: route
+	$(flow_stale)
+	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    test -f $(FLOW_RESULTS)/5_4_eco.odb && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi; status=$$?; $(flow_record); exit $$status
+
 # fill, final report, GDS
-finish:
+finish: eco
 	$(flow_stale)
 	$(FLOW_ORFS) finish; status=$$?; $(flow_record); exit $$status
 

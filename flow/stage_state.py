@@ -33,6 +33,9 @@ STAGES = [
      ["flow/route.mk", "flow/pre_global_route.tcl", "flow/post_global_route.tcl"]),
     ("5_route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
      ["flow/detail_route.mk"]),
+    # the ECO round reads 5_2_route.odb and overwrites 5_route.odb, which goes with it
+    ("5_eco", ["5_4_eco.odb", "5_route.odb"],
+     ["flow/eco.tcl"]),
     ("6_final", ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.def", "6_final.v", "6_final.gds", "6_final.spef"],
      []),
 ]

@@ -1,0 +1,144 @@
+# ECO round on the routed database, run by 'make eco' through the flow's 'run' target.
+#
+# Reads 5_2_route.odb (detailed routing and its antenna repair, before fill), times it on
+# extracted parasitics, repairs slew, capacitance, fanout, setup and hold, legalizes only the
+# new and resized cells, reroutes the nets whose pins changed or moved, places the fill
+# cells, and writes 5_4_eco.odb, which 'make eco' then makes the routed database 5_route.odb.
+# Figures before and after go to the log, each from parasitics extracted at that point.
+source $::env(SCRIPTS_DIR)/load.tcl
+# the repair margins and cell lists of the earlier stages stay in the environment
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc eco_extract {label} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_$label.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    file delete $::env(DESIGN_NAME).totCap
+}
+
+proc eco_figures {label} {
+    # sta::max_fanout_violation_count crashes in this OpenROAD; fanout is counted by the sign-off
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    utl::info FLW 961 [format "ECO %s: setup worst %.3f ns, %d endpoints; hold worst %.3f ns, %d endpoints; slew %d, capacitance %d" \
+        $label $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# cell masters and locations, and each net's pins, before the repair
+proc eco_snapshot {} {
+    set cells [dict create]
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        dict set nets [$net getName] $pins
+    }
+    return [list $cells $nets]
+}
+
+eco_extract before
+eco_figures before
+
+set snapshot [eco_snapshot]
+set before_cells [lindex $snapshot 0]
+set before_nets [lindex $snapshot 1]
+
+log_cmd global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# only new and resized cells may move in legalization
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name] &&
+        [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+log_cmd detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# nets whose pins changed, or that touch a new, resized or moved cell, lose their wires
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND})} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+utl::info FLW 962 "ECO: $rerouted nets to reroute"
+
+log_cmd global_route -end_incremental
+
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
+    utl::info FLW 963 "ECO: stopped before detailed routing"
+    exit
+}
+
+# the detailed router's settings as in the flow's detailed routing step
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    log_cmd detailed_route {*}$route_args
+}
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract after
+eco_figures after
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
