@@ -4,7 +4,8 @@
 # extracted parasitics, repairs slew, capacitance, fanout, setup and hold, legalizes only the
 # new and resized cells, reroutes the nets whose pins changed or moved, places the fill
 # cells, and writes 5_4_eco.odb, which 'make eco' then makes the routed database 5_route.odb.
-# Figures before and after go to the log, each from parasitics extracted at that point.
+# Figures go to the log: before, from extracted parasitics with the func constraints; during
+# repair, estimated; after rerouting, extracted, with hold timed as in the shift mode.
 source $::env(SCRIPTS_DIR)/load.tcl
 # the repair margins and cell lists of the earlier stages stay in the environment
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -57,6 +58,24 @@ log_cmd global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+eco_figures "func repaired, estimated"
+
+# Hold in the shift mode. Its constraints give the four clocks no exceptions between one
+# another, while the func constraints declare the crossings false for hold, and the flow's
+# repairs saw func alone: the shift hold misses of run signoff-2 (-1.42 ns at the slow corner,
+# 61 to 87 endpoints) are crossings into synchronizer first stages and a scan output. Here the
+# func constraints lose their hold exceptions at the crossings and at scan_out, and scan_en and
+# test_mode are held high as in shift; hold checks do not depend on the clock periods, so this
+# times hold as the shift constraints do. Setup keeps the func exceptions.
+foreach {from to} {clk_smp clk_core  clk_core clk_mac  clk_mac clk_core  clk_ring clk_core  clk_core clk_ring} {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+eco_figures "shift hold, estimated"
+repair_timing_helper -hold
+eco_figures "shift hold repaired, estimated"
 
 # only new and resized cells may move in legalization
 foreach inst [[ord::get_db_block] getInsts] {
@@ -139,6 +158,6 @@ global_connect
 check_placement
 
 eco_extract after
-eco_figures after
+eco_figures "after, shift-mode hold"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -51,7 +51,8 @@ eco: route
 	$(flow_stale)
 	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    test -f $(FLOW_RESULTS)/5_4_eco.odb && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	    test -f $(FLOW_RESULTS)/5_4_eco.odb && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_5_eco_report; \
 	fi; status=$$?; $(flow_record); exit $$status
 
 # fill, final report, GDS

@@ -35,7 +35,7 @@ STAGES = [
      ["flow/detail_route.mk"]),
     # the ECO round reads 5_2_route.odb and overwrites 5_route.odb, which goes with it
     ("5_eco", ["5_4_eco.odb", "5_route.odb"],
-     ["flow/eco.tcl"]),
+     ["flow/eco.tcl", "flow/eco_report.tcl"]),
     ("6_final", ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.def", "6_final.v", "6_final.gds", "6_final.spef"],
      []),
 ]

@@ -1,0 +1,18 @@
+# Figures of the ECO round's result with the func constraints, in a session of its own since
+# the ECO round ends with hold timed as in the shift mode. Run by 'make eco' after flow/eco.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_5_eco_report.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+file delete $::env(DESIGN_NAME).totCap
+utl::info FLW 971 [format "ECO result, func: setup worst %.3f ns, %d endpoints; hold worst %.3f ns, %d endpoints; slew %d, capacitance %d" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
