@@ -10,26 +10,6 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
 
-# Over each macro, all but a 10 um rim at its edges, Metal2 and Metal4 get a routing obstruction. The
-# macros' obstructions leave gaps on Metal4 between their supply pins, and global routing took eight nets
-# across macro rows there and on Metal2; the detailed router then left 241 shorts to the SRAMs' VDD and
-# VSS pins on Metal4 that no later pass removed (run route-3 G). A region adjustment of the global router
-# to 1.0 over the same boxes changed nothing in its result (run route-3 I2), so the boxes are obstructions,
-# which both routers honour. The rim keeps the tiles of the pin edge as they were. The final DEF is
-# written without routing obstructions.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set rim [expr {10 * $dbu}]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach layer {Metal2 Metal4} {
-        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
-            [expr {[$box xMin] + $rim}] [expr {[$box yMin] + $rim}] [expr {[$box xMax] - $rim}] [expr {[$box yMax] - $rim}]
-    }
-}
-
 # clock nets lose the tree's double-spacing rule: the router otherwise drops it net by net, each time
 # followed by another ten rounds of rerouting around the SRAM column
 foreach net [[ord::get_db_block] getNets] {
