@@ -11,3 +11,8 @@ signoff-1,15c565a to e2c6871,detailed routing (stopped in its second pass),4,,-3
 route-2 C,e2c6871 with adjustments (scratch),global routing without repair,4,,-4.020,-860.52,,-0.959,475 tiles,not run,,57,Metal2 0.25 Metal3 0.3 Metal4 0.05 Metal5 0.1 on the clock-tree database of signoff-1
 route-2 D,e2c6871 with adjustments (scratch),global routing and repair,4,,-2.019,-136.26,,-0.141,475 tiles,not run,,58,as C with repair at global routing; setup repair stayed at -1.91 ns on one u_comb1 product register
 route-2 E,6b57b63 (scratch),global routing and repair,4,,-1.236,-115.93,-0.764,-0.034,80 tiles,not run,,58,soft blockages over the channel interiors; wns_after_repair after the clock tree
+route-3 G,e11e324 (global routes of signoff-2),detailed routing without a pass cap (stopped in its 16th pass),4,,,,,,48 tiles at global routing,241 router violations after passes 13 to 15,,,violations 46198 27802 25958 3342 1254 647 487 388 346 325 292 273 241 241 241; 5.7 minutes a pass at the end
+route-3 H,e691f5f (placement of signoff-2),clock tree and global routing with repair,4,,-0.948,-66.44,-0.382,0.078,48 tiles,not run,,,clock-tree cells off the wrong side of macro pairs and split over the fanout limit; wns_after_repair after the tree; stopped in detailed routing
+eco-1,0f1f5c2 (scratch),ECO round on the routed database of signoff-2 up to its reroute,4,,-3.689,,-3.061,-0.162,,not run,,,hold -0.501 before; shift-mode hold -1.402 before and -0.162 after repair; parasitics extracted before and estimated after
+route-3 I2,8accd40 (clock tree of route-3 H),first global route only,4,,,,,,48 tiles,not run,,,region adjustment 1.0 on Metal2 and Metal4 over the macros; resources overflow and demand unchanged; taken out
+route-3 I3,a029ee0 (clock tree of route-3 H),routing resources only,4,,,,,,,not run,,,obstructions on Metal2 and Metal4 over the macros; resources unchanged; stopped during the first global route and taken out

@@ -11,12 +11,21 @@ side clocks and a scan-shift mode.
 ![final layout](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 18f0c08 with the outline
-below. The whole `make signoff` run `signoff-2` (clean clones, commits 15c4d33 and
-eb71fa5) reached GDS and a full sign-off verdict in both modes: SIGNOFF FAIL.
-Detailed routing stops after two passes and leaves 22,970 violations, and timing
-is not closed (setup -4.40 ns, hold -0.42 ns). Every miss stands in
-`signoff/pending` with its figure, and run `signoff-2` records them. The figures
-below come from that run unless another run is named.
+below. The last whole `make signoff`, run `signoff-2` (clean clones, commits
+15c4d33 and eb71fa5), reached GDS and a full sign-off verdict in both modes:
+SIGNOFF FAIL, with detailed routing stopped after two passes (22,970 violations)
+and timing not closed (setup -4.40 ns, hold -0.42 ns). Every miss stands in
+`signoff/pending` with its figure. The figures below come from that run unless
+another run is named.
+
+The flow has changed since, and no whole run of the changed flow has finished yet
+(run `route-3`, `runs/route-3.rst`): detailed routing runs 14 passes (a clone
+without a cap fell to 241 violations by its 13th pass and stayed there), clock-tree cells are moved off the wrong side
+of macro pairs and no tree buffer drives more than 8 loads, and an ECO stage on the
+routed database repairs setup, hold (in both modes), slew and capacitance before
+fill. At commit 6a18460 one clone (run `route-3` I, commit 1a7167d, the same flow
+files) was in detailed routing, and another in global routing with forty rounds of
+congestion repair in place of ten (branch `route-iters`).
 
 ## Targets and results
 
@@ -33,8 +42,8 @@ below come from that run unless another run is named.
 | utilization at floorplan | 52% | 51.95% | CI at 98c77c5 |
 | setup, slow corner | met | -4.40 ns, 907 of 14,933 endpoints | `signoff-2` sign-off |
 | hold, slow and fast corners | clean | -0.42 ns at fast (func), -1.42 ns (shift) | `signoff-2` sign-off |
-| clock insertion, per domain | at most 2.7 ns | clk_core 2.35, 1.68, 1.31 ns at slow, typical, fast; other domains lower | run `cts-1`, before repair |
-| clock skew, per domain | at most 0.6 ns | clk_core 0.39, 0.35, 0.35 ns; other domains lower | run `cts-1`, before repair |
+| clock insertion, per domain | at most 2.7 ns | clk_core 3.03, 2.16, 1.69 ns at slow, typical, fast after the tree and its repair; other domains lower | run `route-3` H, `make clock-tree` on `4_cts.odb`, placement parasitics |
+| clock skew, per domain | at most 0.6 ns | clk_core 0.87, 0.65, 0.59 ns; other domains lower | run `route-3` H, as above |
 | hold cells | at most 8% of cell area | 1.7% after the first clock tree | `make hold-cells` on the tree of commit 76ad57f |
 | static IR drop | at most 3% per rail | 0.59% VDD, 0.53% VSS, estimated at 0.1 input activity | OpenROAD on the tree of commit 76ad57f |
 | DRC, LVS, antennas | clean | 6,818 DRC markers, 2,019 LVS shorts, 402 antenna nets | `signoff-2` sign-off |
@@ -69,7 +78,7 @@ place the block is in `doc/integration.rst`.
 | `make test` | model self-test, all bench runs (Verilator) and the four-state simulation (Icarus); the test command of CI |
 | `make cases`, `make check-cases` | writes the bench's cases from the reference model, and checks the committed ones |
 | `make signoff-ci` | `signoff run` of lock, design, bench, mutants and coverage |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow into `build/flow`, each stage rerun only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow`, each stage rerun only when its inputs' content changes; `eco` is the ECO round on the routed database (`flow/eco.tcl`) |
 | `make ci-flow` | the flow through placement, the floorplan and placement checks and `signoff run --early` |
 | `make signoff` | the flow to GDS, the project's own checks (`make own-checks`), then every sign-off check in both modes |
 | `make check-final`, `clock-tree`, `hold-cells`, `scan-shift`, `fourstate` | the project's own checks, one by one |
@@ -107,16 +116,29 @@ Closed:
 - clock tree settings that meet 2.7 ns insertion and 0.6 ns skew in every domain at three corners (before repair)
 - own scripts: scan shift simulation through all eight chains, clock insertion and skew, hold-cell share, final floorplan check, each seen to fail on a bad input
 - hand-off view targets and IR-drop sources at the chip grid's crossings
+- clock-tree cells off the wrong side of macro pairs and no tree buffer over the
+  fanout limit of 8 (run `route-3` H)
+- an ECO stage on the routed database in the flow (`make eco`), tried up to its
+  reroute on the `signoff-2` database
 
 Open:
-- routing: detailed routing stops after two passes and leaves 22,970 violations,
-  which fail routing, DRC and LVS; an unlimited run fell to 194 violations in a later
-  pass, so the limit in `flow/detail_route.mk` should be raised
-- antennas: 402 nets, with antenna repair after detailed routing skipped
+- routing: the last whole run (`signoff-2`) stopped detailed routing after two passes
+  and left 22,970 violations, which fail routing, DRC and LVS. Uncapped, the router
+  stalls at 241 Metal4 shorts over the macros (run `route-3` G), on eight nets that
+  global routing takes across macro rows as overflow (48 tiles); the flow now stops
+  after 14 passes, and the overflow itself is open
+- antennas: 402 nets in `signoff-2`; repair after detailed routing and in the ECO
+  stage is now in the flow, not yet through a whole run
 - timing: setup -4.40 ns and hold -0.42 ns (func), shift hold -1.42 ns, recovery
-  -0.93 ns; no ECO on the routed database exists yet
-- the routed clk_core tree: 4.63 ns insertion and 2.59 ns skew at slow, clock slew
-  257 ps on 7 pins, and fanout 32 on two gated clock roots
+  -0.93 ns in `signoff-2`. At global routing the current flow has -0.948 ns setup and
+  meets hold (run `route-3` H, against -1.143 and -0.512 ns). The ECO stage was tried
+  on the `signoff-2` database up to its reroute only (setup -3.69 to -3.06 ns, func
+  hold -0.50 to -0.16 ns, shift hold -1.40 to -0.16 ns, estimated); its reroute,
+  antenna rounds and fill have not yet run
+- the clk_core tree: 4.63 ns insertion and 2.59 ns skew at slow on the routed
+  `signoff-2` database, clock slew 257 ps on 7 pins; after the tree of the current
+  flow 3.03 ns and 0.87 ns on placement parasitics, with 28 sinks over 2.8 ns on a
+  few long leaf wires, not yet addressed
 - size: 58,350 cells against the planned 32,000, because each complex multiplier
   and the symbol contexts are about twice the plan's estimate
 - after a fall of the largest finger delay, up to 59 symbols (48 measured) exceed
