@@ -18,7 +18,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Every global route of the stock script, the incremental ones included, stops after ten rounds and leaves
+# Every later global route of the stock script, the incremental ones, stops after ten rounds and leaves
 # the remaining overflow over the SRAM column to the detailed router. The stock script passes these options
 # only to its first call, and an incremental call otherwise runs fifty rounds and then stops the flow.
 if {[info commands stock_global_route] == ""} {

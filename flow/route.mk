@@ -4,9 +4,11 @@
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # The SRAM column blocks both vertical layers (Metal2 and Metal4) from the south to the north core edge, so a
 # net between two macro channels must detour through the west band. The router first takes the short path over
-# the blocked tiles and then spends 30 rounds per pass on about 400 such nets; ten rounds, with the rest left
-# to the detailed router, which sees the blockages exactly.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the blocked tiles and then spends rounds of rerouting on such nets. With the soft blockages over the channel
+# interiors, ten rounds left 48 overflowing tiles over the macro rows, and the detailed router then stalled at
+# 241 Metal4 shorts to the SRAM supply pins on the nets that the global routes took across them (run route-3 G);
+# the first global route ended without overflow after 12 rounds when allowed 40 (run route-3 I4).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair at global routing: repair_design and repair_timing on the routed wires, each followed by an
 # incremental route. With the overflow left over the SRAM column at 8,723 tiles, the first incremental route
 # ran over 12 minutes (run route-1); with 475 tiles it takes 16 seconds (run route-2). Placement estimates
