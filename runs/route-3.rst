@@ -34,9 +34,14 @@ record; what each showed is below, with the tool's own lines.
      - neither changed the routing resources or the global routes; both taken out
        again (commit 6a18460)
    * - I4
-     - d8f16da on branch ``route-iters`` (6a18460 with forty rounds of congestion
-       repair at the first global route in place of ten); clock tree reused from H
-     - global routing onwards, started at 18:40
+     - d8f16da (6a18460 with forty rounds of congestion repair at the first global
+       route in place of ten); clock tree reused from H
+     - global routing, stopped during its repair once the first route had ended
+     - no overflow after 12 rounds: forty rounds in the flow
+   * - I5
+     - 5760d40 (the flow of I4, with its comments); clock tree reused from H
+     - global routing onwards, started at 18:52 and not finished at the time of this
+       record
      -
 
 Detailed routing without a cap (G)
@@ -85,8 +90,18 @@ and I2's first global route the same overflow and demand as H to the unit
 (16 tiles on Metal2, 32 on Metal4, 700,770 in all). The macros' own obstructions
 already leave no capacity there: the eight nets cross the macro rows as overflow,
 which ten rounds of congestion repair with ``-allow_congestion`` leave in place.
-Both changes were taken out again. Clone I4 tries forty rounds at the first global
-route.
+Both changes were taken out again.
+
+With forty rounds allowed at the first global route (I4), the overflow was gone
+after the 12th round::
+
+   [INFO GRT-0102] Start extra iteration 12/40
+   [INFO GRT-0096] Final congestion report:
+   Total          2530431        701458           27.72%             0 /  0 /  0
+
+The first global route now has forty rounds (``flow/route.mk``, commit 5760d40);
+the incremental routes of the repair keep ten. Clone I5 runs this flow from the
+clock tree of H onwards.
 
 Clock tree across macro pairs (H)
 ---------------------------------

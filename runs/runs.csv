@@ -16,3 +16,4 @@ route-3 H,e691f5f (placement of signoff-2),clock tree and global routing with re
 eco-1,0f1f5c2 (scratch),ECO round on the routed database of signoff-2 up to its reroute,4,,-3.689,,-3.061,-0.162,,not run,,,hold -0.501 before; shift-mode hold -1.402 before and -0.162 after repair; parasitics extracted before and estimated after
 route-3 I2,8accd40 (clock tree of route-3 H),first global route only,4,,,,,,48 tiles,not run,,,region adjustment 1.0 on Metal2 and Metal4 over the macros; resources overflow and demand unchanged; taken out
 route-3 I3,a029ee0 (clock tree of route-3 H),routing resources only,4,,,,,,,not run,,,obstructions on Metal2 and Metal4 over the macros; resources unchanged; stopped during the first global route and taken out
+route-3 I4,d8f16da (clock tree of route-3 H),first global route and its repair of slew and capacitance,4,,,,,,0 tiles after 12 of 40 rounds,not run,,,forty rounds of congestion repair at the first global route in place of ten; stopped during setup repair

@@ -23,9 +23,11 @@ The flow has changed since, and no whole run of the changed flow has finished ye
 without a cap fell to 241 violations by its 13th pass and stayed there), clock-tree cells are moved off the wrong side
 of macro pairs and no tree buffer drives more than 8 loads, and an ECO stage on the
 routed database repairs setup, hold (in both modes), slew and capacitance before
-fill. At commit 6a18460 one clone (run `route-3` I, commit 1a7167d, the same flow
-files) was in detailed routing, and another in global routing with forty rounds of
-congestion repair in place of ten (branch `route-iters`).
+fill, and the first global route has forty rounds of congestion repair, after which
+it ends without overflow (run `route-3` I4: 0 tiles after 12 rounds, against 48 after
+ten). At commit 5760d40 one clone of the flow of that commit was in global routing
+(run `route-3` I5), and one of commit 1a7167d, with ten rounds, in detailed routing
+(run `route-3` I); neither had finished.
 
 ## Targets and results
 
@@ -124,9 +126,10 @@ Closed:
 Open:
 - routing: the last whole run (`signoff-2`) stopped detailed routing after two passes
   and left 22,970 violations, which fail routing, DRC and LVS. Uncapped, the router
-  stalls at 241 Metal4 shorts over the macros (run `route-3` G), on eight nets that
-  global routing takes across macro rows as overflow (48 tiles); the flow now stops
-  after 14 passes, and the overflow itself is open
+  stalls at 241 Metal4 shorts over the macros (run `route-3` G), on nets that global
+  routing took across macro rows as overflow (48 tiles); the flow now stops after 14
+  passes, and its first global route ends without overflow (run `route-3` I4), which
+  has not yet reached detailed routing
 - antennas: 402 nets in `signoff-2`; repair after detailed routing and in the ECO
   stage is now in the flow, not yet through a whole run
 - timing: setup -4.40 ns and hold -0.42 ns (func), shift hold -1.42 ns, recovery
