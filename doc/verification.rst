@@ -681,9 +681,36 @@ specification's Floorplan section.
 Results
 ~~~~~~~
 
-The final database has not been checked yet. The clock tree database
-``4_cts.odb`` was checked with parasitics estimated from placement, so its clock
-figures are estimates. A SPEF written from the same estimates gave the same
+The final database of run signoff-2 was checked by ``make signoff`` with its
+extracted parasitics (``6_final.spef``):
+
+.. list-table:: Final database of run signoff-2
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_clock_tree.py``
+     - FAIL: ``clk_core`` 4.634 ns insertion and 2.594 ns skew at slow, 3.151 and
+       1.829 ns at typical, 2.271 and 1.364 ns at fast; ``clk_smp``, ``clk_mac``
+       and ``clk_ring`` pass at every corner (``clk_smp`` 1.684 and 0.557 ns at
+       slow)
+   * - ``check_hold_cells.py``
+     - PASS: 1,294 ``sg13g2_dlygate4sd3_1`` cells, 21,130.5 um2 of 1,166,855.2 um2
+       of standard cells (1.81%)
+   * - ``check_floorplan.py``
+     - PASS: outline as at the floorplan, core 58.09% filled without filler cells,
+       eight chains of 895 and 896 flops
+   * - ``scan_shift.py``
+     - PASS: all eight chains shift their pattern out after 895 or 896 cycles
+   * - four-state simulation
+     - PASS
+
+The latest ``clk_core`` sinks of that database are the ``u_smp_read.sample_word``
+flops, behind a clock-gate output wire that runs round a macro pair; the flow has
+since moved such tree cells to their loads' side (record of run route-3), which no
+whole run has yet carried to a final database. The figures below are from the
+earlier clock tree database ``4_cts.odb``, checked with parasitics estimated from
+placement, so its clock figures are estimates. A SPEF written from the same estimates gave the same
 figures through ``--spef``.
 
 .. list-table:: Clock trees of ``4_cts.odb``, insertion delay and skew in ns

@@ -130,7 +130,8 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 962 "ECO: $rerouted nets to reroute"
 
-log_cmd global_route -end_incremental
+# as the flow's own incremental routes: ten rounds, and any overflow left to the detailed router
+log_cmd global_route -end_incremental -congestion_iterations 10 -allow_congestion
 
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
     utl::info FLW 963 "ECO: stopped before detailed routing"
