@@ -18,16 +18,21 @@ and timing not closed (setup -4.40 ns, hold -0.42 ns). Every miss stands in
 `signoff/pending` with its figure. The figures below come from that run unless
 another run is named.
 
-The flow has changed since, and no whole run of the changed flow has finished yet
-(run `route-3`, `runs/route-3.rst`): detailed routing runs 14 passes (a clone
-without a cap fell to 241 violations by its 13th pass and stayed there), clock-tree cells are moved off the wrong side
-of macro pairs and no tree buffer drives more than 8 loads, and an ECO stage on the
-routed database repairs setup, hold (in both modes), slew and capacitance before
-fill, and the first global route has forty rounds of congestion repair, after which
-it ends without overflow (run `route-3` I4: 0 tiles after 12 rounds, against 48 after
-ten). At commit 5760d40 one clone of the flow of that commit was in global routing
-(run `route-3` I5), and one of commit 1a7167d, with ten rounds, in detailed routing
-(run `route-3` I); neither had finished.
+The flow has changed since (run `route-3`, `runs/route-3.rst`), and no whole run
+of the changed flow has finished yet:
+
+- the first global route has forty rounds of congestion repair and ends without
+  overflow (0 tiles after 12 rounds, against 48 after ten);
+- detailed routing stops after 14 passes (without a cap, the global routes of
+  `signoff-2` fell to 241 violations by the 13th pass and stayed there);
+- clock-tree cells are moved off the wrong side of macro pairs, and no tree buffer
+  drives more than 8 loads;
+- an ECO stage on the routed database repairs slew, capacitance, setup and hold (in
+  both modes) before fill; it has run up to its reroute only.
+
+At commit 5760d40, whose flow files are those of this commit, a clone was in global
+routing (run `route-3` I5), and a clone of commit 1a7167d (ten rounds at global
+routing) was in detailed routing (run `route-3` I); neither had finished.
 
 ## Targets and results
 
@@ -46,8 +51,8 @@ ten). At commit 5760d40 one clone of the flow of that commit was in global routi
 | hold, slow and fast corners | clean | -0.42 ns at fast (func), -1.42 ns (shift) | `signoff-2` sign-off |
 | clock insertion, per domain | at most 2.7 ns | clk_core 3.03, 2.16, 1.69 ns at slow, typical, fast after the tree and its repair; other domains lower | run `route-3` H, `make clock-tree` on `4_cts.odb`, placement parasitics |
 | clock skew, per domain | at most 0.6 ns | clk_core 0.87, 0.65, 0.59 ns; other domains lower | run `route-3` H, as above |
-| hold cells | at most 8% of cell area | 1.7% after the first clock tree | `make hold-cells` on the tree of commit 76ad57f |
-| static IR drop | at most 3% per rail | 0.59% VDD, 0.53% VSS, estimated at 0.1 input activity | OpenROAD on the tree of commit 76ad57f |
+| hold cells | at most 8% of cell area | 1.81% | `signoff-2`, `make hold-cells` on the final database |
+| static IR drop | at most 3% per rail | 0.14% VDD, 0.17% VSS at 67.98 mW (workload activity, typical corner) | `signoff-2` sign-off |
 | DRC, LVS, antennas | clean | 6,818 DRC markers, 2,019 LVS shorts, 402 antenna nets | `signoff-2` sign-off |
 | clock tree on the routed database | 2.7 ns, 0.6 ns | clk_core 4.63 ns insertion, 2.59 ns skew at slow | `signoff-2`, `make clock-tree` |
 
