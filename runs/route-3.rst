@@ -166,6 +166,40 @@ estimate. Of 6,837 ``clk_core`` sinks in H, 1% lie under 2.245 ns and 1% over
 ``clkbuf_leaf_83_clk_core_regs``, whose input wire from a level-4 buffer with seven
 loads spread over 5,372 um of wire takes 0.8 ns. Not yet addressed.
 
+The late sinks hang on the level-4 buffer ``clkbuf_4_15_0_clk_core_regs``, which
+the side moves put in the west band at (561, 2022) um, between its three leaf loads
+south of the pair ``u_smp_buf[1]``/``u_smp_buf[2]`` and its three north of it, each
+600 to 1,100 um away. On placement parasitics its wire to
+``clkbuf_leaf_84_clk_core_regs`` takes 0.410 ns and arrives with 0.862 ns of slew,
+and the leaf then takes 0.313 ns. Two repairs were tried on a copy of H's
+``4_cts.odb`` and measured by ``check_clock_tree.py``; neither is in the flow:
+
+.. list-table:: ``clk_core`` insertion and skew in ns, placement parasitics
+   :header-rows: 1
+
+   * - tree
+     - slow
+     - typical
+     - fast
+   * - H as built
+     - 3.027, 0.865
+     - 2.162, 0.649
+     - 1.687, 0.594
+   * - ``repair_clock_nets -max_wire_length 300`` after the moves (252 buffers in
+       139 nets)
+     - 3.625, 1.254
+     - 2.422, 0.863
+     - 1.746, 0.642
+   * - one buffer half way along each tree wire over 500 um (58 buffers)
+     - 3.091, 0.857
+     - 2.110, 0.598
+     - 1.582, 0.498
+
+The second repair meets both limits at the typical and fast corners but not at the
+slow one, where ``u_smp_buf[3]/B_CLK`` becomes the latest sink (3.091 ns), and it
+raises ``clk_smp`` skew at slow from 0.484 to 0.694 ns. The tree needs its branches
+split by side of each macro pair before they are balanced, which neither repair does.
+
 H was stopped in its fifth detailed pass, since without a cap it could not end
 within the session, and its clock tree and global routing were reused by run I.
 
