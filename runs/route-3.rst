@@ -101,7 +101,13 @@ after the 12th round::
 
 The first global route now has forty rounds (``flow/route.mk``, commit 5760d40);
 the incremental routes of the repair keep ten. Clone I5 runs this flow from the
-clock tree of H onwards.
+clock tree of H onwards. Its global routing, repair included, ended without
+overflow, with timing a little worse than H's, whose routes crossed the macro rows::
+
+   Total          2530431        701458           27.72%             0 /  0 /  0
+   worst slack max -1.153
+   worst slack min 0.081
+   tns max -76.88
 
 Clock tree across macro pairs (H)
 ---------------------------------

@@ -17,3 +17,4 @@ eco-1,0f1f5c2 (scratch),ECO round on the routed database of signoff-2 up to its 
 route-3 I2,8accd40 (clock tree of route-3 H),first global route only,4,,,,,,48 tiles,not run,,,region adjustment 1.0 on Metal2 and Metal4 over the macros; resources overflow and demand unchanged; taken out
 route-3 I3,a029ee0 (clock tree of route-3 H),routing resources only,4,,,,,,,not run,,,obstructions on Metal2 and Metal4 over the macros; resources unchanged; stopped during the first global route and taken out
 route-3 I4,d8f16da (clock tree of route-3 H),first global route and its repair of slew and capacitance,4,,,,,,0 tiles after 12 of 40 rounds,not run,,,forty rounds of congestion repair at the first global route in place of ten; stopped during setup repair
+route-3 I5,5760d40 (clock tree of route-3 H),global routing with repair,4,,-1.153,-76.88,-0.382,0.081,0 tiles,not run,,,forty rounds at the first global route; wns_after_repair after the tree (run H); detailed routing and later stages had not finished at this record
