@@ -138,8 +138,9 @@ Open:
 - antennas: 402 nets in `signoff-2`; repair after detailed routing and in the ECO
   stage is now in the flow, not yet through a whole run
 - timing: setup -4.40 ns and hold -0.42 ns (func), shift hold -1.42 ns, recovery
-  -0.93 ns in `signoff-2`. At global routing the current flow has -0.948 ns setup and
-  meets hold (run `route-3` H, against -1.143 and -0.512 ns). The ECO stage was tried
+  -0.93 ns in `signoff-2`. At global routing with repair the current flow has -1.153 ns
+  setup and meets hold, with no overflow (run `route-3` I5; -1.143 ns and -0.512 ns
+  with 48 overflowing tiles in `signoff-2`). The ECO stage was tried
   on the `signoff-2` database up to its reroute only (setup -3.69 to -3.06 ns, func
   hold -0.50 to -0.16 ns, shift hold -1.40 to -0.16 ns, estimated); its reroute,
   antenna rounds and fill have not yet run
