@@ -120,7 +120,7 @@ Closed:
 - the four-state simulation, back in `make test`
 - constraints for `func` and `shift`; crossings, inserted scan ports and lockup latches listed for sign-off
 - flow through placement with the project's floorplan, pin, grid, scan and check scripts
-- clock tree settings that meet 2.7 ns insertion and 0.6 ns skew in every domain at three corners (before repair)
+- clock tree settings that met 2.7 ns insertion and 0.6 ns skew in every domain at three corners before the post-tree repair (run `cts-1`; after it, clk_core misses at slow, see Open)
 - own scripts: scan shift simulation through all eight chains, clock insertion and skew, hold-cell share, final floorplan check, each seen to fail on a bad input
 - hand-off view targets and IR-drop sources at the chip grid's crossings
 - clock-tree cells off the wrong side of macro pairs and no tree buffer over the
@@ -146,8 +146,12 @@ Open:
   antenna rounds and fill have not yet run
 - the clk_core tree: 4.63 ns insertion and 2.59 ns skew at slow on the routed
   `signoff-2` database, clock slew 257 ps on 7 pins; after the tree of the current
-  flow 3.03 ns and 0.87 ns on placement parasitics, with 28 sinks over 2.8 ns on a
-  few long leaf wires, not yet addressed
+  flow 3.03 ns and 0.87 ns on placement parasitics, with 28 sinks over 2.8 ns behind
+  a tree buffer whose loads lie on both sides of a macro pair; two repairs were tried
+  on a copy of the tree and neither was taken (`runs/route-3.rst`)
+- the centroid of a tree buffer's loads is computed the same way in
+  `flow/clock_sides.tcl` and `flow/clock_fanout.tcl`; left so, since merging them
+  would change the inputs of the clock-tree stage under a run in progress
 - size: 58,350 cells against the planned 32,000, because each complex multiplier
   and the symbol contexts are about twice the plan's estimate
 - after a fall of the largest finger delay, up to 59 symbols (48 measured) exceed
