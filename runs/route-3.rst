@@ -39,9 +39,10 @@ record; what each showed is below, with the tool's own lines.
      - global routing, stopped during its repair once the first route had ended
      - no overflow after 12 rounds: forty rounds in the flow
    * - I5
-     - 5760d40 (the flow of I4, with its comments); clock tree reused from H
-     - global routing onwards, started at 18:52 and not finished at the time of this
-       record
+     - 5760d40 (the flow of I4, with its comments), brought to 9dee094 in global
+       routing (a change of the ECO stage only); clock tree reused from H
+     - global routing onwards, started at 18:52; 47,368 violations after the first
+       detailed pass, and not finished at the time of this record
      -
 
 Detailed routing without a cap (G)

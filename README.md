@@ -30,9 +30,10 @@ of the changed flow has finished yet:
 - an ECO stage on the routed database repairs slew, capacitance, setup and hold (in
   both modes) before fill; it has run up to its reroute only.
 
-At commit 5760d40, whose flow files are those of this commit, a clone was in global
-routing (run `route-3` I5), and a clone of commit 1a7167d (ten rounds at global
-routing) was in detailed routing (run `route-3` I); neither had finished.
+At this commit a clone with the same flow files (run `route-3` I5, started at
+commit 5760d40 and brought to 9dee094, whose only flow change is in the ECO stage
+that it had not reached) was in detailed routing, and so was a clone of commit
+1a7167d, with ten rounds at global routing (run `route-3` I); neither had finished.
 
 ## Targets and results
 
