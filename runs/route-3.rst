@@ -208,7 +208,7 @@ raises ``clk_smp`` skew at slow from 0.484 to 0.694 ns. The tree needs its branc
 split by side of each macro pair before they are balanced, which neither repair does.
 
 H was stopped in its fifth detailed pass, since without a cap it could not end
-within the session, and its clock tree and global routing were reused by run I.
+within the working day, and its clock tree and global routing were reused by run I.
 
 ECO stage on the routed database
 --------------------------------
