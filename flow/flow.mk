@@ -3,8 +3,8 @@ FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/milonga_rake/base
-# results repeat exactly only at a fixed thread count
-FLOW_THREADS = 7
+# results repeat exactly only at a fixed thread count; twelve of the fifteen cores go to one run
+FLOW_THREADS = 12
 
 # detailed routing settings reach the flow through the environment
 include $(FLOW_PROJECT)/flow/detail_route.mk
