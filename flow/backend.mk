@@ -14,6 +14,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # the tree step itself repairs nothing: post_cts.tcl reads the constraints again once the tree exists,
 # so that the port budgets count from the mean clock arrival, and repairs then
 export SKIP_CTS_REPAIR_TIMING = 1
+# clock gates whose registers spread over the core are cloned by region before the tree (flow/clock_gate_clone.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gate_clone.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
 

@@ -1,4 +1,4 @@
-# Sourced by flow/post_cts.tcl once the tree is built, before any repair.
+# Sourced by flow/post_cts.tcl once the tree is built, before any repair, after flow/clock_geometry.tcl.
 #
 # The Liberty fanout limit of 8 binds clock nets too. The tree builder inserts no buffer on an
 # H-tree segment shorter than the distance between buffers, so that on a small gated tree the
@@ -13,30 +13,6 @@ namespace eval clock_fanout {
     variable block [ord::get_db_block]
     variable master [[ord::get_db] findMaster sg13g2_buf_16]
     variable added 0
-
-    proc centre {iterm} {
-        set box [[$iterm getInst] getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-
-    proc halve {loads} {
-        variable limit
-        if {[llength $loads] <= $limit} {
-            return [list $loads]
-        }
-        set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
-        set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
-        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set keyed {}
-        foreach iterm $loads x $xs y $ys {
-            lappend keyed [list [expr {$wide ? $x : $y}] [expr {$wide ? $y : $x}] $iterm]
-        }
-        # lsort is stable: by the cross coordinate first, then by the long one
-        set sorted [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-        set half [expr {[llength $sorted] / 2}]
-        return [concat [halve [lrange $sorted 0 [expr {$half - 1}]]] [halve [lrange $sorted $half end]]]
-    }
 
     proc split {inst} {
         variable limit
@@ -57,21 +33,15 @@ namespace eval clock_fanout {
         if {[llength $loads] <= $limit} {
             return 0
         }
-        set groups [halve $loads]
+        set groups [clock_geometry::halve $loads $limit 1e9]
         set index 0
         foreach group $groups {
-            set sx 0
-            set sy 0
-            foreach iterm $group {
-                lassign [centre $iterm] x y
-                set sx [expr {$sx + $x}]
-                set sy [expr {$sy + $y}]
-            }
+            lassign [clock_geometry::centroid $group] sx sy
             set name "clkbuf_split_${index}_[$net getName]"
             set buffer [odb::dbInst_create $block $master $name]
             set box [$buffer getBBox]
-            $buffer setLocation [expr {$sx / [llength $group] - ([$box xMax] - [$box xMin]) / 2}] \
-                [expr {$sy / [llength $group] - ([$box yMax] - [$box yMin]) / 2}]
+            $buffer setLocation [expr {$sx - ([$box xMax] - [$box xMin]) / 2}] \
+                [expr {$sy - ([$box yMax] - [$box yMin]) / 2}]
             $buffer setPlacementStatus PLACED
             set leaf [odb::dbNet_create $block "${name}_net"]
             $leaf setSigType CLOCK

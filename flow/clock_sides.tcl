@@ -1,10 +1,9 @@
-# Sourced by flow/post_cts.tcl once the tree is built, before any repair.
+# Sourced by flow/post_cts.tcl once the tree is built, before any repair, after flow/clock_geometry.tcl.
 #
-# No signal layer crosses a pair of SRAMs from one channel to the next: Metal2 and Metal4
-# are blocked over the macros, and Metal3 and Metal5 run east-west. The tree builder places
-# its buffers and the clock gates at points of its own tree, legalized to either side of a
-# pair, so that a wire between two tree cells on opposite sides runs round the pair through
-# the west band. In run signoff-2 the gate u_smp_read.u_word_gate sat north of the pair
+# No signal layer crosses a pair of SRAMs from one channel to the next (flow/clock_geometry.tcl).
+# The tree builder places its buffers and the clock gates at points of its own tree, legalized
+# to either side of a pair, so that a wire between two tree cells on opposite sides runs round
+# the pair through the west band. In run signoff-2 the gate u_smp_read.u_word_gate sat north of the pair
 # u_smp_buf[1]/u_smp_buf[2] and its root buffer south of it (0.243 pF on an sg13g2_slgcp_1
 # output, 1.23 ns at the slow corner), and the leaf buffer that drives the gate sat south of
 # the pair with all its loads north of it: routed clk_core insertion 4.63 ns and skew
@@ -20,13 +19,6 @@
 namespace eval clock_sides {
     variable block [ord::get_db_block]
     variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    variable macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
 
     proc is_tree_cell {inst} {
         set name [$inst getName]
@@ -51,45 +43,6 @@ namespace eval clock_sides {
         return $iterm
     }
 
-    proc centre {iterm} {
-        set box [[$iterm getInst] getBBox]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set box [$iterm getBBox]
-        }
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-
-    # wire from p to q: Manhattan length plus twice the reach east of the west edge of any
-    # macro that lies wholly between them in y, since such a wire must pass west of it
-    proc cost {p q} {
-        variable macros
-        lassign $p px py
-        lassign $q qx qy
-        set low [expr {min($py, $qy)}]
-        set high [expr {max($py, $qy)}]
-        set west [expr {min($px, $qx)}]
-        set detour 0
-        foreach macro $macros {
-            lassign $macro x0 y0 x1 y1
-            if {$y0 >= $low && $y1 <= $high && $west > $x0} {
-                set detour [expr {max($detour, 2 * ($west - $x0))}]
-            }
-        }
-        return $detour
-    }
-
-    # wire length with detours, and the detours alone
-    proc total {point ends} {
-        set sum 0
-        set detours 0
-        foreach end $ends {
-            set detour [cost $point $end]
-            set sum [expr {$sum + abs([lindex $point 0] - [lindex $end 0]) + abs([lindex $point 1] - [lindex $end 1]) + $detour}]
-            set detours [expr {$detours + $detour}]
-        }
-        return [list $sum $detours]
-    }
-
     variable moved 0
     variable saved 0
 
@@ -106,8 +59,8 @@ namespace eval clock_sides {
         set candidates {}
         foreach iterm [[$in getNet] getITerms] {
             if {[$iterm getIoType] eq "OUTPUT"} {
-                lappend ends [centre $iterm]
-                lappend candidates [centre $iterm]
+                lappend ends [clock_geometry::centre $iterm]
+                lappend candidates [clock_geometry::centre $iterm]
             }
         }
         foreach bterm [[$in getNet] getBTerms] {
@@ -118,24 +71,17 @@ namespace eval clock_sides {
         foreach iterm [[$out getNet] getITerms] {
             if {[$iterm getIoType] eq "INPUT"} {
                 lappend loads $iterm
-                lappend ends [centre $iterm]
-                lappend candidates [centre $iterm]
+                lappend ends [clock_geometry::centre $iterm]
+                lappend candidates [clock_geometry::centre $iterm]
             }
         }
         if {[llength $loads] == 0} {
             return
         }
-        set sx 0
-        set sy 0
-        foreach iterm $loads {
-            lassign [centre $iterm] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-        lappend candidates [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
-        set here [centre $out]
+        lappend candidates [clock_geometry::centroid $loads]
+        set here [clock_geometry::centre $out]
         set best $here
-        lassign [total $here $ends] best_cost best_detour
+        lassign [clock_geometry::total $here $ends] best_cost best_detour
         set now_cost $best_cost
         set now_detour $best_detour
         if {$now_detour == 0} {
@@ -148,7 +94,7 @@ namespace eval clock_sides {
             return
         }
         foreach point $candidates {
-            lassign [total $point $ends] point_cost point_detour
+            lassign [clock_geometry::total $point $ends] point_cost point_detour
             if {$point_cost < $best_cost} {
                 set best $point
                 set best_cost $point_cost
@@ -194,4 +140,70 @@ namespace eval clock_sides {
         }
     }
     utl::info FLW 942 "$moved clock tree cells moved, [format %.0f $saved] um of clock wire saved by the estimate with detours"
+
+    # A tree buffer whose loads lie on both sides of a macro pair drives wires that run round
+    # the pair or along it through the west band: in run signoff-3 the level-4 buffer
+    # clkbuf_4_15_0_clk_core_regs stood in the west band at the end of the pair
+    # u_smp_buf[1]/u_smp_buf[2], with three leaf loads in the channel south of the pair and
+    # four north of it, 600 to 1,100 um away, and its leaves' registers were the latest of
+    # clk_core. The loads are parted by side (flow/clock_geometry.tcl); the group that costs
+    # least in wire from the buffer stays with it, and each other group with more than
+    # 1,500 um of wire from it gets a copy of the buffer at its centroid, driven by the
+    # buffer's own driver, so that every load keeps its number of stages. Only a buffer
+    # driven by another tree buffer is copied: a clock gate's output is weak, and the roots'
+    # wires are long whatever their loads. On the tree of run signoff-3, copies for every far
+    # group over 200 um (55 copies) raised clk_core insertion at the slow corner from 3.03 to
+    # 3.31 ns, and over 800 um (19 copies) left skew at 0.96 ns.
+    variable copies 0
+
+    proc copy_sides {inst} {
+        variable dbu
+        variable block
+        variable copies
+        set in [$inst findITerm A]
+        set out [$inst findITerm X]
+        if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} {
+            return
+        }
+        set driver [[$in getNet] getFirstOutput]
+        if {$driver eq "NULL" || !([string match clk*buf_* [[$driver getInst] getName]] || [string match delaybuf_* [[$driver getInst] getName]])} {
+            return
+        }
+        set groups [clock_geometry::sides [lmap iterm [[$out getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {[llength $groups] < 2} {
+            return
+        }
+        set here [clock_geometry::centre $out]
+        set costs [lmap group $groups {lindex [clock_geometry::total $here [lmap iterm $group {clock_geometry::centre $iterm}]] 0}]
+        set keep [lsearch -exact $costs [tcl::mathfunc::min {*}$costs]]
+        foreach group $groups group_cost $costs index [lsearch -all $costs *] {
+            if {$index == $keep || $group_cost <= 1500 * $dbu} {
+                continue
+            }
+            set name "clkbuf_side_${copies}_[$inst getName]"
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            set box [$copy getBBox]
+            lassign [clock_geometry::centroid $group] x y
+            $copy setLocation [expr {int($x - ([$box xMax] - [$box xMin]) / 2)}] [expr {int($y - ([$box yMax] - [$box yMin]) / 2)}]
+            $copy setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "${name}_net"]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect [$in getNet]
+            [$copy findITerm X] connect $net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            utl::info FLW 943 "[$inst getName]: [llength $group] loads across a macro go to $name, [format %.0f [expr {$group_cost / double($dbu)}]] um of wire from the buffer"
+            incr copies
+        }
+    }
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match clkbuf_* $name] || [string match delaybuf_* $name]} {
+            copy_sides $inst
+        }
+    }
+    utl::info FLW 944 "$copies clock buffers copied to the far side of a macro"
 }

@@ -7,6 +7,7 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # tree cells whose wires would run round a macro pair move to the side of their loads
+source $::env(FLOW_DIR)/clock_geometry.tcl
 source $::env(FLOW_DIR)/clock_sides.tcl
 # and no tree buffer drives more than the Liberty fanout limit of 8
 source $::env(FLOW_DIR)/clock_fanout.tcl
