@@ -234,3 +234,12 @@ The shift-mode hold before repair (-1.402 ns) matches the sign-off's -1.42 ns of
 run signoff-2 at the slow corner. The reroute, the antenna rounds and the fill of
 the ECO stage have not yet run on any database; run I is the first to reach them.
 The sign-off timing of run signoff-2 stays the last sign-off figure.
+
+End of clones I and I5
+----------------------
+
+Neither clone finished: their build folders were gone at the start of the next
+working session, before either had reached GDS, and nothing of their detailed
+routing was kept beyond the figures above. Run signoff-3 repeats the flow of I5 from
+synthesis in one clone (commit ec2f6fe, whose only flow change is the thread count);
+its clock tree and global routing came out equal to H's and I5's to the picosecond.

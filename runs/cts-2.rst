@@ -1,0 +1,130 @@
+Run cts-2: clock gates cloned by region
+=======================================
+
+The clock tree of run signoff-3 (commit ec2f6fe) is the tree of run route-3 H, to the
+picosecond: ``scripts/check_clock_tree.py`` on its ``4_cts.odb`` (after the tree and
+its repair, placement parasitics) gives clk_core 3.027 ns insertion and 0.865 ns skew
+at the slow corner, 2.162 and 0.649 ns at typical, 1.687 and 0.594 ns at fast, with
+12 threads where H had 7. Of its 6,837 clk_core sinks at the slow corner, the fastest
+is at 2.163 ns, the median at 2.460 ns and 67 over 2.7 ns.
+
+Where the insertion comes from
+------------------------------
+
+Read from the signoff-3 ``4_cts.odb`` by a scratch OpenROAD script that walks each
+clock gate's tree:
+
+- three clock gates drive registers spread over most of the core, with trees of
+  seven and six levels below a gate that hangs on a leaf of the clk_core tree:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - gate
+       - registers
+       - levels below the gate
+       - spread of its registers, um
+     * - ``u_comb1.u_unit_gate``
+       - 908
+       - 7
+       - 59 to 1,212 by 87 to 2,079
+     * - ``u_comb2.u_unit_gate``
+       - 916
+       - 7
+       - 19 to 1,230 by 151 to 1,988
+     * - ``u_regen.u_pipe_gate``
+       - 553
+       - 6
+       - 111 to 1,175 by 193 to 2,143
+
+- the tree builder balances the other branches against them with delay buffers:
+  the register tree's root sits behind at least five ``delaybuf`` cells, and each
+  SRAM clock pin behind a chain of 8 to 14 (for ``u_smp_buf[3]/B_CLK``, 14 cells
+  between (561, 1924) and (806, 1515) um, crossing the west end of the pair
+  ``u_smp_buf[1]``/``u_smp_buf[2]`` four times);
+- the 67 latest sinks hang on three leaf buffers at the east end of the channels on
+  either side of that pair, driven by the level-4 buffer
+  ``clkbuf_4_15_0_clk_core_regs`` at (561, 2022) um, 600 to 1,100 um away.
+
+Run cts-1 had already seen the first cause (a chip gate of ``u_comb2`` reached through
+13 delay buffers), and had settled on tree settings instead.
+
+What was tried
+--------------
+
+Each on the placed database of signoff-3; figures are clk_core at the slow corner on
+placement parasitics, from ``check_clock_tree.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - insertion, skew (ns)
+     - taken
+   * - none (signoff-3)
+     - 3.027, 0.865
+     -
+   * - after the tree, every tree buffer with loads across a macro pair more than
+       200 um of wire away gets a copy for them, driven by its own driver (55 copies;
+       the whole clock-tree stage in clone clk1, 3 threads)
+     - 3.307, 1.354
+     - no: copies at the tops of gated trees and at the roots load the gates and
+       roots with long wires; the median sink moved from 2.46 to 2.68 ns
+   * - as above, only for buffers driven by another tree buffer and groups over
+       1,500 um (6 copies), applied to signoff-3's ``4_cts.odb``
+     - 3.016, 0.853 (typical and fast pass)
+     - as part of the next row
+   * - the same over 800 um (19 copies)
+     - 2.945, 0.958
+     - no
+   * - before the tree, each clock gate cloned by region: its loads halved along the
+       longer side until a group has at most 64 within 400 um, then parted by side of
+       any macro pair between them; the gate moves to its first group and a copy with
+       the same inputs drives each other group (215 copies, of 62 of the 73 gates;
+       the three above get 37, 32 and 28); whole clock-tree stage
+     - 2.607, 0.688
+     - yes
+   * - the cloned gates, and the copies over 1,500 um of the third row (7 copies)
+     - 2.384, 0.465 (all domains pass at all corners)
+     - yes
+
+The last two rows are commit 668bcc7 (``flow/clock_gate_clone.tcl`` before the tree,
+the copies in ``flow/clock_sides.tcl``, their shared geometry in
+``flow/clock_geometry.tcl``). Its whole clock-tree stage, repair included, ran in
+clone clk1 with 3 threads from the placement of signoff-3 (whose stage hashes match):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree and its repair
+     - signoff-3 (ec2f6fe)
+     - cts-2 (668bcc7)
+   * - clk_core insertion, skew at slow
+     - 3.027, 0.865 ns
+     - 2.385, 0.465 ns
+   * - clk_core at typical
+     - 2.162, 0.649 ns
+     - 1.669, 0.382 ns
+   * - clk_core at fast
+     - 1.687, 0.594 ns
+     - 1.276, 0.341 ns
+   * - clk_smp at slow
+     - 1.657, 0.484 ns
+     - 1.640, 0.451 ns
+   * - worst setup slack, TNS (both corners)
+     - -0.382 ns, -3.79 ns
+     - -0.448 ns, -4.48 ns
+   * - worst hold slack
+     - 0.080 ns
+     - 0.080 ns
+   * - hold buffers inserted
+     - 757
+     - 262
+   * - standard-cell area
+     - 1,861,525 um2
+     - 1,873,545 um2
+
+The equivalence check of the sign-off proves clock gates as enables, so a register
+behind a cloned gate keeps the same enable; that has not yet been run on a netlist
+with the clones. Global routing of cts-2 was started at 3 threads beside
+signoff-3; what it reached is below.
