@@ -55,8 +55,15 @@ set before_cells [lindex $snapshot 0]
 set before_nets [lindex $snapshot 1]
 
 log_cmd global_route -start_incremental
+# chains of rebuffer cells left by the repairs at global routing go first, and those that this
+# setup repair strings go after it, followed by a repair that only resizes and swaps
+source $::env(FLOW_DIR)/serial_buffers.tcl
+remove_serial_rebuffers
 repair_design_helper
 repair_timing_helper -setup
+if {[remove_serial_rebuffers] > 0} {
+    repair_timing_helper -setup -skip_buffering
+}
 repair_timing_helper -hold
 eco_figures "func repaired, estimated"
 

@@ -16,28 +16,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 
-# Setup repair strings rebuffer cells one after another, each the only load of the one
-# before it, and then fails on that path: 283 such cells cost 0.4 ns of worst slack after
-# the tree (run route-2). They are removed, and a second repair only resizes and swaps.
-set serial_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net == "NULL" || [llength [$net getITerms]] != 2} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver != "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-            lappend serial_buffers [$inst getName]
-        }
-    }
-}
-utl::info FLW 921 "[llength $serial_buffers] rebuffer cells driven only by another rebuffer cell"
-if {[llength $serial_buffers] > 0} {
-    remove_buffers {*}$serial_buffers
+# serial rebuffer cells left by the repair are removed, and a second repair only resizes and swaps
+source $::env(FLOW_DIR)/serial_buffers.tcl
+if {[remove_serial_rebuffers] > 0} {
     estimate_parasitics -placement
     repair_timing_helper -skip_buffering
 }
