@@ -126,5 +126,49 @@ clone clk1 with 3 threads from the placement of signoff-3 (whose stage hashes ma
 
 The equivalence check of the sign-off proves clock gates as enables, so a register
 behind a cloned gate keeps the same enable; that has not yet been run on a netlist
-with the clones. Global routing of cts-2 was started at 3 threads beside
-signoff-3; what it reached is below.
+with the clones.
+
+Global routing
+--------------
+
+Global routing with its repair then ran in clk1 (3 threads, stopped when detailed
+routing began; stage hashes recorded by hand, the inputs being those of commit
+668bcc7)::
+
+   Total          2530431        705570           27.88%             0 /  0 /  0
+   worst slack max -1.169
+   worst slack min 0.077
+   tns max -65.84
+
+against -1.153 ns, +0.081 ns and -76.88 ns for signoff-3. A scratch OpenROAD session
+on that ``5_1_grt.odb`` (slow corner, global-routing parasitics) showed the worst
+path, ``u_comb2.u_finger[3].u_unit.product_i[1]`` to ``u_comb2.total_i[1]``, running
+through 42 ``sg13g2_buf_1`` rebuffer cells in a row (5.6 ns of its 7.3 ns of data
+delay), left by the repair at global routing: 162 of its rebuffer cells were the
+only load of another (171 in signoff-3). Commit ddd6474 removes such chains after
+that repair (``flow/post_global_route.tcl``, ``flow/serial_buffers.tcl``) and repairs
+again without buffering. The hook, run by itself on the same database (clk1, 3
+threads), removed 162 cells and gave::
+
+   worst slack max -1.101
+   worst slack min 0.080
+   tns max -23.00
+
+The worst path is then ``u_comb1.finger_i[23]`` to
+``u_comb1.u_finger[2].u_unit.i_by_q[19]`` (-1.100 ns): about 1.3 ns of it is wire
+from the register to the far finger's multiplier, and the capture clock arrives
+0.363 ns before the launch clock (2.255 against 1.892 ns).
+
+Timing-driven placement (clone clk2)
+------------------------------------
+
+``GPL_TIMING_DRIVEN = 1`` on the make command line, with the flow of ddd6474, from
+the floorplan of signoff-3 (3 threads). Global placement reported
+``Timing-driven: worst slack -3.1e-09``; the clock gates were cloned into 181 copies.
+The repair after the tree began at -11.77 ns and ended at -4.820 ns (TNS -132.41 ns),
+its worst endpoints the enable pins (``GATE``) of cloned gates such as
+``u_regen.u_pipe_gate.u_cell_clone_1``: a gate near its registers takes its clock
+early, and its enable then has less of the cycle. The clone was stopped in global
+routing, and placement stays wirelength-driven. The same check on the gates'
+enables bounds the cloning in any flow: in cts-2 the enables met timing after the
+tree, which this record has not traced further.
