@@ -155,8 +155,9 @@ threads), removed 162 cells and gave::
    tns max -23.00
 
 The worst path is then ``u_comb1.finger_i[23]`` to
-``u_comb1.u_finger[2].u_unit.i_by_q[19]`` (-1.100 ns): about 1.3 ns of it is wire
-from the register to the far finger's multiplier, and the capture clock arrives
+``u_comb1.u_finger[2].u_unit.i_by_q[19]`` (-1.100 ns): 1.31 ns of it lie in the two
+stages that drive the wire from the register to the far finger's multiplier
+(``wire7955`` 0.374 ns, then ``_113243_`` 0.935 ns behind 0.495 pF), and the capture clock arrives
 0.363 ns before the launch clock (2.255 against 1.892 ns).
 
 Timing-driven placement (clone clk2)
