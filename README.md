@@ -18,22 +18,23 @@ and timing not closed (setup -4.40 ns, hold -0.42 ns). Every miss stands in
 `signoff/pending` with its figure. The figures below come from that run unless
 another run is named.
 
-The flow has changed since (run `route-3`, `runs/route-3.rst`), and no whole run
-of the changed flow has finished yet:
+The flow has changed since (runs `route-3`, `signoff-3` and `cts-2` in `runs/`):
 
 - the first global route has forty rounds of congestion repair and ends without
-  overflow (0 tiles after 12 rounds, against 48 after ten);
-- detailed routing stops after 14 passes (without a cap, the global routes of
-  `signoff-2` fell to 241 violations by the 13th pass and stayed there);
-- clock-tree cells are moved off the wrong side of macro pairs, and no tree buffer
-  drives more than 8 loads;
+  overflow (0 tiles, against 48 in `signoff-2`);
+- detailed routing stops after 14 passes; on the global routes of `signoff-3` it
+  ended with 4 violations (2 h 46 min at 12 threads);
+- antenna repair after detailed routing, up to three rounds;
+- clock-tree cells are moved off the wrong side of macro pairs, no tree buffer drives
+  more than 8 loads, and (from commit 668bcc7) clock gates are cloned by region;
 - an ECO stage on the routed database repairs slew, capacitance, setup and hold (in
-  both modes) before fill; it has run up to its reroute only.
+  both modes) before fill;
+- chains of rebuffer cells are removed after the repairs at global routing and in the
+  ECO stage (from commit ddd6474).
 
-At this commit a clone with the same flow files (run `route-3` I5, started at
-commit 5760d40 and brought to 9dee094, whose only flow change is in the ECO stage
-that it had not reached) was in detailed routing, and so was a clone of commit
-1a7167d, with ten rounds at global routing (run `route-3` I); neither had finished.
+Run `signoff-3` is the third whole `make signoff`, of commit ec2f6fe in a clean clone
+at 12 threads, with the ECO stage of commit ddd6474. At this commit it had finished
+detailed routing and was in its antenna rounds; its record is `runs/signoff-3.rst`.
 
 ## Targets and results
 
@@ -128,6 +129,13 @@ Closed:
   fanout limit of 8 (run `route-3` H)
 - an ECO stage on the routed database in the flow (`make eco`), tried up to its
   reroute on the `signoff-2` database
+- clock gates cloned by region before the tree, and tree buffers copied to the far
+  side of a macro pair (commit 668bcc7): every domain meets 2.7 ns insertion and
+  0.6 ns skew at all three corners after the tree and its repair on placement
+  parasitics (clk_core 2.385 and 0.465 ns at slow; run `cts-2`)
+- chains of rebuffer cells left by the repair at global routing are removed and
+  repaired without buffering (commit ddd6474; setup -1.169 to -1.101 ns, TNS -65.84 to
+  -23.00 ns at global routing, run `cts-2`)
 
 Open:
 - routing: the last whole run (`signoff-2`) stopped detailed routing after two passes
@@ -145,14 +153,14 @@ Open:
   on the `signoff-2` database up to its reroute only (setup -3.69 to -3.06 ns, func
   hold -0.50 to -0.16 ns, shift hold -1.40 to -0.16 ns, estimated); its reroute,
   antenna rounds and fill have not yet run
-- the clk_core tree: 4.63 ns insertion and 2.59 ns skew at slow on the routed
-  `signoff-2` database, clock slew 257 ps on 7 pins; after the tree of the current
-  flow 3.03 ns and 0.87 ns on placement parasitics, with 28 sinks over 2.8 ns behind
-  a tree buffer whose loads lie on both sides of a macro pair; two repairs were tried
-  on a copy of the tree and neither was taken (`runs/route-3.rst`)
-- the centroid of a tree buffer's loads is computed the same way in
-  `flow/clock_sides.tcl` and `flow/clock_fanout.tcl`; left so, since merging them
-  would change the inputs of the clock-tree stage under a run in progress
+- the clk_core tree on a routed database: the cloned gates of commit 668bcc7 meet the
+  limits after the tree on placement parasitics, but no run of them has been routed
+  yet; the sign-off's equivalence check has not yet seen a netlist with cloned gates;
+  the enables of cloned gates missed setup by up to 4.8 ns after the tree when placement
+  was made timing-driven (run `cts-2`, clone clk2), which bounds how far cloning can go
+- the worst setup paths at global routing run from shared operand registers of
+  `u_comb1` to the multipliers of the far finger, about 1.3 ns in two stages of wire
+  (run `cts-2`)
 - size: 58,350 cells against the planned 32,000, because each complex multiplier
   and the symbol contexts are about twice the plan's estimate
 - after a fall of the largest finger delay, up to 59 symbols (48 measured) exceed
