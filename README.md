@@ -51,8 +51,8 @@ detailed routing and was in its antenna rounds; its record is `runs/signoff-3.rs
 | utilization at floorplan | 52% | 51.95% | CI at 98c77c5 |
 | setup, slow corner | met | -4.40 ns, 907 of 14,933 endpoints | `signoff-2` sign-off |
 | hold, slow and fast corners | clean | -0.42 ns at fast (func), -1.42 ns (shift) | `signoff-2` sign-off |
-| clock insertion, per domain | at most 2.7 ns | clk_core 3.03, 2.16, 1.69 ns at slow, typical, fast after the tree and its repair; other domains lower | run `route-3` H, `make clock-tree` on `4_cts.odb`, placement parasitics |
-| clock skew, per domain | at most 0.6 ns | clk_core 0.87, 0.65, 0.59 ns; other domains lower | run `route-3` H, as above |
+| clock insertion, per domain | at most 2.7 ns | clk_core 2.385, 1.669, 1.276 ns at slow, typical, fast after the tree and its repair (3.03, 2.16, 1.69 ns in `signoff-3`); other domains lower | run `cts-2` (commit 668bcc7), `check_clock_tree.py` on `4_cts.odb`, placement parasitics |
+| clock skew, per domain | at most 0.6 ns | clk_core 0.465, 0.382, 0.341 ns (0.87, 0.65, 0.59 ns in `signoff-3`); other domains lower | run `cts-2`, as above |
 | hold cells | at most 8% of cell area | 1.81% | `signoff-2`, `make hold-cells` on the final database |
 | static IR drop | at most 3% per rail | 0.14% VDD, 0.17% VSS at 67.98 mW (workload activity, typical corner) | `signoff-2` sign-off |
 | DRC, LVS, antennas | clean | 6,818 DRC markers, 2,019 LVS shorts, 402 antenna nets | `signoff-2` sign-off |
