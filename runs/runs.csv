@@ -18,3 +18,10 @@ route-3 I2,8accd40 (clock tree of route-3 H),first global route only,4,,,,,,48 t
 route-3 I3,a029ee0 (clock tree of route-3 H),routing resources only,4,,,,,,,not run,,,obstructions on Metal2 and Metal4 over the macros; resources unchanged; stopped during the first global route and taken out
 route-3 I4,d8f16da (clock tree of route-3 H),first global route and its repair of slew and capacitance,4,,,,,,0 tiles after 12 of 40 rounds,not run,,,forty rounds of congestion repair at the first global route in place of ten; stopped during setup repair
 route-3 I5,5760d40 (clock tree of route-3 H),global routing with repair,4,,-1.153,-76.88,-0.382,0.081,0 tiles,not run,,,forty rounds at the first global route; wns_after_repair after the tree (run H); detailed routing and later stages had not finished at this record
+signoff-3,ec2f6fe (ECO stage of ddd6474),clock tree and its repair,4,,,-3.79,-0.382,0.080,,not run,1861525,58,clk_core 3.027/0.865 ns insertion/skew at slow on placement parasitics as in route-3 H
+signoff-3,ec2f6fe (ECO stage of ddd6474),global routing and repair,4,,,-76.88,-1.153,0.081,0 tiles,not run,1878132,58,equal to route-3 I5
+signoff-3,ec2f6fe (ECO stage of ddd6474),detailed routing (14 passes),4,,,,,,,4 router violations,,,47368 29104 26981 4215 1173 490 203 113 96 69 69 17 17 4; 2 h 46 min at 12 threads; then 604 antenna diodes and another detailed route
+cts-2,668bcc7 (placement of signoff-3),clock tree and its repair,4,,,-4.48,-0.448,0.080,,not run,1873545,58,clock gates cloned by region (215 copies) and 7 far-side buffer copies; clk_core 2.385/0.465 ns at slow on placement parasitics; all domains pass at three corners
+cts-2,668bcc7 (placement of signoff-3),global routing and repair,4,,,-65.84,-1.169,0.077,0 tiles,not run,,,3 threads; stopped at detailed routing
+cts-2,ddd6474 hook on the cts-2 global routes,serial rebuffer removal after global routing,4,,,-23.00,-1.101,0.080,0 tiles,not run,1887503,58,162 serial rebuffer cells removed and repair without buffering
+cts-2 clk2,ddd6474 with GPL_TIMING_DRIVEN=1 (floorplan of signoff-3),clock tree and its repair,4,,,-132.41,-4.820,0.080,,not run,,,timing-driven placement; worst endpoints the enables of cloned clock gates; stopped in global routing
