@@ -52,3 +52,9 @@ threads (``5_2_route.log``)::
 
 Detailed routing took 9,959 s (2 h 46 min), about as long as the same passes at 7
 threads in run route-3 G. Antenna repair then placed 604 diodes and routed again.
+
+The detailed route after the first antenna round ended its passes with 14 violations
+(12803 2269 1900 605 360 285 175 113 113 99 58 57 57 14); ``check_antennas`` then
+found 16 nets, the second round placed 27 diodes, and at 02:24 its detailed route
+stood at 44 violations. The ECO stage, fill, GDS, the project's own checks and the
+sign-off had not run at this record, so signoff-2 stays the last sign-off verdict.

@@ -34,7 +34,7 @@ The flow has changed since (runs `route-3`, `signoff-3` and `cts-2` in `runs/`):
 
 Run `signoff-3` is the third whole `make signoff`, of commit ec2f6fe in a clean clone
 at 12 threads, with the ECO stage of commit ddd6474. At this commit it had finished
-detailed routing and was in its antenna rounds; its record is `runs/signoff-3.rst`.
+detailed routing (4 violations) and was in its second antenna round (16 nets left after the first); its record is `runs/signoff-3.rst`.
 
 ## Targets and results
 
