@@ -7,7 +7,9 @@
 # the SRAMs' supply pins, on eight nets that the global routes take across macro rows.
 export DETAILED_ROUTE_END_ITERATION = 14
 
-# Antenna repair after detailed routing: diodes, then another detailed route on the routed database,
-# until check_antennas finds no violation or after the third round.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# No antenna repair after detailed routing: diodes are placed on the global routes
+# (flow/post_global_route.tcl), and the ECO round (flow/eco.tcl) repairs what the detailed routes
+# still break. Each round here costs another detailed route on the routed database: in run
+# signoff-3, 604 diodes and a reroute of 95 minutes, then 27 diodes and a reroute still stuck at
+# 44 violations after 25 minutes.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -156,7 +156,9 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# One round of antenna repair: the detailed routing stage repairs none (flow/detail_route.mk), and
+# each round costs another detailed route (95 minutes for 604 diodes in run signoff-3).
+for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
     repair_antennas
     log_cmd detailed_route {*}$route_args
 }

@@ -14,12 +14,17 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CO
 # a stage is run again when its inputs' content changes, whatever their dates;
 # the stages that a run completed are recorded even when a later one fails
 define flow_stale
-	$(FLOW_PROJECT)/flow/stage_state.py check --results $(FLOW_RESULTS)
+	FLOW_ECO=$(FLOW_ECO) $(FLOW_PROJECT)/flow/stage_state.py check --results $(FLOW_RESULTS)
 endef
 
 define flow_record
-	$(FLOW_PROJECT)/flow/stage_state.py record --results $(FLOW_RESULTS)
+	FLOW_ECO=$(FLOW_ECO) $(FLOW_PROJECT)/flow/stage_state.py record --results $(FLOW_RESULTS)
 endef
+
+# FLOW_ECO = 0 leaves the ECO round out: fill and GDS then read the detailed router's database.
+# A run made so says it in its record.
+FLOW_ECO ?= 1
+FLOW_ROUTED = $(if $(filter 0,$(FLOW_ECO)),route,eco)
 
 .PHONY: synth floorplan place check-floorplan
 
@@ -56,7 +61,7 @@ eco: route
 	fi; status=$$?; $(flow_record); exit $$status
 
 # fill, final report, GDS
-finish: eco
+finish: $(FLOW_ROUTED)
 	$(flow_stale)
 	$(FLOW_ORFS) finish; status=$$?; $(flow_record); exit $$status
 

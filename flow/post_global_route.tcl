@@ -13,4 +13,14 @@ if {[remove_serial_rebuffers] > 0} {
 } else {
     global_route -end_incremental
 }
+
+# Antenna repair on the global routes, with diodes for 30% over each ratio so that the detailed
+# routes, which differ from the global ones, keep within the rule. On the routes of run cts-2 (no
+# overflow) five iterations placed 480 diodes in 127 s at 3 threads and left no violation on the
+# global routes. After detailed routing, the same repair of run signoff-3 placed 604 diodes and the
+# reroute took 95 minutes (12,803 violations after its first pass).
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/stage_summary.tcl

@@ -14,8 +14,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_ste
 # ran over 12 minutes (run route-1); with 475 tiles it takes 16 seconds (run route-2). Placement estimates
 # a net between two channels straight across a macro pair, and only the routed wire shows its detour.
 export SKIP_INCREMENTAL_REPAIR = 0
-# No antenna repair at global routing: its reroute searches the overflowing tiles over the SRAM column for
-# nearby nets and ran over 30 minutes after placing 252 diodes. The detailed router's antenna repair remains.
+# The stock antenna repair at global routing runs before POST_GLOBAL_ROUTE_TCL, whose removal of
+# rebuffer chains moves cells: flow/post_global_route.tcl repairs antennas itself, last. (With the
+# overflow of run route-2 over the SRAM column, the stock repair's reroute ran over 30 minutes after
+# placing 252 diodes; the global routes now end without overflow.)
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 

@@ -59,22 +59,26 @@ def main():
     results = Path(args.results)
     if not results.is_dir():
         return 0
+    stages = STAGES
+    if os.environ.get("FLOW_ECO", "1") == "0":
+        # a run without the ECO round: 5_route.odb stays the detailed router's
+        stages = [stage for stage in STAGES if stage[0] != "5_eco"]
 
     # each stage's key covers its own inputs and those of every stage before it
     keys, inputs = [], []
-    for name, _, patterns in STAGES:
+    for name, _, patterns in stages:
         inputs += patterns
         keys.append(digest(inputs))
 
     if args.action == "record":
-        for (name, outputs, _), key in zip(STAGES, keys):
+        for (name, outputs, _), key in zip(stages, keys):
             if all((results / output).exists() for output in outputs if output.endswith(".odb")):
                 (results / f".{name}.sha1").write_text(key + "\n")
         return 0
 
     now = time.time()
     stale = False
-    for step, ((name, outputs, _), key) in enumerate(zip(STAGES, keys)):
+    for step, ((name, outputs, _), key) in enumerate(zip(stages, keys)):
         stamp = results / f".{name}.sha1"
         recorded = stamp.read_text().strip() if stamp.exists() else None
         if stale or recorded != key:
