@@ -1,8 +1,8 @@
 run,commit,stage,FINGERS,synth_cells,wns_ns,tns_ns,wns_after_repair_ns,hold_ns,overflow,drc,std_cell_area_um2,utilization_pct,note
 ci-1,0ce4d8f,global placement and detailed placement,4,58138,-13.27,-15339,-5.84,-0.63,15.86% of tiles (placement estimate),not run,933884,51.82,slow corner before timing repair; hold at slow corner with ideal clocks
-timing-1,between 0ce4d8f and 0042db9,detailed placement and setup repair without legalization,4,,-5.41,-11453,-3.00,,,,,combiner and regenerator selects registered
-timing-4,0042db9,detailed placement and setup repair without legalization,4,58367,-3.43,-2647,-0.03,,,,,combiner regenerator and tracker pipelined
-timing-5,not committed,detailed placement,4,,-3.73,-13328,,,,,,multiplier split and swap folding; reverted
+timing-1,between 0ce4d8f and 0042db9,detailed placement and setup repair without legalization,4,,-5.41,-11453,-3.00,,,,,,combiner and regenerator selects registered
+timing-4,0042db9,detailed placement and setup repair without legalization,4,58367,-3.43,-2647,-0.03,,,,,,combiner regenerator and tracker pipelined
+timing-5,not committed,detailed placement,4,,-3.73,-13328,,,,,,,multiplier split and swap folding; reverted
 ci-2,60bfa11,detailed placement and setup repair with legalization,4,58350,-3.19,-2207,-0.07,-0.49,15.45% of tiles (placement estimate),not run,970744,52.03,CI flow from a clean clone; hold at slow corner with ideal clocks
 cts-0,76ad57f (flow files copied into a clone of 367a59d),clock tree and repair,4,,-4.90,-35716,-0.50,-0.008,,not run,,58,stock clock clusters; clk_core insertion 3.14 ns and skew 0.94 ns at slow; also the database of route-1
 route-1,98c77c5 (scratch),global routing only,4,,,,,,9273 tiles (3403 of zero capacity),not run,,,ten rounds with congestion allowed and no clock spacing rule; 3 minutes after 6 of pin access
