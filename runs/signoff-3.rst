@@ -58,3 +58,24 @@ The detailed route after the first antenna round ended its passes with 14 violat
 found 16 nets, the second round placed 27 diodes, and at 02:24 its detailed route
 stood at 44 violations. The ECO stage, fill, GDS, the project's own checks and the
 sign-off had not run at this record, so signoff-2 stays the last sign-off verdict.
+
+End of the run
+--------------
+
+The run ended with the working session, in the fifth pass of the second antenna
+round's detailed route (44 violations after its fourth pass, whose guide-tile passes
+took 7.7 and 9.2 minutes). The detailed router writes its database only when the
+stage ends, so nothing of detailed routing was kept: the build folder holds the
+stages up to ``5_1_grt.odb``. The run gave no sign-off verdict.
+
+What it decided: the two antenna rounds after detailed routing cost 95 minutes and
+over 30 minutes of rerouting, more than the ECO stage, fill and sign-off together.
+Antenna repair moved to the global routes (commit 7c9b203): on the routes of run
+cts-2, five iterations with a ratio margin of 30% placed 480 diodes in 127 s at 3
+threads and left no violation on the global routes::
+
+   [INFO GRT-0012] Found 506 antenna violations.
+   [INFO GRT-0015] Inserted 438 diodes.
+   [INFO GRT-0015] Inserted 33 diodes.
+   [INFO GRT-0015] Inserted 9 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
