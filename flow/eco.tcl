@@ -155,12 +155,58 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route {*}$route_args
+# A detailed route on a routed database can stop with DRT-1231 (a pin without an access point) on a
+# net that the ECO did not touch: that instance's nets lose their wires too and the route runs again,
+# at most four times. The instance is the last one that the error names, in the error or in this
+# stage's log.
+proc eco_access_failure {message} {
+    set text $message
+    set log [file join $::env(LOG_DIR) 5_4_eco.log]
+    if {[file exists $log]} {
+        set channel [open $log]
+        append text "\n" [read $channel]
+        close $channel
+    }
+    set found ""
+    foreach {match inst_name} [regexp -all -inline {(\S+)/\S+(?: \(\S+\))? does not have (?:any )?access point} $text] {
+        set found $inst_name
+    }
+    return $found
+}
+
+proc eco_detailed_route {route_args} {
+    for {set try 1} {1} {incr try} {
+        if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+            return
+        }
+        set inst_name [eco_access_failure $message]
+        if {$try > 4 || $inst_name eq ""} {
+            error $message
+        }
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error $message
+        }
+        set destroyed 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND}) && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        utl::warn FLW 964 "ECO: detailed route stopped on $inst_name without pin access; $destroyed nets lose their wires, route again"
+        if {$destroyed == 0} {
+            error $message
+        }
+    }
+}
+eco_detailed_route $route_args
 # One round of antenna repair: the detailed routing stage repairs none (flow/detail_route.mk), and
 # each round costs another detailed route (95 minutes for 604 diodes in run signoff-3).
 for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
     repair_antennas
-    log_cmd detailed_route {*}$route_args
+    eco_detailed_route $route_args
 }
 
 log_cmd filler_placement $::env(FILL_CELLS)
