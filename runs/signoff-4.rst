@@ -1,0 +1,74 @@
+Run signoff-4: the fourth whole make signoff
+============================================
+
+``make signoff`` of commit 7c9b203 in a clean clone with 12 threads. Its stages up
+to placement ran first through ``make cts`` in the same clone (started 02:43, the
+clone's stage stamps reused none of them), and ``make signoff`` started at 03:09
+from the clock tree's recorded stamp. It is the first whole run with the clock gates
+cloned by region (commit 668bcc7), the removal of rebuffer chains after the repair
+at global routing (commit ddd6474) and antenna repair on the global routes in place
+of rounds after detailed routing (commit 7c9b203).
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - synthesis, floorplan, placement
+     - 02:55
+     - as run signoff-3 (same inputs)
+   * - clock tree and its repair
+     - 03:08
+     - 215 clock-gate copies by region; setup -0.448 ns, TNS -4.48 ns, hold
+       +0.080 ns; 262 hold buffers; 372 serial rebuffer cells removed;
+       1,873,545 um2, 58% (equal to run cts-2)
+   * - global routing and its repair
+     - 03:35
+     - no overflow (``0 / 0 / 0``, 27.88% of resources used); 177 serial rebuffer
+       cells removed after the repair; 486 diodes in three rounds of antenna repair,
+       none left on the global routes; setup -0.927 ns, TNS -23.47 ns, hold
+       +0.044 ns; 1,890,250 um2, 58%
+   * - detailed routing, 14 passes
+     - 06:33
+     - 0 violations after pass 13 (2 h 54 min); ``check_antennas`` then found 84
+       nets, which this stage no longer repairs
+
+Detailed routing
+----------------
+
+Violations after each pass and the pass's elapsed minutes at 12 threads
+(``5_2_route.log``)::
+
+   pass        0      1      2      3     4     5    6    7    8    9   10  11  12  13
+   violations  49907  30824  29257  4243  1723  897  423  237  149  94  42  20  20  0
+   minutes     26     25     24     24    12    15   8    8    7    6   1   0   0   18
+
+The first passes took about as long as in run signoff-3 (47,368 after the first),
+and the router reached no violation, where signoff-3 ended its 14 passes at 4.
+
+   [INFO ANT-0002] Found 84 net violations.
+   [INFO ANT-0001] Found 90 pin violations.
+
+With diodes placed on the global routes, 84 nets still break an antenna rule on the
+detailed routes (signoff-3, without diodes at global routing: 604 diodes in its first
+round after detailed routing). The ECO stage repairs them in one round.
+
+Two runs from here
+------------------
+
+Both are ``make signoff`` in clean clones:
+
+- ``signoff-4``: commit 7c9b203 for every stage up to detailed routing, then the ECO
+  stage of commit c26ff53 (its retry after DRT-1231 added while detailed routing
+  ran; the earlier stages' inputs are unchanged, so their hashes held), fill, GDS,
+  own checks and sign-off.
+- ``signoff-4a``: ``make signoff FLOW_ECO=0 FLOW_THREADS=3`` in a clone of commit
+  7c9b203, whose stages up to detailed routing are those of signoff-4, copied once
+  its detailed routing was recorded (the stage hashes are the same commit's). Fill
+  and GDS then read the detailed router's database, without the ECO round, so its
+  84 antenna nets and its timing after detailed routing go to the sign-off as they
+  are. Started at 06:35.
