@@ -37,7 +37,11 @@ STAGES = [
     # the ECO round reads 5_2_route.odb and overwrites 5_route.odb, which goes with it
     ("5_eco", ["5_4_eco.odb", "5_route.odb"],
      ["flow/eco.tcl", "flow/eco_report.tcl"]),
-    ("6_final", ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.def", "6_final.v", "6_final.gds", "6_final.spef"],
+    # the flow's final report is a target of its own, its log (logs: counts from the logs folder), which
+    # the final views depend on: it is dated between the fill and the final views, or every later make
+    # target that depends on finish runs the report again
+    ("6_final", ["6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "logs:6_report.log", "6_final.odb", "6_final.def", "6_final.v",
+                 "6_final.spef", "6_1_merged.gds", "6_final.gds"],
      []),
 ]
 
@@ -76,23 +80,30 @@ def main():
                 (results / f".{name}.sha1").write_text(key + "\n")
         return 0
 
+    parts = results.parts
+    anchor = len(parts) - 1 - parts[::-1].index("results")
+    logs = Path(*parts[:anchor], "logs", *parts[anchor + 1:])
+
+    def located(output):
+        return logs / output[len("logs:"):] if output.startswith("logs:") else results / output
+
     now = time.time()
     stale = False
     for step, ((name, outputs, _), key) in enumerate(zip(stages, keys)):
         stamp = results / f".{name}.sha1"
         recorded = stamp.read_text().strip() if stamp.exists() else None
         if stale or recorded != key:
-            if not stale and any((results / output).exists() for output in outputs):
+            if not stale and any(located(output).exists() for output in outputs):
                 print(f"stage {name}: inputs changed, run again with the stages after it")
             stale = True
             for output in outputs:
-                (results / output).unlink(missing_ok=True)
+                located(output).unlink(missing_ok=True)
             stamp.unlink(missing_ok=True)
             continue
         for offset, output in enumerate(outputs):
-            if (results / output).exists():
+            if located(output).exists():
                 moment = now - 30 + step + offset / 100
-                os.utime(results / output, (moment, moment))
+                os.utime(located(output), (moment, moment))
     return 0
 
 
