@@ -155,50 +155,66 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A detailed route on a routed database can stop with DRT-1231 (a pin without an access point) on a
-# net that the ECO did not touch: that instance's nets lose their wires too and the route runs again,
-# at most four times. The instance is the last one that the error names, in the error or in this
-# stage's log.
-proc eco_access_failure {message} {
+# A detailed route on a routed database can stop on wires that it wrote itself and that the ECO did
+# not touch: with DRT-1231 (a pin without an access point; the instance's nets then lose their wires)
+# or with DRT-1010 (a non-orthogonal wire on a net, read from the patches that it drew into SRAM pins
+# in run signoff-4; the net loses its wire). The route then runs again, at most four times. The
+# names come from this stage's log, from where the failed route began.
+proc eco_log_size {} {
+    set log [file join $::env(LOG_DIR) 5_4_eco.log]
+    return [expr {[file exists $log] ? [file size $log] : 0}]
+}
+
+proc eco_route_failures {message offset} {
     set text $message
     set log [file join $::env(LOG_DIR) 5_4_eco.log]
     if {[file exists $log]} {
         set channel [open $log]
+        seek $channel $offset
         append text "\n" [read $channel]
         close $channel
     }
-    set found ""
+    set block [ord::get_db_block]
+    set nets {}
     foreach {match inst_name} [regexp -all -inline {(\S+)/\S+(?: \(\S+\))? does not have (?:any )?access point} $text] {
-        set found $inst_name
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
     }
-    return $found
+    foreach {match net_name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $text] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
 }
 
 proc eco_detailed_route {route_args} {
     for {set try 1} {1} {incr try} {
+        set offset [eco_log_size]
         if {![catch {log_cmd detailed_route {*}$route_args} message]} {
             return
         }
-        set inst_name [eco_access_failure $message]
-        if {$try > 4 || $inst_name eq ""} {
-            error $message
-        }
-        set inst [[ord::get_db_block] findInst $inst_name]
-        if {$inst eq "NULL"} {
+        if {$try > 4} {
             error $message
         }
         set destroyed 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND}) && [$net getWire] ne "NULL"} {
+        foreach net [eco_route_failures $message $offset] {
+            if {!([$net getSigType] in {POWER GROUND}) && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr destroyed
             }
         }
-        utl::warn FLW 964 "ECO: detailed route stopped on $inst_name without pin access; $destroyed nets lose their wires, route again"
         if {$destroyed == 0} {
             error $message
         }
+        utl::warn FLW 964 "ECO: detailed route stopped on wires it had drawn; $destroyed nets lose their wires, route again"
     }
 }
 eco_detailed_route $route_args
