@@ -72,3 +72,29 @@ Both are ``make signoff`` in clean clones:
   and GDS then read the detailed router's database, without the ECO round, so its
   84 antenna nets and its timing after detailed routing go to the sign-off as they
   are. Started at 06:35.
+
+ECO stage: first attempt
+------------------------
+
+The ECO round on ``5_2_route.odb`` (commit c26ff53) timed the routed database on
+extracted parasitics, repaired it and marked 1,559 nets for rerouting::
+
+   [INFO FLW-0961] ECO before: setup worst -1.948 ns, 276 endpoints; hold worst -0.007 ns, 2 endpoints; slew 159, capacitance 28
+   [INFO FLW-0961] ECO func repaired, estimated: setup worst -1.325 ns, 31 endpoints; hold worst 0.080 ns, 0 endpoints; slew 106, capacitance 20
+   [INFO FLW-0961] ECO shift hold, estimated: setup worst -1.325 ns, 31 endpoints; hold worst -1.013 ns, 51 endpoints; slew 106, capacitance 18
+   [INFO FLW-0961] ECO shift hold repaired, estimated: setup worst -1.325 ns, 31 endpoints; hold worst 0.080 ns, 0 endpoints; slew 106, capacitance 18
+   [INFO FLW-0962] ECO: 1559 nets to reroute
+
+Its detailed route then stopped while reading the database, on 43 nets that the
+ECO had not touched::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1229.275, 2433.06) end=(1229.76, 2444.9), layer Metal2 on net net337
+   Error: eco.tcl, 204 DRT-1010
+
+In the final DEF of run signoff-4a the wire of ``net337`` (a tie cell to an SRAM's
+``B_BIST_BM[29]``) is orthogonal: a horizontal segment, then a vertical one that
+ends on the pin with an extension of 0. The router misreads the patches that it drew
+itself into SRAM pins. Commit 585c495 makes the ECO's route run again after such a
+stop, with the named nets' wires removed (and, for DRT-1231, the named instance's
+nets); the parser found the 43 nets on this log. The ECO stage of signoff-4 was
+started again with it at 07:08.
