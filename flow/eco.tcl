@@ -123,6 +123,19 @@ foreach net [[ord::get_db_block] getNets] {
         dict set touched $name 1
     }
 }
+# Nets on SRAM pins lose their wires too: the detailed router cannot read back the patches that it
+# drew into those pins. In run signoff-4 each ECO route stopped early in its first pass on about
+# 40 such nets (DRT-1010), a different set each time.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND})} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [[ord::get_db_block] findNet $name]
@@ -158,7 +171,7 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # A detailed route on a routed database can stop on wires that it wrote itself and that the ECO did
 # not touch: with DRT-1231 (a pin without an access point; the instance's nets then lose their wires)
 # or with DRT-1010 (a non-orthogonal wire on a net, read from the patches that it drew into SRAM pins
-# in run signoff-4; the net loses its wire). The route then runs again, at most four times. The
+# in run signoff-4; the net loses its wire). The route then runs again, at most eight times. The
 # names come from this stage's log, from where the failed route began.
 proc eco_log_size {} {
     set log [file join $::env(LOG_DIR) 5_4_eco.log]
@@ -201,7 +214,7 @@ proc eco_detailed_route {route_args} {
         if {![catch {log_cmd detailed_route {*}$route_args} message]} {
             return
         }
-        if {$try > 4} {
+        if {$try > 8} {
             error $message
         }
         set destroyed 0
