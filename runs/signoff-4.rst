@@ -98,3 +98,9 @@ itself into SRAM pins. Commit 585c495 makes the ECO's route run again after such
 stop, with the named nets' wires removed (and, for DRT-1231, the named instance's
 nets); the parser found the 43 nets on this log. The ECO stage of signoff-4 was
 started again with it at 07:08.
+
+With commit 585c495 the route ran again after 42 nets lost their wires, stopped
+in its first pass on 41 others, and so on (124 DRT-1010 lines in three attempts),
+each set on SRAM pin patches. Commit a606250 routes every net on an SRAM pin again
+in the ECO round and allows eight attempts; the ECO stage was started again with it
+at 07:45.
