@@ -681,39 +681,33 @@ specification's Floorplan section.
 Results
 ~~~~~~~
 
-The final database of run signoff-2 was checked by ``make signoff`` with its
-extracted parasitics (``6_final.spef``):
+The final database of run signoff-4a (commit 7c9b203, ``make signoff FLOW_ECO=0``,
+no ECO round) was checked by ``make signoff`` with its extracted parasitics
+(``6_final.spef``):
 
-.. list-table:: Final database of run signoff-2
+.. list-table:: Final database of run signoff-4a
    :header-rows: 1
 
    * - check
      - result
    * - ``check_clock_tree.py``
-     - FAIL: ``clk_core`` 4.634 ns insertion and 2.594 ns skew at slow, 3.151 and
-       1.829 ns at typical, 2.271 and 1.364 ns at fast; ``clk_smp``, ``clk_mac``
-       and ``clk_ring`` pass at every corner (``clk_smp`` 1.684 and 0.557 ns at
-       slow)
+     - PASS at every corner; figures below
    * - ``check_hold_cells.py``
-     - PASS: 1,294 ``sg13g2_dlygate4sd3_1`` cells, 21,130.5 um2 of 1,166,855.2 um2
-       of standard cells (1.81%)
+     - PASS: 355 ``sg13g2_dlygate4sd3_1`` hold buffers, 5,797.0 um2, 0.49% of the
+       standard-cell area
    * - ``check_floorplan.py``
-     - PASS: outline as at the floorplan, core 58.09% filled without filler cells,
+     - PASS: outline as at the floorplan, core 58.40% filled without filler cells,
        eight chains of 895 and 896 flops
    * - ``scan_shift.py``
      - PASS: all eight chains shift their pattern out after 895 or 896 cycles
    * - four-state simulation
      - PASS
 
-The latest ``clk_core`` sinks of that database are the ``u_smp_read.sample_word``
-flops, behind a clock-gate output wire that runs round a macro pair; the flow has
-since moved such tree cells to their loads' side (record of run route-3), which no
-whole run has yet carried to a final database. The figures below are from the
-earlier clock tree database ``4_cts.odb``, checked with parasitics estimated from
-placement, so its clock figures are estimates. A SPEF written from the same estimates gave the same
-figures through ``--spef``.
+The own checks' summary line read OWN CHECKS FAIL in that run, only because
+``signoff/pending`` still listed the clock-tree check, which now passes; its row is
+removed.
 
-.. list-table:: Clock trees of ``4_cts.odb``, insertion delay and skew in ns
+.. list-table:: Clock trees of the final database of run signoff-4a, insertion delay and skew in ns
    :header-rows: 1
 
    * - domain
@@ -722,37 +716,34 @@ figures through ``--spef``.
      - fast
      - SRAM pins alone, skew at slow
    * - ``clk_core``
-     - 3.144, 0.935
-     - 2.179, 0.602
-     - 1.678, 0.534
-     - 0.549
+     - 2.290, 0.450
+     - 1.539, 0.339
+     - 1.105, 0.279
+     - 0.253
    * - ``clk_smp``
-     - 1.622, 0.369
-     - 1.209, 0.326
-     - 0.954, 0.281
-     - 0.063
+     - 1.442, 0.383
+     - 0.966, 0.271
+     - 0.699, 0.211
+     - 0.116
    * - ``clk_mac``
-     - 0.600, 0.023
-     - 0.431, 0.021
-     - 0.334, 0.021
+     - 0.531, 0.023
+     - 0.359, 0.027
+     - 0.260, 0.031
      -
    * - ``clk_ring``
-     - 1.046, 0.063
-     - 0.783, 0.063
-     - 0.627, 0.061
+     - 0.679, 0.028
+     - 0.452, 0.030
+     - 0.317, 0.031
      -
 
-``clk_core`` misses at the slow corner on both figures and at the typical corner
-on skew by 2 ps. At the slow corner its sinks spread from 2.209 ns
-(``u_regen.code[11]``) to 3.144 ns. Of the 135 sinks above 2.9 ns, 128 are the
-``u_smp_read.sample_word`` flops and one is a lockup latch, all four buffer levels
-below the clock gate ``u_smp_read.u_word_gate``, and six are SRAM clock pins. The
-other domains pass at every corner.
+In run signoff-2, before the clock gates were cloned by region, ``clk_core`` had
+4.634 ns of insertion and 2.594 ns of skew at slow on its routed database, behind
+the clock gate ``u_smp_read.u_word_gate`` whose output wire ran round a macro pair.
 
-The hold and delay cells of ``4_cts.odb`` are 1,203 cells of
-``sg13g2_dlygate4sd3_1``, all named by the hold repair, with 19,644.5 um2 of the
-1,156,415.1 um2 of standard cells (1.70%). The floorplan check passes on
-``4_cts.odb`` with the core 57.76% full.
+The sign-off's equivalence check first saw a netlist with cloned clock gates on the
+clock-tree database of run cts-2 (``signoff run --only equiv,structure,crossings``,
+all three passed), and then on the final netlist of run signoff-4a (equiv, rtl and
+gatesim pass).
 
 Each check was also run once on an input that must fail:
 

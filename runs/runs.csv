@@ -25,3 +25,8 @@ cts-2,668bcc7 (placement of signoff-3),clock tree and its repair,4,,,-4.48,-0.44
 cts-2,668bcc7 (placement of signoff-3),global routing and repair,4,,,-65.84,-1.169,0.077,0 tiles,not run,,,3 threads; stopped at detailed routing
 cts-2,ddd6474 hook on the cts-2 global routes,serial rebuffer removal after global routing,4,,,-23.00,-1.101,0.080,0 tiles,not run,1887503,58,162 serial rebuffer cells removed and repair without buffering
 cts-2 clk2,ddd6474 with GPL_TIMING_DRIVEN=1 (floorplan of signoff-3),clock tree and its repair,4,,,-132.41,-4.820,0.080,,not run,,,timing-driven placement; worst endpoints the enables of cloned clock gates; stopped in global routing
+signoff-4,7c9b203,clock tree and its repair,4,,,-4.48,-0.448,0.080,,not run,1873545,58,equal to cts-2: 215 clock-gate copies; 262 hold buffers; 372 serial rebuffer cells removed
+signoff-4,7c9b203,global routing and repair,4,,,-23.47,-0.927,0.044,0 tiles,not run,1890250,58,"177 serial rebuffer cells removed after the repair; 486 antenna diodes on the global routes, none left there"
+signoff-4,7c9b203,detailed routing (14 passes),4,,,,,,,0 router violations,,,49907 30824 29257 4243 1723 897 423 237 149 94 42 20 20 0; 2 h 54 min at 12 threads; 84 antenna nets left
+signoff-4,7c9b203 (ECO stage of c26ff53),"ECO round, repair before reroute",4,,-1.948,,-1.325,0.080,,not run,,,"extracted before, estimated after; shift hold -1.013 repaired to 0.080; reroute stopped on DRT-1010 (SRAM pin patches), started again with a606250"
+signoff-4a,7c9b203 (FLOW_ECO=0; stages to detailed routing of signoff-4),sign-off of the final database,4,,-2.568,,,-0.035,,DRC and LVS clean,1177120,58.40,"SIGNOFF FAIL: routing, drc, lvs, clocks only on stale pending rows; open antenna (84 nets), slack (shift hold -1.034, recovery -0.152), electrical (321 slew, 47 capacitance); power 73.87 mW, IR 0.17%; clocks and own checks pass; cell area and utilization from the sign-off and check_floorplan.py"

@@ -104,3 +104,76 @@ in its first pass on 41 others, and so on (124 DRT-1010 lines in three attempts)
 each set on SRAM pin patches. Commit a606250 routes every net on an SRAM pin again
 in the ECO round and allows eight attempts; the ECO stage was started again with it
 at 07:45.
+
+Run signoff-4a: fill, GDS, own checks and sign-off
+--------------------------------------------------
+
+Fill and GDS (``6_1_fill``, ``6_report`` in 406 s, ``6_1_merge``) ended at 06:45.
+Each own check then ran the flow's final report again (7 minutes at 3 threads),
+because only the results' dates were renewed; from the clock-tree check on, the
+clone ran the stage-state script of commit c62096d, which dates the report's log
+between the fill and the final views (it changes no stage's inputs or hashes).
+
+Own checks (``make own-checks`` inside ``make signoff``)::
+
+   check            result  seconds  listed
+   fourstate        PASS          1  no
+   check-final      PASS        592  no
+   clock-tree       PASS        213  yes
+   hold-cells       PASS         51  no
+   scan-shift       PASS        251  no
+   clock-tree: passed, but signoff/pending still lists milonga_rake-clock-tree
+   OWN CHECKS FAIL
+
+The clock trees on the routed database with extracted parasitics: clk_core 2.290 ns
+of insertion and 0.450 ns of skew at slow, 1.539 and 0.339 at typical, 1.105 and
+0.279 at fast; clk_smp 1.442 and 0.383 at slow; every domain passes (run signoff-2:
+clk_core 4.63 and 2.59 ns). Hold buffers are 0.49% of the standard-cell area (355
+cells); the core is 58.40% filled without filler cells.
+
+The sign-off (``signoff run signoff/milonga_rake.toml --record``, signoff 1.6d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, bench, placement, size, structure, coverage, crossings, grid, equiv,
+       mutants, macros, parasitics, corners, gatesim, exceptions, constrained, sdc,
+       power, rtl, ir
+     - pass
+   * - routing, lvs, clocks
+     - pass on every item; each failed only on its pending row, written before the
+       run, which now names nothing that fails (``remove the row``)
+   * - antenna
+     - open: 84 nets (worst ``_099211_``, cumulative ratio 821 against 200)
+   * - slack
+     - open: setup -2.568 ns at slow in func (724 of 15,157 endpoints,
+       ``u_comb1.select_tap[6]`` to ``u_comb1.tap_i[22]``); func hold -0.035 ns at
+       fast (2 endpoints into ``u_tap_bank[1]`` ``A_DIN``); shift recovery -0.152 ns
+       at slow (24 endpoints from ``rst_smp_n``); shift hold -1.034 ns at slow (50
+       endpoints, Gray pointers and the ring request into synchronizer first
+       stages); shift output hold -0.171 ns at ``scan_out[7]``
+   * - electrical
+     - open: 321 slew misses at slow (worst 4.722 ns against 2.507) and 47
+       capacitance misses (worst 415 fF against 300), 17 and 24 at typical; at fast
+       one slew miss at ``u_smp_buf[2]`` ``A_ADDR[2]`` (0.442 ns against 0.38)
+   * - lock
+     - not applicable in the clone, which has no locked files beside it; ``signoff
+       lock`` in the project's checkout passed (``LOCK PASS``)
+   * - frozen, rebuilt
+     - not applicable (nothing frozen, no rebuilt view listed)
+
+The worst paths of each mode, corner and path group are in
+``runs/signoff-4a-paths.txt`` (written by ``scripts/worst_paths.py`` from the
+sign-off's timing reports). The shift-mode hold misses are the crossings that the
+func constraints declare false for hold; the ECO round repairs them as the shift
+mode times them (estimated -1.013 to +0.080 ns in signoff-4's ECO log). The worst
+setup paths run inside ``u_comb1``, from its tap and finger registers to the finger
+multipliers' products.
+
+``scripts/worst_paths.py`` fails (exit 1, ``no path in ...``) on a timing folder
+whose reports hold no path, as it did on a folder of empty reports.
+
+The layout picture ``runs/layout.png`` is drawn from the final GDS of run
+signoff-4a by ``scripts/gds_picture.py``.

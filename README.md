@@ -11,30 +11,35 @@ side clocks and a scan-shift mode.
 ![final layout](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 18f0c08 with the outline
-below. The last whole `make signoff`, run `signoff-2` (clean clones, commits
-15c4d33 and eb71fa5), reached GDS and a full sign-off verdict in both modes:
-SIGNOFF FAIL, with detailed routing stopped after two passes (22,970 violations)
-and timing not closed (setup -4.40 ns, hold -0.42 ns). Every miss stands in
-`signoff/pending` with its figure. The figures below come from that run unless
-another run is named.
+below. The last whole `make signoff` to a verdict, run `signoff-4a` (commit 7c9b203 in
+clean clones, `make signoff FLOW_ECO=0`, that is without the ECO round on the routed
+database; record `runs/signoff-4.rst`), reached GDS and the full sign-off in both
+modes: SIGNOFF FAIL. Routing, DRC, LVS, the clocks and every check of function,
+logic, grid, power and IR drop pass; antennas (84 nets), slack (setup -2.568 ns at
+slow) and electrical limits (321 slew and 47 capacitance misses at slow) fail, each
+with its row in `signoff/pending`. Routing, DRC, LVS and clocks failed only on their
+pending rows, written before the run, which named nothing that still fails; those
+rows and the own clock-tree check's row are now removed, so the same results would
+read SIGNOFF OPEN. The figures below come from that run unless another run is named.
 
-The flow has changed since (runs `route-3`, `signoff-3` and `cts-2` in `runs/`):
+Run `signoff-4` is the same `make signoff` with the ECO round (commit 585c495 for
+that stage): its ECO repair reached setup -1.325 ns and met func and shift hold
+(estimated), and its reroute was running at this commit.
+
+What changed since run `signoff-2` (runs `route-3`, `signoff-3`, `cts-2`, `signoff-4`):
 
 - the first global route has forty rounds of congestion repair and ends without
-  overflow (0 tiles, against 48 in `signoff-2`);
-- detailed routing stops after 14 passes; on the global routes of `signoff-3` it
-  ended with 4 violations (2 h 46 min at 12 threads);
-- antenna repair after detailed routing, up to three rounds;
-- clock-tree cells are moved off the wrong side of macro pairs, no tree buffer drives
-  more than 8 loads, and (from commit 668bcc7) clock gates are cloned by region;
-- an ECO stage on the routed database repairs slew, capacitance, setup and hold (in
-  both modes) before fill;
+  overflow; detailed routing stops after 14 passes and reached no violation
+  (2 h 54 min at 12 threads);
+- clock gates are cloned by region before the tree (commit 668bcc7): on the routed
+  database every domain meets 2.7 ns insertion and 0.6 ns skew at all corners
+  (clk_core 2.290 and 0.450 ns at slow, against 4.63 and 2.59 ns in `signoff-2`);
 - chains of rebuffer cells are removed after the repairs at global routing and in the
-  ECO stage (from commit ddd6474).
-
-Run `signoff-3` is the third whole `make signoff`, of commit ec2f6fe in a clean clone
-at 12 threads, with the ECO stage of commit ddd6474. At this commit it had finished
-detailed routing (4 violations) and was in its second antenna round (16 nets left after the first); its record is `runs/signoff-3.rst`.
+  ECO stage (commit ddd6474);
+- antenna diodes are placed on the global routes, and not after detailed routing
+  (commit 7c9b203); the ECO round repairs what the detailed routes still break;
+- the ECO round reroutes after the router's own read errors on its SRAM pin patches
+  (DRT-1010) and on pins without access (DRT-1231) (commit 585c495).
 
 ## Targets and results
 
@@ -49,14 +54,14 @@ detailed routing (4 violations) and was in its second antenna round (16 nets lef
 | cells | ceiling 64,000 (planned about 32,000) | 58,350 after synthesis, buffers and ties aside | run ci-2; the frozen RTL gives 0.3% less cell area (968,155 um2, CI at 98c77c5) |
 | outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2 | frozen at 18f0c08 |
 | utilization at floorplan | 52% | 51.95% | CI at 98c77c5 |
-| setup, slow corner | met | -4.40 ns, 907 of 14,933 endpoints | `signoff-2` sign-off |
-| hold, slow and fast corners | clean | -0.42 ns at fast (func), -1.42 ns (shift) | `signoff-2` sign-off |
-| clock insertion, per domain | at most 2.7 ns | clk_core 2.385, 1.669, 1.276 ns at slow, typical, fast after the tree and its repair (3.03, 2.16, 1.69 ns in `signoff-3`); other domains lower | run `cts-2` (commit 668bcc7), `check_clock_tree.py` on `4_cts.odb`, placement parasitics |
-| clock skew, per domain | at most 0.6 ns | clk_core 0.465, 0.382, 0.341 ns (0.87, 0.65, 0.59 ns in `signoff-3`); other domains lower | run `cts-2`, as above |
-| hold cells | at most 8% of cell area | 1.81% | `signoff-2`, `make hold-cells` on the final database |
-| static IR drop | at most 3% per rail | 0.14% VDD, 0.17% VSS at 67.98 mW (workload activity, typical corner) | `signoff-2` sign-off |
-| DRC, LVS, antennas | clean | 6,818 DRC markers, 2,019 LVS shorts, 402 antenna nets | `signoff-2` sign-off |
-| clock tree on the routed database | 2.7 ns, 0.6 ns | clk_core 4.63 ns insertion, 2.59 ns skew at slow | `signoff-2`, `make clock-tree` |
+| setup, slow corner | met | -2.568 ns, 724 of 15,157 endpoints (no ECO round) | `signoff-4a` sign-off |
+| hold, slow and fast corners | clean | -0.035 ns at fast (func, 2 endpoints), -1.034 ns at slow (shift, 50 endpoints at synchronizer first stages), recovery -0.152 ns (shift) | `signoff-4a` sign-off |
+| clock insertion, per domain | at most 2.7 ns | clk_core 2.290, 1.539, 1.105 ns at slow, typical, fast; clk_smp 1.442 ns at slow; all domains pass | `signoff-4a`, `make clock-tree` on the final database with its extracted parasitics |
+| clock skew, per domain | at most 0.6 ns | clk_core 0.450, 0.339, 0.279 ns; clk_smp 0.383 ns at slow; all domains pass | as above |
+| hold cells | at most 8% of cell area | 0.49% (355 hold buffers) | `signoff-4a`, `make hold-cells` on the final database |
+| static IR drop | at most 3% per rail | 0.170% VDD, 0.106% VSS at 73.87 mW (workload activity, typical corner) | `signoff-4a` sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS clean (SRAMs as black boxes, density not checked); 84 antenna nets (worst ratio 821 against 200) | `signoff-4a` sign-off |
+| clocks at sign-off (propagated tree, slew, port arrivals) | pass | pass | `signoff-4a` sign-off |
 
 ## RTL freeze and outline
 
@@ -77,8 +82,10 @@ of the core. The eight SRAMs stand flush against the east edge in one column, in
 facing pairs, with the sample buffers at the north, the tap banks in the middle
 and the interference banks at the south. The west band holds the datapath, the
 ring logic lies along the north edge and the test pins are on the south edge. The
-plan and its derivations are in `doc/specification.rst`, and what a chip needs to
-place the block is in `doc/integration.rst`.
+picture at the top is drawn from the final GDS of run `signoff-4a` by
+`scripts/gds_picture.py`, the command of `make picture-final`. The plan and its derivations are in
+`doc/specification.rst`, and what a chip needs to place the block is in
+`doc/integration.rst`.
 
 ## Using it
 
@@ -89,7 +96,7 @@ place the block is in `doc/integration.rst`.
 | `make signoff-ci` | `signoff run` of lock, design, bench, mutants and coverage |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow into `build/flow`, each stage rerun only when its inputs' content changes; `eco` is the ECO round on the routed database (`flow/eco.tcl`) |
 | `make ci-flow` | the flow through placement, the floorplan and placement checks and `signoff run --early` |
-| `make signoff` | the flow to GDS, the project's own checks (`make own-checks`), then every sign-off check in both modes |
+| `make signoff` | the flow to GDS, the project's own checks (`make own-checks`), then every sign-off check in both modes; `FLOW_ECO=0` leaves the ECO round out |
 | `make check-final`, `clock-tree`, `hold-cells`, `scan-shift`, `fourstate` | the project's own checks, one by one |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/handoff` |
 | `make picture` | draws `runs/placed.png` from the placed database |
@@ -127,40 +134,46 @@ Closed:
 - hand-off view targets and IR-drop sources at the chip grid's crossings
 - clock-tree cells off the wrong side of macro pairs and no tree buffer over the
   fanout limit of 8 (run `route-3` H)
-- an ECO stage on the routed database in the flow (`make eco`), tried up to its
-  reroute on the `signoff-2` database
+- an ECO stage on the routed database in the flow (`make eco`); `make signoff
+  FLOW_ECO=0` leaves it out
 - clock gates cloned by region before the tree, and tree buffers copied to the far
-  side of a macro pair (commit 668bcc7): every domain meets 2.7 ns insertion and
-  0.6 ns skew at all three corners after the tree and its repair on placement
-  parasitics (clk_core 2.385 and 0.465 ns at slow; run `cts-2`)
+  side of a macro pair (commit 668bcc7): on the routed database of run `signoff-4a`
+  every domain meets 2.7 ns insertion and 0.6 ns skew at all three corners (clk_core
+  2.290 and 0.450 ns at slow), and the sign-off's clocks, equiv, rtl and gatesim
+  checks pass on the netlist with cloned gates
 - chains of rebuffer cells left by the repair at global routing are removed and
-  repaired without buffering (commit ddd6474; setup -1.169 to -1.101 ns, TNS -65.84 to
-  -23.00 ns at global routing, run `cts-2`)
+  repaired without buffering (commit ddd6474)
+- routing: the global routes end without overflow and detailed routing reaches no
+  violation in 14 passes; routing, DRC and LVS pass at sign-off (run `signoff-4a`)
+- a whole `make signoff` from clean clones to GDS and a sign-off verdict in both
+  modes with the current clock tree and routing (run `signoff-4a`, without the ECO
+  round): the project's own checks (four-state, floorplan, clock tree, hold cells,
+  scan shift) all pass on its final database, hold cells 0.49%, static IR drop 0.17%
+- the worst paths of each mode and corner as an excerpt (`runs/signoff-4a-paths.txt`,
+  written by `scripts/worst_paths.py`)
 
 Open:
-- routing: the last whole run (`signoff-2`) stopped detailed routing after two passes
-  and left 22,970 violations, which fail routing, DRC and LVS. Uncapped, the router
-  stalls at 241 Metal4 shorts over the macros (run `route-3` G), on nets that global
-  routing took across macro rows as overflow (48 tiles); the flow now stops after 14
-  passes, and its first global route ends without overflow (run `route-3` I4), which
-  has not yet reached detailed routing
-- antennas: 402 nets in `signoff-2`; repair after detailed routing and in the ECO
-  stage is now in the flow, not yet through a whole run
-- timing: setup -4.40 ns and hold -0.42 ns (func), shift hold -1.42 ns, recovery
-  -0.93 ns in `signoff-2`. At global routing with repair the current flow has -1.153 ns
-  setup and meets hold, with no overflow (run `route-3` I5; -1.143 ns and -0.512 ns
-  with 48 overflowing tiles in `signoff-2`). The ECO stage was tried
-  on the `signoff-2` database up to its reroute only (setup -3.69 to -3.06 ns, func
-  hold -0.50 to -0.16 ns, shift hold -1.40 to -0.16 ns, estimated); its reroute,
-  antenna rounds and fill have not yet run
-- the clk_core tree on a routed database: the cloned gates of commit 668bcc7 meet the
-  limits after the tree on placement parasitics, but no run of them has been routed
-  yet; the sign-off's equivalence check has not yet seen a netlist with cloned gates;
-  the enables of cloned gates missed setup by up to 4.8 ns after the tree when placement
+- sign-off: run `signoff-4a` ended SIGNOFF FAIL; without the four stale pending rows
+  it would read SIGNOFF OPEN, with antenna, slack and electrical open as below. No
+  run with the ECO round has yet reached a verdict
+- antennas: 84 nets on the detailed routes of `signoff-4a` (worst ratio 821 against
+  200), after 486 diodes on the global routes; the ECO round repairs them (one round)
+- timing: setup -2.568 ns at slow in func (724 endpoints, inside `u_comb1`, from its
+  tap and finger registers to the finger multipliers), func hold -0.035 ns at fast
+  into an SRAM's data pins, shift hold -1.034 ns into synchronizer first stages,
+  shift recovery -0.152 ns from `rst_smp_n`, shift output hold -0.171 ns at
+  `scan_out[7]` (run `signoff-4a`, no ECO round). The ECO round of run `signoff-4`
+  measured -1.948 ns setup on its extraction, repaired to -1.325 ns and met func and
+  shift hold (estimated); its reroute first stopped on the router's misreading of its
+  own SRAM pin patches (DRT-1010), which commits 585c495 and a606250 handle by routing
+  those nets again, and was running at this commit
+- electrical: 321 slew and 47 capacitance misses at slow (worst 4.722 ns and 415 fF)
+  and one SRAM address slew miss at fast (run `signoff-4a`)
+- the enables of cloned gates missed setup by up to 4.8 ns after the tree when placement
   was made timing-driven (run `cts-2`, clone clk2), which bounds how far cloning can go
-- the worst setup paths at global routing run from shared operand registers of
-  `u_comb1` to the multipliers of the far finger, about 1.3 ns in two stages of wire
-  (run `cts-2`)
+- a whole run took 5 h 16 min from synthesis to the verdict at 12 threads (run
+  `signoff-4a`; detailed routing 2 h 54 min), and the ECO round adds a reroute of its own, so one `make signoff` with the ECO round
+  has not fitted in a working session yet
 - size: 58,350 cells against the planned 32,000, because each complex multiplier
   and the symbol contexts are about twice the plan's estimate
 - after a fall of the largest finger delay, up to 59 symbols (48 measured) exceed
