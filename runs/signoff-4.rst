@@ -177,3 +177,13 @@ whose reports hold no path, as it did on a folder of empty reports.
 
 The layout picture ``runs/layout.png`` is drawn from the final GDS of run
 signoff-4a by ``scripts/gds_picture.py``.
+
+State of run signoff-4 at this record
+-------------------------------------
+
+With commit a606250 the ECO round marked 4,040 nets for rerouting (the 1,559 of its
+repair and every net on an SRAM pin). Its first route stopped once more with
+DRT-1010, now on one net at a port pin on the west edge (``dec_quality[6]``); that
+net lost its wire and the route started again at about 08:05. Fill, GDS, own checks
+and sign-off of signoff-4 had not run at this record, and ports' nets are not yet
+among the nets that the ECO round routes again as a whole.
