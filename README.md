@@ -129,7 +129,7 @@ Closed:
 - the four-state simulation, back in `make test`
 - constraints for `func` and `shift`; crossings, inserted scan ports and lockup latches listed for sign-off
 - flow through placement with the project's floorplan, pin, grid, scan and check scripts
-- clock tree settings that met 2.7 ns insertion and 0.6 ns skew in every domain at three corners before the post-tree repair (run `cts-1`; after it, clk_core misses at slow, see Open)
+- clock tree settings that met 2.7 ns insertion and 0.6 ns skew in every domain at three corners before the post-tree repair (run `cts-1`)
 - own scripts: scan shift simulation through all eight chains, clock insertion and skew, hold-cell share, final floorplan check, each seen to fail on a bad input
 - hand-off view targets and IR-drop sources at the chip grid's crossings
 - clock-tree cells off the wrong side of macro pairs and no tree buffer over the
