@@ -79,3 +79,8 @@ max = 104
 [[goal]]
 figure = "bench_latency_cycles"
 max = 240
+
+# outline fixed at RTL freeze: die 1300.32 by 2600.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 3381665
