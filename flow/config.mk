@@ -44,6 +44,8 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
+# every stage from here on estimates and extracts wires at the sign-off's RC corners
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65

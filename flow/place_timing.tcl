@@ -1,11 +1,13 @@
 # placed timing at the slow corner before and after one setup repair, judged on a copy of the placed database
 read_db $::env(PLACED_ODB)
-read_liberty $::env(STDCELL_SLOW_LIB)
+set ::env(CORNERS) slow
+define_corners slow
+read_liberty -corner slow $::env(STDCELL_SLOW_LIB)
 foreach lib $::env(SRAM_SLOW_LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
 }
 read_sdc $::env(PLACED_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 estimate_parasitics -placement
 
 puts "placed, before repair"
