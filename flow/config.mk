@@ -46,6 +46,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 # every stage from here on estimates and extracts wires at the sign-off's RC corners
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+# Electrical repair aims 20% inside the slew and capacitance limits. Even with the corner factors the
+# placement estimate flags only 167 of the 351 pins that the sign-off of run signoff-4a found over a
+# limit, since it sees no detour round the SRAM column, and most of those nets are single loads of
+# x1 gates over 400 to 1,700 um (runs/correlation-1.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65

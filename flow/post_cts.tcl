@@ -14,6 +14,8 @@ source $::env(FLOW_DIR)/clock_fanout.tcl
 detailed_placement
 
 estimate_parasitics -placement
+repair_design -max_wire_length $::env(REPAIR_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+estimate_parasitics -placement
 repair_timing_helper
 
 # serial rebuffer cells left by the repair are removed, and a second repair only resizes and swaps

@@ -14,6 +14,14 @@ if {[remove_serial_rebuffers] > 0} {
     global_route -end_incremental
 }
 
+# long wires on the routed estimate, as after the tree
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length $::env(REPAIR_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Antenna repair on the global routes, with diodes for 30% over each ratio so that the detailed
 # routes, which differ from the global ones, keep within the rule. On the routes of run cts-2 (no
 # overflow) five iterations placed 480 diodes in 127 s at 3 threads and left no violation on the
