@@ -164,11 +164,20 @@ module rake_comb #(
       select_sample <= '0;
       select_interference_i <= '0;
       select_interference_q <= '0;
-      select_tap <= '0;
     end else begin
       select_sample <= select_sample_next;
       select_interference_i <= select_interference_i_next;
       select_interference_q <= select_interference_q_next;
+    end
+  end
+
+  // Every finger keeps its own tap selects next to its multiplier. Synthesis would otherwise merge the
+  // equal selects of the four fingers into twelve registers, each driving 96 AND gates across the combiner.
+  (* keep *)
+  always_ff @(posedge unit_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      select_tap <= '0;
+    end else begin
       select_tap <= tap_hot;
     end
   end
