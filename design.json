@@ -27,12 +27,12 @@
       "+test=gaps",
       "+test=seed_commit",
       "+test=ring_update",
-      "+test=reset_smp",
-      "+test=reset_core",
+      "+test=reset_smp +verilator+rand+reset+2 +verilator+seed+36",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+32",
       "+test=reset_mac",
       "+test=reset_mac +stall",
       "+test=reset_ring",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+10",
       "+test=overrun"
     ]
   },

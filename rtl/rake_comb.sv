@@ -113,6 +113,7 @@ module rake_comb #(
 
   rake_clock_gate u_unit_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (busy),
     .scan_en     (scan_en),
     .gated_clock (unit_clock)
@@ -276,6 +277,7 @@ module rake_comb #(
   for (genvar chip = 0; chip < 8; chip++) begin : u_chip
     rake_clock_gate u_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (chip_done & (accumulator_chip == 3'(chip))),
       .scan_en     (scan_en),
       .gated_clock (chip_clock[chip])

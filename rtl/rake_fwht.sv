@@ -48,6 +48,7 @@ module rake_fwht (
   // clock gates
   rake_clock_gate u_unit_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (busy | start),
     .scan_en     (scan_en),
     .gated_clock (unit_clock)
@@ -55,6 +56,7 @@ module rake_fwht (
 
   rake_clock_gate u_capture_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (start),
     .scan_en     (scan_en),
     .gated_clock (capture_clock)
@@ -84,6 +86,11 @@ module rake_fwht (
       done <= busy & ~start & (step == LAST_DECISION);
       step <= step_next;
     end
+  end
+
+  // busy and done hand the decision over, so both must be clear when the reset ends
+  always @(posedge reset_n) begin
+    assert (!busy && !done);
   end
 
   // chip turns of the next pair

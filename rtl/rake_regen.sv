@@ -162,6 +162,7 @@ module rake_regen #(
   // the shifted registers take the shift only through their clock gate, to keep the wide shift enable off their inputs
   rake_clock_gate u_shift_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (history_shift),
     .scan_en     (scan_en),
     .gated_clock (shift_clock)
@@ -181,6 +182,7 @@ module rake_regen #(
 
   rake_clock_gate u_history_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (history_shift | second_valid),
     .scan_en     (scan_en),
     .gated_clock (history_clock)
@@ -296,6 +298,7 @@ module rake_regen #(
 
   rake_clock_gate u_pipe_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (issue_valid | index_valid | code_valid | pair_valid),
     .scan_en     (scan_en),
     .gated_clock (pipe_clock)
@@ -448,6 +451,7 @@ module rake_regen #(
 
   rake_clock_gate u_stored_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (stored_pending),
     .scan_en     (scan_en),
     .gated_clock (stored_clock)

@@ -334,6 +334,7 @@ module rake_smp_read #(
     for (genvar finger = 0; finger < FINGERS; finger++) begin : u_finger
       rake_clock_gate u_gate (
         .clock       (clock),
+        .reset_n     (reset_n),
         .enable      (snapshot_write & (snapshot_slot == 2'(slot)) & (snapshot_finger == FINGER_BITS'(finger))),
         .scan_en     (scan_en),
         .gated_clock (tap_clock[slot][finger])
@@ -525,6 +526,7 @@ module rake_smp_read #(
   // every sample buffer output goes straight into this register
   rake_clock_gate u_word_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (tag_first | tag_second),
     .scan_en     (scan_en),
     .gated_clock (word_clock)

@@ -78,6 +78,7 @@ module rake_tracker #(
 
   rake_clock_gate u_turn_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (finger_valid | turn_valid),
     .scan_en     (scan_en),
     .gated_clock (turn_clock)
@@ -153,6 +154,11 @@ module rake_tracker #(
     assign sum_q[finger] = previous_q + 12'(signed'(operand_q ^ {9{negate_q}})) + 12'(negate_q);
   end
 
+  // the write bits open the correlation gates, so none may be left set when the reset ends
+  always @(posedge reset_n) begin
+    assert (write == '0);
+  end
+
   for (genvar set = 0; set < 2; set++) begin : u_set
     for (genvar antenna = 0; antenna < 4; antenna++) begin : u_antenna
       for (genvar finger = 0; finger < FINGERS; finger++) begin : u_finger
@@ -162,6 +168,7 @@ module rake_tracker #(
 
         rake_clock_gate u_gate (
           .clock       (clock),
+          .reset_n     (reset_n),
           .enable      (write[finger][set][antenna]),
           .scan_en     (scan_en),
           .gated_clock (error_clock)
@@ -212,6 +219,7 @@ module rake_tracker #(
   // tap step of the finger being updated
   rake_clock_gate u_delta_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (update_request),
     .scan_en     (scan_en),
     .gated_clock (delta_clock)
