@@ -213,7 +213,12 @@ multiplies by the conjugate tap:
    P_{a,f,c} = x'_{a,f,c} \cdot \overline{h_a[d_f]}
 
 I and Q are saturated separately. The product is exact: its I part is
-``xi*hi + xq*hq`` and its Q part ``xq*hi - xi*hq``. The chip estimate is the
+``xi*hi + xq*hq`` and its Q part ``xq*hi - xi*hq``. The finger unit forms it in two
+cycles. Each 12-bit tap part is split into a signed upper half ``h'`` (bits 11 to 6)
+and an unsigned lower half ``h''`` (bits 5 to 0), so that ``h = 64 h' + h''``. The
+first cycle registers the eight 14-bit products of a sample part with a tap half,
+and the second cycle adds the four shifted terms of each part, for example
+``64 xi*hi' + xi*hi'' + 64 xq*hq' + xq*hq''``. The chip estimate is the
 maximum-ratio sum over fingers and antennas:
 
 .. math::
@@ -531,8 +536,10 @@ of the bound. The testbench measures the figure.
      - 217
 
 At ``F = 5`` the same pattern gives about 245 cycles, over the bound. The table is
-an estimate from the pipeline depths; the testbench's ``workload`` run measures the
-latency itself.
+an estimate from the pipeline depths. The testbench's ``workload`` run measures the
+latency itself, 221 cycles at 103.82 cycles a codeword on the RTL of commit 3991298.
+The split of the finger multiply into half products kept its two cycles, so the
+pass rows are those of the frozen RTL.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -595,6 +602,13 @@ Resets
 
 Each length is three periods of the slowest clock that the reset must clear, which
 covers both synchronizer stages and a missed edge.
+
+Every clock gate is enabled while the reset of the registers behind it is asserted.
+The gated registers are then cleared by clock edges as well as by the asynchronous
+reset. This matters in simulation from a random start, where a reset synchronizer
+can begin low and its output never falls. Without it the registers behind a closed
+gate would keep their start values, among them the tracker's ``write`` bits, which
+open the correlation gates.
 
 Reset of clk_smp alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -719,6 +733,32 @@ RTL freeze
 The RTL is frozen at commit 18f0c08, together with the outline below. From then on
 every RTL change needs a reason from a report, a review finding or a failing test,
 and the outline stays as it is.
+
+The changes since the freeze are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - commit
+     - change
+     - reason
+   * - 4165620
+     - Every finger keeps its own 12 one-hot tap selects (a keep attribute stops
+       synthesis from merging the equal selects of the four fingers into 12
+       registers with 96 loads each). The finger multiply registers eight half
+       products, with the same latency.
+     - The sign-off of run signoff-4a missed setup at slow by 2.568 ns on 724
+       endpoints, all in the combiners, from ``u_comb1.select_tap`` to
+       ``u_comb1.tap_i`` and from the tap and finger registers to the finger
+       multiplies' partial products.
+   * - 3991298
+     - Clock gates are enabled during the reset of their registers. Release
+       assertions check the tracker's ``write`` bits and the transform units'
+       ``busy`` and ``done``.
+     - The resets must be tested from a random start. That test failed, because
+       the tracker's ``write`` bits of finger 3 kept random values after the reset
+       with seeds 10, 32 and 36.
 
 .. list-table::
    :header-rows: 1

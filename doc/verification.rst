@@ -26,6 +26,22 @@ of its own clock. The ring is then loaded with configuration line 0 and updated,
 transfer has landed, so the first symbol already runs with the loaded
 configuration.
 
+Three runs start from random register values (``+verilator+rand+reset+2`` with
+``+verilator+seed`` 36, 32 and 10 on ``reset_smp``, ``reset_core`` and ``reset_all``).
+With such a start a reset synchronizer can begin low, and the first fall of its pin
+is then no edge to the registers behind it. Assertions in the RTL require the
+tracker's ``write`` bits and the transform units' ``busy`` and ``done`` to be clear
+when the reset of their unit ends. On the frozen RTL of commit 18f0c08 with only these
+assertions added, all three runs failed at the tracker's assertion::
+
+    [470000] %Error: rake_tracker.sv:157: Assertion failed in milonga_rake_tb.dut.u_tracker: 'assert' failed.
+
+The same build passed ``reset_all`` from seed 1 and ``workload``. The clock gates of
+commit 3991298, which open while their registers are in reset, make all three pass.
+The sign-off puts its own ``+verilator+seed+1`` ahead of the run's plusargs, and the
+later seed is the one used, which was checked by running the frozen build with the
+sign-off's command line.
+
 Inputs change 1 ns after the rising edge of their clock and are taken at the next
 edge. The decision outputs are sampled at the falling edge of ``clk_mac``, and a
 codeword counts from the rising edge before it. Every cycle with ``dec_valid`` high is
@@ -165,20 +181,20 @@ Runs
      - codewords, ``ring_out`` read-back of line 0, symbols over the latency bound
      - Configuration ring, Finger delay changes
      - fixed frame after a delay change, delays in the symbol context
-   * - ``reset_smp``
+   * - ``reset_smp,verilator+rand+reset+2,verilator+seed+36``
      - ``rst_smp_n`` pulses of 136.4 ns with valid samples while low, the first in
        mid-traffic and seven more on short partial packets at different points of
        the chip count crossing, then packet B from the fourth edge
      - prefix of packet A, then all of packet B
-     - Reset of clk_smp alone
+     - Reset of clk_smp alone, Resets
      - sample reset across the Gray pointer, packet start, first access
-   * - ``reset_core``
+   * - ``reset_core,verilator+rand+reset+2,verilator+seed+32``
      - a ``rst_core_n`` pulse of 120 ns in mid-traffic with seed writes while low,
        six more during the ring transfer that follows, then ``seed.hex`` from the
        fourth edge
      - prefix, then one restart stream within its bounds, no codeword before the
        commit
-     - Reset of clk_core alone
+     - Reset of clk_core alone, Resets
      - core reset and the ring toggle, chip count through a core reset
    * - ``reset_mac``
      - eight ``rst_mac_n`` pulses of 75 ns, each one ``clk_mac`` cycle earlier against
@@ -207,7 +223,7 @@ Runs
        ``ring_out``
      - Reset of clk_ring alone
      - configuration after a reset
-   * - ``reset_all``
+   * - ``reset_all,verilator+rand+reset+2,verilator+seed+10``
      - all four resets together in mid-traffic with every port busy, released in a
        random order, then setup and packet B
      - prefix of packet A, then all of packet B, reset values on ``ring_out``
@@ -411,18 +427,21 @@ lines and 90% of the branches of the RTL, with each module counted once. The che
 is run as ``signoff run signoff/milonga_rake.toml --only coverage``, and its list of
 what was missed is ``coverage/uncovered.txt`` in the report folder.
 
-.. list-table:: Coverage on the RTL of commit 7c02e04
+.. list-table:: Coverage
    :header-rows: 1
 
-   * - bench
+   * - RTL and runs
      - lines
      - branches
-   * - runs before the scattered seed writes of ``seed_commit``
+   * - commit 7c02e04, runs before the scattered seed writes of ``seed_commit``
      - 974 of 974 (100%)
      - 333 of 336 (99.1%)
-   * - present runs
+   * - commit 7c02e04, runs with the scattered seed writes
      - 974 of 974 (100%)
      - 335 of 336 (99.7%)
+   * - commit 3991298, runs with the three random starts
+     - 989 of 989 (100%)
+     - 338 of 338 (100%)
 
 The two branches added are a tracker read and a tracker write that wait for a seed
 write (``rake_tap_ctrl``). Before, no run made them, and copies of the RTL in which
@@ -434,8 +453,10 @@ restart with each of 12 random seeds tried (``+verilator+seed``) and fails that 
 at codeword 46.
 
 There are no exclusions, because every branch that no run reaches can be reached.
-The one branch missed is the limit of ``dec_quality`` at 255 (``rake_fwht``), and
-nothing in the cases saturates. The model, run on every case, never limits a cleaned
+At commit 7c02e04 the one branch missed was the limit of ``dec_quality`` at 255
+(``rake_fwht``). At commit 3991298 every branch is reached. Which of the runs with a
+random start or a new seed reaches that limit was not looked up. Nothing in the
+cases saturates otherwise. The model, run on every case, never limits a cleaned
 sample to 8 bits, a chip estimate to 12 bits or a tracked tap to 12 bits. The 8
 points that the check leaves out as constant functions lie in the saturation
 functions of ``rake_comb`` and ``rake_tap_ctrl`` and in the reset value function of
@@ -483,12 +504,9 @@ contents are checked only through the codewords that depend on them. Scan shift 
 simulated separately, and ``scan_out`` is not checked here because after scan
 insertion it carries the chains. Port timing budgets are left to the timing checks.
 
-The reset at the start of each run is an edge only if every reset synchronizer
-starts released. From a random start (``+verilator+rand+reset+2``) a synchronizer can begin low, the falling
-pin is then no edge, and registers behind a closed clock gate keep their random
-value. With seeds 10, 32 and 36 this left the ``write`` bits of finger 3 in the
-tracker at random values in the frozen RTL. The bench does not guard against such a
-start.
+Random starts are covered by three seeds only, and the release assertions watch
+the tracker's ``write`` bits and the transform units' ``busy`` and ``done``. Other
+registers behind clock gates are checked only through the codewords.
 
 Scan shift simulation
 ---------------------
