@@ -267,12 +267,21 @@ Scan
    * - ``scan_out[7:0]``
      - chain outputs, output delay up to 10 ns
 
-The scan budgets count from the mean arrival of ``clk_core`` at its registers, at the
-40 ns shift period. The eight chains are balanced and stitched by placement, and a
-chain that crosses domains does so through an ``sg13g2_dllrq_1`` lockup latch. The flow
-writes the chain list (``scan_chains.txt`` among its reports) with the flops of each
-chain in shift order, which the chip's pattern generator needs. The resets are held
-inactive while shifting.
+Each scan port's budget counts from the mean arrival, at its registers, of the clock
+of the flop behind the port, at the 40 ns shift period. Most chains begin and end on
+``clk_core``, but a chain can begin or end in another domain, and then the tester must
+strobe it against that domain's insertion delay (in the final database of run
+``signoff-4a``, ``scan_in[0]`` enters on ``clk_smp`` and ``scan_out[7]`` leaves from
+``clk_mac``). The eight chains are balanced and stitched by placement, and a chain that
+crosses domains does so through an ``sg13g2_dllrq_1`` lockup latch. The flow writes the
+chain list (``scan_chains.txt`` among its reports) with the flops of each chain in shift
+order, which the chip's pattern generator needs. The resets must be held inactive
+(high) while shifting, and the shift constraints assume this.
+
+Only shifting is constrained. The functional inputs of the flops that receive a clock
+domain crossing have no hold check in shift, because the scan flops ignore them while
+``scan_en`` is high. A capture cycle with the four clocks in phase is not timed by these
+constraints.
 
 Views
 -----
