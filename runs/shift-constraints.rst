@@ -151,7 +151,9 @@ repair them. Only the sign-off's timing checks ran, and no layout, crossing or
 structure check. A capture cycle in test mode is not a sign-off mode, so the ``D``
 paths that these constraints free are not timed with the clocks in phase anywhere.
 The ECO stage's shift-hold step has not been changed to match and was not run.
-The clocks check failed in all three runs
+The early sign-off that CI runs (``--early`` on ``3_place.odb`` of the same run, whose
+chains are already stitched) passes sdc, constrained and exceptions with these
+constraints. A database with unstitched chains was not tried. The clocks check failed in all three runs
 only on a pending row of the clone's older commit, which the current pending list no
 longer holds. ``flow/flow.sdc`` needs no change, because the flow times the crossings with the func
 hold exceptions between clocks and keeps ``scan_out`` free of hold, so neither the
