@@ -27,6 +27,9 @@ export CORNERS = slow fast
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 52
+# outline frozen with the RTL at 52% utilization
+export FROZEN_DIE_AREA = 0 0 1300.32 2600.64
+export FROZEN_CORE_AREA = 18.72 18.90 1281.60 2581.74
 export FLOORPLAN_MARGIN_MIN = 15
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

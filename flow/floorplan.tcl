@@ -68,6 +68,15 @@ lassign $best error width margin_x margin_y core_area
 set ::env(DIE_AREA) [lmap value [list 0 0 $width [expr {2 * $width}]] {format %.3f [expr {double($value) / $dbu}]}]
 set ::env(CORE_AREA) [lmap value [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {2 * $width - $margin_y}]] \
     {format %.3f [expr {double($value) / $dbu}]}]
+
+# the outline frozen with the RTL stands from then on, whatever the sizing above gives
+if {[info exists ::env(FROZEN_DIE_AREA)] && $::env(FROZEN_DIE_AREA) ne ""} {
+    utl::info FLW 906 "sized die $::env(DIE_AREA) gives way to the frozen outline"
+    set ::env(DIE_AREA) $::env(FROZEN_DIE_AREA)
+    set ::env(CORE_AREA) $::env(FROZEN_CORE_AREA)
+    lassign $::env(CORE_AREA) x0 y0 x1 y1
+    set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+}
 utl::info FLW 903 [format "cells %.0f um2, macros %.0f um2, core %.0f um2 for %.0f, utilization %.2f%%" \
     $cell_area $macro_area $core_area $core_target [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 utl::info FLW 904 "die $::env(DIE_AREA), core $::env(CORE_AREA)"

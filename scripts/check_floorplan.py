@@ -7,8 +7,12 @@ import sys
 import odb
 
 UTILIZATION = 52.0
-# the margin moves in whole rows of 3.78 um, each worth about 0.45 points here, so the nearest outline lies within about 0.25 points
-UTILIZATION_TOLERANCE = 0.5
+# The outline was sized to 52% at the RTL freeze (51.95%) and stays. RTL changes after the freeze
+# move the figure, which the check then holds within this band of the sizing target.
+UTILIZATION_TOLERANCE_FROZEN = 1.5
+# outline frozen with the RTL, as (x0, y0, x1, y1) in um
+FROZEN_DIE = (0.0, 0.0, 1300.32, 2600.64)
+FROZEN_CORE = (18.72, 18.9, 1281.6, 2581.74)
 CHANNEL_MIN_UM = 40.0
 # the global placer treats a soft blockage as a density target: about 200 logic cells stand in
 # the channel blockages, most within 5 um of their edges
@@ -140,6 +144,13 @@ def check_outline(block):
            f"bottom {um(block, bottom)}, top {um(block, top)} um")
 
 
+def check_frozen_outline(block):
+    die = tuple(round(um(block, value), 2) for value in corners(block.getDieArea()))
+    core = tuple(round(um(block, value), 2) for value in corners(block.getCoreArea()))
+    result("frozen outline", die == FROZEN_DIE and core == FROZEN_CORE,
+           f"die {die}, core {core}, frozen die {FROZEN_DIE}, core {FROZEN_CORE}")
+
+
 def check_utilization(block):
     core = block.getCoreArea()
     cells = 0
@@ -152,9 +163,9 @@ def check_utilization(block):
         else:
             cells += area
     utilization = 100.0 * (cells + macros) / (core.dx() * core.dy())
-    result("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    result("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE_FROZEN,
            f"{utilization:.2f}% (cells {cells / block.getDbUnitsPerMicron() ** 2:.0f} um2, "
-           f"macros {macros / block.getDbUnitsPerMicron() ** 2:.0f} um2), wanted {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+           f"macros {macros / block.getDbUnitsPerMicron() ** 2:.0f} um2), wanted {UTILIZATION} +- {UTILIZATION_TOLERANCE_FROZEN} at the frozen outline")
 
 
 def check_outline_kept(floorplan, placed):
@@ -496,6 +507,7 @@ def main():
         check_utilization(floorplan)
         placed = read_block(arguments.placed)
         check_outline(placed)
+        check_frozen_outline(placed)
         check_outline_kept(floorplan, placed)
         check_macros(placed, halo)
         check_keepouts(placed, halo)
