@@ -296,11 +296,20 @@ proc eco_detailed_route {route_args} {
 }
 eco_detailed_route $route_args
 
-# One round of antenna repair: the detailed routing stage repairs none (flow/detail_route.mk), and
-# each round costs another detailed route (95 minutes for 604 diodes in run signoff-3).
-for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
+# Antenna repair, at most two rounds. The detailed routing stage repairs none
+# (flow/detail_route.mk), and each round costs another detailed route. Within this session the
+# router keeps the wires that it drew, so the second route reads none of them back.
+for {set round 1} {$round <= 2} {incr round} {
+    set antenna_nets [check_antennas]
+    utl::info FLW 965 "ECO antenna round $round: $antenna_nets nets break an antenna rule"
+    if {$antenna_nets == 0} {
+        break
+    }
     repair_antennas
     eco_detailed_route $route_args
+}
+if {$round > 2} {
+    utl::info FLW 965 "ECO after the antenna rounds: [check_antennas] nets break an antenna rule"
 }
 
 log_cmd filler_placement $::env(FILL_CELLS)

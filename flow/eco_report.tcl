@@ -14,5 +14,6 @@ utl::info FLW 971 [format "ECO result, func: setup worst %.3f ns, %d endpoints; 
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+utl::info FLW 972 "ECO result: [check_antennas] nets break an antenna rule"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
