@@ -14,14 +14,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# extraction read at each corner as the sign-off reads it (flow/parasitics.tcl)
 proc eco_extract {label} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco_$label.spef
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-    file delete $::env(DESIGN_NAME).totCap
+    extract_corner_parasitics $::env(RESULTS_DIR)/5_4_eco_$label
 }
 
 proc eco_figures {label} {

@@ -3,13 +3,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_eco_report.spef
-write_spef $spef
-read_spef $spef
-file delete $spef
-file delete $::env(DESIGN_NAME).totCap
+# extraction read at each corner as the sign-off reads it (flow/parasitics.tcl)
+extract_corner_parasitics $::env(RESULTS_DIR)/5_5_eco_report
 utl::info FLW 971 [format "ECO result, func: setup worst %.3f ns, %d endpoints; hold worst %.3f ns, %d endpoints; slew %d, capacitance %d" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
