@@ -537,7 +537,7 @@ of the bound. The testbench measures the figure.
 
 At ``F = 5`` the same pattern gives about 245 cycles, over the bound. The table is
 an estimate from the pipeline depths. The testbench's ``workload`` run measures the
-latency itself, 221 cycles at 103.82 cycles a codeword on the RTL of commit 3991298.
+latency itself, 221 cycles at 103.82 cycles a codeword on the RTL of commit b5666ab.
 The split of the finger multiply into half products kept its two cycles, so the
 pass rows are those of the frozen RTL.
 
@@ -743,7 +743,7 @@ The changes since the freeze are listed below.
    * - commit
      - change
      - reason
-   * - 4165620
+   * - 926acaf
      - Every finger keeps its own 12 one-hot tap selects (a keep attribute stops
        synthesis from merging the equal selects of the four fingers into 12
        registers with 96 loads each). The finger multiply registers eight half
@@ -752,7 +752,7 @@ The changes since the freeze are listed below.
        endpoints, all in the combiners, from ``u_comb1.select_tap`` to
        ``u_comb1.tap_i`` and from the tap and finger registers to the finger
        multiplies' partial products.
-   * - 3991298
+   * - b5666ab
      - Clock gates are enabled during the reset of their registers. Release
        assertions check the tracker's ``write`` bits and the transform units'
        ``busy`` and ``done``.

@@ -37,7 +37,7 @@ assertions added, all three runs failed at the tracker's assertion::
     [470000] %Error: rake_tracker.sv:157: Assertion failed in milonga_rake_tb.dut.u_tracker: 'assert' failed.
 
 The same build passed ``reset_all`` from seed 1 and ``workload``. The clock gates of
-commit 3991298, which open while their registers are in reset, make all three pass.
+commit b5666ab, which open while their registers are in reset, make all three pass.
 The sign-off puts its own ``+verilator+seed+1`` ahead of the run's plusargs, and the
 later seed is the one used, which was checked by running the frozen build with the
 sign-off's command line.
@@ -439,7 +439,7 @@ what was missed is ``coverage/uncovered.txt`` in the report folder.
    * - commit 7c02e04, runs with the scattered seed writes
      - 974 of 974 (100%)
      - 335 of 336 (99.7%)
-   * - commit 3991298, runs with the three random starts
+   * - commit b5666ab, runs with the three random starts
      - 989 of 989 (100%)
      - 338 of 338 (100%)
 
@@ -454,7 +454,7 @@ at codeword 46.
 
 There are no exclusions, because every branch that no run reaches can be reached.
 At commit 7c02e04 the one branch missed was the limit of ``dec_quality`` at 255
-(``rake_fwht``). At commit 3991298 every branch is reached. Which of the runs with a
+(``rake_fwht``). At commit b5666ab every branch is reached. Which of the runs with a
 random start or a new seed reaches that limit was not looked up. Nothing in the
 cases saturates otherwise. The model, run on every case, never limits a cleaned
 sample to 8 bits, a chip estimate to 12 bits or a tracked tap to 12 bits. The 8

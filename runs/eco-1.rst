@@ -19,7 +19,7 @@ is a Metal3 jog of 0.42 um in the other direction from that end. The router repo
 the start of the patch and the end of the jog as one segment. The same shape is found
 on ``net337`` (an SRAM pin, Metal2) and on all 124 nets that DRT-1010 named in the
 logs of signoff-4, and on 1,539 nets of ``5_2_route.odb`` (1,520 on SRAM pins, 19 on
-ports). Commit dec63d6 routes these nets again in place of every net on an SRAM pin.
+ports). Commit f2f43c7 routes these nets again in place of every net on an SRAM pin.
 In the third attempt::
 
    [INFO FLW-0962] ECO: 2787 nets to reroute (1263 changed by the repair, 1524 more with a wire that the router misreads)
@@ -107,12 +107,12 @@ Repair design inserted 228 buffers in 261 nets with margins of 20% on slew and
 capacitance. Without the placement estimate (run signoff-4) the same repair left
 106 slew misses, because the nets that it rebuilt kept the extraction of the whole
 old net. The shift hold repair inserted 104 hold buffers, none on the D pin of a
-synchronizer first stage (commit 3aeb289), and the func hold repair 9.
+synchronizer first stage (commit 3eb28d4), and the func hold repair 9.
 
 Open
 ----
 
-- No attempt reached the antenna rounds (commit de90370), fill, the extraction after
+- No attempt reached the antenna rounds (commit 64fb694), fill, the extraction after
   rerouting or ``5_4_eco.odb``. The antenna count, the hold at ``u_tap_bank[1]``
   ``A_DIN`` and ``scan_out[7]`` and the slew and capacitance misses after rerouting
   were not measured.

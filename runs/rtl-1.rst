@@ -8,7 +8,7 @@ all in the combiners::
     u_comb1.tap_i, u_comb1.finger_i -> finger partial products (i_by_i, i_by_q)
 
 The frozen RTL (commit 18f0c08 as held at ee25c2e) and the changed RTL (commit
-3991298) were each synthesized with ``make synth`` in a copy of their own, and the
+b5666ab) were each synthesized with ``make synth`` in a copy of their own, and the
 netlists were timed in OpenSTA and OpenROAD with the slow Liberty of the cells and
 SRAMs, an ideal ``clk_core`` of 6.993 ns and no wires. Each stage is given as the
 period minus its worst slack, which includes clock-to-output and setup. The figures
@@ -98,7 +98,7 @@ Release assertions were added to the tracker (``write``) and to the transform un
     FAIL test=reset_all,verilator+rand+reset+2,verilator+seed+10  [470000] %Error: rake_tracker.sv:157: Assertion failed in milonga_rake_tb.dut.u_tracker: 'assert' failed.
 
 With the clock gates enabled during reset all twelve runs of ``design.json`` pass.
-``make signoff-ci`` at commit 3991298 passed design, bench (latency 222 cycles,
+``make signoff-ci`` at commit b5666ab passed design, bench (latency 222 cycles,
 103.82 cycles a codeword), coverage (989 of 989 lines, 338 of 338 branches) and
 mutants (survivors 24, 25 and 29 of the first draw and 93 and 96 of the control
 draw, the same as before). ``make test`` and ``make check-cases`` pass.

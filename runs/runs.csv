@@ -30,7 +30,7 @@ signoff-4,7c9b203,global routing and repair,4,,,-23.47,-0.927,0.044,0 tiles,not 
 signoff-4,7c9b203,detailed routing (14 passes),4,,,,,,,0 router violations,,,49907 30824 29257 4243 1723 897 423 237 149 94 42 20 20 0; 2 h 54 min at 12 threads; 84 antenna nets left
 signoff-4,7c9b203 (ECO stage of c26ff53),"ECO round, repair before reroute",4,,-1.948,,-1.325,0.080,,not run,,,"extracted before, estimated after; shift hold -1.013 repaired to 0.080; reroute stopped on DRT-1010 (SRAM pin patches), started again with a606250"
 signoff-4a,7c9b203 (FLOW_ECO=0; stages to detailed routing of signoff-4),sign-off of the final database,4,,-2.568,,,-0.035,,DRC and LVS clean,1177120,58.40,"SIGNOFF FAIL: routing, drc, lvs, clocks only on stale pending rows; open antenna (84 nets), slack (shift hold -1.034, recovery -0.152), electrical (321 slew, 47 capacitance); power 73.87 mW, IR 0.17%; clocks and own checks pass; cell area and utilization from the sign-off and check_floorplan.py"
-rtl-1,3991298 (frozen RTL of ee25c2e for comparison),synthesis (make synth) and OpenSTA without wires,4,60288,,,,,,not run,,,"slow corner, ideal clock, buffers removed: tap select 3.099 to 1.422 ns, finger multiply 6.024 to 5.152 ns, product sum 4.315 to 4.159 ns; no layout"
-shift-3,f7c078b (shift constraints) on the final database of signoff-4a,sign-off timing checks only,4,,-2.568,,,-0.035,,not run,,,"shift hold -1.034 to +0.103 ns at slow and -0.510 to -0.035 ns at fast (the func SRAM pin misses); shift recovery no longer timed; scan_out[7] output hold -0.171 to +1.310 ns"
+rtl-1,b5666ab (frozen RTL of ee25c2e for comparison),synthesis (make synth) and OpenSTA without wires,4,60288,,,,,,not run,,,"slow corner, ideal clock, buffers removed: tap select 3.099 to 1.422 ns, finger multiply 6.024 to 5.152 ns, product sum 4.315 to 4.159 ns; no layout"
+shift-3,5097a2b (shift constraints) on the final database of signoff-4a,sign-off timing checks only,4,,-2.568,,,-0.035,,not run,,,"shift hold -1.034 to +0.103 ns at slow and -0.510 to -0.035 ns at fast (the func SRAM pin misses); shift recovery no longer timed; scan_out[7] output hold -0.171 to +1.310 ns"
 floorplan-1 A,ee25c2e with the column packed north and 120 um channels,global routing (stopped after the first route),4,,-1.281,-19.95,,0.081,"2,413 (40 rounds)",not run,,,"after the tree: -2.720 ns at slow with maximum RC (placement estimate); wire length 5.970 m against 6.510 m; present column kept"
 floorplan-1 B,ee25c2e with the column packed north and 200 um channels,detailed routing (stopped in pass 7),4,,-1.699,-24.27,-1.571,0.072,0,"1,402 after pass 6",,,"after the tree: -3.271 ns at slow with maximum RC (placement estimate); wire length 6.012 m; present column kept"

@@ -45,13 +45,13 @@ What changed since run `signoff-2` (runs `route-3`, `signoff-3`, `cts-2`, `signo
 
 | target | specification | result | source |
 |---|---|---|---|
-| throughput, core cycles per codeword | at most 104 | 103.82 | `workload`, `make signoff-ci` at 3991298 |
-| latency, core cycles | at most 240 | 222 | sign-off's bench run, `make signoff-ci` at 3991298 |
-| bench runs | all pass | 12 of 12, three of them from random starts | `make signoff-ci` at 3991298 |
-| coverage | 90% of lines and branches | 100% of lines (989), 100% of branches (338) | `make signoff-ci` at 3991298 |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | `make signoff-ci` at 3991298 |
-| four-state simulation | no control output unknown after reset | passed | `make fourstate` at 3991298 |
-| cells | ceiling 64,000 (planned about 32,000) | 60,288 after synthesis, buffers and ties aside | run rtl-1, `make synth` at 3991298 (58,363 for the frozen RTL) |
+| throughput, core cycles per codeword | at most 104 | 103.82 | `workload`, `make signoff-ci` at b5666ab |
+| latency, core cycles | at most 240 | 222 | sign-off's bench run, `make signoff-ci` at b5666ab |
+| bench runs | all pass | 12 of 12, three of them from random starts | `make signoff-ci` at b5666ab |
+| coverage | 90% of lines and branches | 100% of lines (989), 100% of branches (338) | `make signoff-ci` at b5666ab |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 | `make signoff-ci` at b5666ab |
+| four-state simulation | no control output unknown after reset | passed | `make fourstate` at b5666ab |
+| cells | ceiling 64,000 (planned about 32,000) | 60,288 after synthesis, buffers and ties aside | run rtl-1, `make synth` at b5666ab (58,363 for the frozen RTL) |
 | outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2 | frozen at 18f0c08 |
 | utilization at floorplan | 52% | 51.95% | CI at 98c77c5 |
 | setup, slow corner | met | -2.568 ns, 724 of 15,157 endpoints (no ECO round) | `signoff-4a` sign-off |
@@ -67,7 +67,7 @@ What changed since run `signoff-2` (runs `route-3`, `signoff-3`, `cts-2`, `signo
 
 The RTL is frozen at commit 18f0c08. From then on an RTL change needs a reason
 from a report, a review finding or a failing test. Two changes have been made since
-(commits 4165620 and 3991298, run `rtl-1`): the combiners' tap selects and finger
+(commits 926acaf and b5666ab, run `rtl-1`): the combiners' tap selects and finger
 multiplies for the setup miss of run `signoff-4a`, and clock gates that open during
 reset for the failing random-start reset test. The layout figures below are from the
 frozen RTL.
