@@ -22,24 +22,35 @@ pending rows, written before the run, which named nothing that still fails; thos
 rows and the own clock-tree check's row are now removed, so the same results would
 read SIGNOFF OPEN. The figures below come from that run unless another run is named.
 
-Run `signoff-4` is the same `make signoff` with the ECO round (commit 585c495 for
-that stage): its ECO repair reached setup -1.325 ns and met func and shift hold
-(estimated), and its reroute was running at this commit.
+Run `signoff-4` was the same `make signoff` with the ECO round. Its ECO stage never
+finished: after the router's misreading of its own pin patches (DRT-1010) was traced and
+handled (run `eco-1`), a whole-design reroute of the repaired database made no progress
+and was stopped, so no run with the ECO round has reached a verdict.
 
-What changed since run `signoff-2` (runs `route-3`, `signoff-3`, `cts-2`, `signoff-4`):
+Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `eco-1`,
+`floorplan-1`):
 
-- the first global route has forty rounds of congestion repair and ends without
-  overflow; detailed routing stops after 14 passes and reached no violation
-  (2 h 54 min at 12 threads);
-- clock gates are cloned by region before the tree (commit 668bcc7): on the routed
-  database every domain meets 2.7 ns insertion and 0.6 ns skew at all corners
-  (clk_core 2.290 and 0.450 ns at slow, against 4.63 and 2.59 ns in `signoff-2`);
-- chains of rebuffer cells are removed after the repairs at global routing and in the
-  ECO stage (commit ddd6474);
-- antenna diodes are placed on the global routes, and not after detailed routing
-  (commit 7c9b203); the ECO round repairs what the detailed routes still break;
-- the ECO round reroutes after the router's own read errors on its SRAM pin patches
-  (DRT-1010) and on pins without access (DRT-1231) (commit 585c495).
+- the flow's estimates and the ECO stage's extraction use the sign-off's RC corners
+  (capacitance times 1.12 at slow and 0.88 at fast, `flow/parasitics.tcl`); on the
+  `signoff-4a` database the ECO extraction now gives the sign-off's -2.568 ns exactly,
+  where it gave -1.948 ns;
+- electrical repair keeps 20% inside the slew and capacitance limits and buffers wires
+  over 500 um after the tree and at global routing;
+- RTL after the freeze (commits 926acaf and b5666ab, each with its reason in the
+  specification): each finger keeps its own tap selects, the finger multiply is split
+  into registered half products at the same latency, and clock gates open while their
+  registers are in reset, so that resets work from a random start, which three bench
+  runs now test;
+- shift constraints (commit 5097a2b): resets held inactive by case analysis, crossing
+  receivers' functional D pins without hold from the sending clock, each scan port
+  counted from its own last flop's clock; on the `signoff-4a` database shift hold goes
+  from -1.034 to +0.103 ns at slow and shift recovery and output hold misses are gone;
+- the floorplan hook keeps the frozen outline whatever the cell area; two compact SRAM
+  columns were tried and lost setup slack, so the present column stays (run
+  `floorplan-1`).
+
+Run `signoff-5`, a whole `make signoff` of commit 34c33c7 in a clean clone at 12
+threads, was started for these changes and had not reached routing at this commit.
 
 ## Targets and results
 
@@ -53,9 +64,9 @@ What changed since run `signoff-2` (runs `route-3`, `signoff-3`, `cts-2`, `signo
 | four-state simulation | no control output unknown after reset | passed | `make fourstate` at b5666ab |
 | cells | ceiling 64,000 (planned about 32,000) | 60,288 after synthesis, buffers and ties aside | run rtl-1, `make synth` at b5666ab (58,363 for the frozen RTL) |
 | outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2 | frozen at 18f0c08 |
-| utilization at floorplan | 52% | 51.95% | CI at 98c77c5 |
+| utilization at floorplan | 52% | 51.95% at the freeze; 52.96% for the RTL of b5666ab at the frozen outline | CI at 98c77c5; floorplan stage of run `signoff-5` (commit 34c33c7) |
 | setup, slow corner | met | -2.568 ns, 724 of 15,157 endpoints (no ECO round) | `signoff-4a` sign-off |
-| hold, slow and fast corners | clean | -0.035 ns at fast (func, 2 endpoints), -1.034 ns at slow (shift, 50 endpoints at synchronizer first stages), recovery -0.152 ns (shift) | `signoff-4a` sign-off |
+| hold, slow and fast corners | clean | -0.035 ns at fast (func, 2 endpoints), -1.034 ns at slow (shift, 50 endpoints at synchronizer first stages), recovery -0.152 ns (shift); the shift misses pass on that database with the constraints of 5097a2b (run `shift-3`) | `signoff-4a` sign-off |
 | clock insertion, per domain | at most 2.7 ns | clk_core 2.290, 1.539, 1.105 ns at slow, typical, fast; clk_smp 1.442 ns at slow; all domains pass | `signoff-4a`, `make clock-tree` on the final database with its extracted parasitics |
 | clock skew, per domain | at most 0.6 ns | clk_core 0.450, 0.339, 0.279 ns; clk_smp 0.383 ns at slow; all domains pass | as above |
 | hold cells | at most 8% of cell area | 0.49% (355 hold buffers) | `signoff-4a`, `make hold-cells` on the final database |
@@ -155,35 +166,53 @@ Closed:
   scan shift) all pass on its final database, hold cells 0.49%, static IR drop 0.17%
 - the worst paths of each mode and corner as an excerpt (`runs/signoff-4a-paths.txt`,
   written by `scripts/worst_paths.py`)
+- timing correlation: the flow's estimates and ECO extraction take the sign-off's RC
+  corners, and the ECO extraction reproduces the sign-off's slow slack of `signoff-4a`
+  to the picosecond (run `correlation-1`)
+- resets from a random start: clock gates open while their registers are in reset,
+  and three bench runs start from random values (run `rtl-1`)
+- shift constraints for what the tester does; on the `signoff-4a` database shift
+  hold, recovery and scan output hold pass (run `shift-3`)
+- the ECO stage's DRT-1010 stops traced to stored wires that the router misreads,
+  and such nets are routed again (run `eco-1`)
 
 Open:
 - sign-off: run `signoff-4a` ended SIGNOFF FAIL; without the four stale pending rows
   it would read SIGNOFF OPEN, with antenna, slack and electrical open as below. No
   run with the ECO round has yet reached a verdict
 - antennas: 84 nets on the detailed routes of `signoff-4a` (worst ratio 821 against
-  200), after 486 diodes on the global routes; the ECO round repairs them (one round)
+  200), after 486 diodes on the global routes; the ECO stage now has up to two
+  antenna rounds, not yet run
 - timing: setup -2.568 ns at slow in func (724 endpoints, inside `u_comb1`, from its
   tap and finger registers to the finger multipliers), func hold -0.035 ns at fast
-  into an SRAM's data pins, shift hold -1.034 ns into synchronizer first stages,
-  shift recovery -0.152 ns from `rst_smp_n`, shift output hold -0.171 ns at
-  `scan_out[7]` (run `signoff-4a`, no ECO round). The ECO round of run `signoff-4`
-  measured -1.948 ns setup on its extraction, repaired to -1.325 ns and met func and
-  shift hold (estimated); its reroute first stopped on the router's misreading of its
-  own SRAM pin patches (DRT-1010), which commits 585c495 and a606250 handle by routing
-  those nets again, and was running at this commit
+  into an SRAM's data pins (run `signoff-4a`, no ECO round). The combiner changes of
+  run `rtl-1` have no layout yet. The shift misses of `signoff-4a` (hold -1.034 ns,
+  recovery -0.152 ns, output hold -0.171 ns) are cleared by the shift constraints on
+  that database (run `shift-3`), not yet on a new layout
+- ECO stage: it has never finished on a routed database. Its last attempt (run
+  `eco-1`) repaired to -1.074 ns setup and met hold (estimated), but its electrical
+  repair on extracted parasitics did not work with the incremental global route, and
+  its whole-design reroute was stopped at about a million router violations. The
+  committed stage (commit 34c33c7) has not been run as a whole. Its shift-hold
+  emulation excepts the synchronizer first stages only, not the 37 `u_ring.config_word`
+  D pins that the shift constraints also except
 - electrical: 321 slew and 47 capacitance misses at slow (worst 4.722 ns and 415 fF)
-  and one SRAM address slew miss at fast (run `signoff-4a`)
+  and one SRAM address slew miss at fast (run `signoff-4a`); the repair settings of
+  run `correlation-1` cleared them on the estimate of a copy of `4_cts.odb` only
 - the enables of cloned gates missed setup by up to 4.8 ns after the tree when placement
   was made timing-driven (run `cts-2`, clone clk2), which bounds how far cloning can go
 - a whole run took 5 h 16 min from synthesis to the verdict at 12 threads (run
-  `signoff-4a`; detailed routing 2 h 54 min), and the ECO round adds a reroute of its own, so one `make signoff` with the ECO round
-  has not fitted in a working session yet
+  `signoff-4a`; detailed routing 2 h 54 min), and the ECO round adds a reroute of its
+  own, so one `make signoff` with the ECO round has not fitted in a working session;
+  each stage's database carries over in the build cache
 - size: 58,350 cells against the planned 32,000, because each complex multiplier
   and the symbol contexts are about twice the plan's estimate
 - after a fall of the largest finger delay, up to 59 symbols (48 measured) exceed
   the latency bound, because a backlog drains by only about 7 cycles a frame
 - the finger multiply after the split still takes 5.152 ns at slow after
-  synthesis without wires (run `rtl-1`), against about 4.5 ns sought, and no
-  layout of the changed RTL has been made yet
+  synthesis without wires (run `rtl-1`), against about 4.5 ns sought
+- the floorplan's 52% holds at the freeze (51.95%); at the frozen outline the RTL of
+  b5666ab fills more of the core, and the floorplan check now holds the figure within
+  1.5 points of 52%
 - repeated helper functions (the finger numbering in `rake_regen` and `rake_smp_read`)
   and near-identical SRAM wrappers, left as they are since the RTL is frozen
