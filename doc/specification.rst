@@ -706,6 +706,10 @@ floorplan. With the cell area of synthesis (scan flip-flops and tie cells counte
 970,744 um2 in run ci-2) and the SRAMs' 713,127 um2, the core needs 3,238,214 um2,
 which the floorplan hook rounds to whole rows and sites. That gives a die of
 1300.32 by 2600.64 um with a core margin of 18.7 um, at 52.03%.
+From the RTL freeze on, the hook keeps that outline whatever the cell area, and the
+utilization follows the RTL (52.96% for the changes after the freeze). A column
+packed against the north edge with channels of 120 or 200 um shortened the wires
+but lost setup slack (run floorplan-1), so the column still fills the core height.
 
 The SRAMs stand flush against the east core edge in one column, because none is
 narrower than 596 um. Their pins all lie on one long edge, so they are paired with
