@@ -34,3 +34,5 @@ rtl-1,b5666ab (frozen RTL of ee25c2e for comparison),synthesis (make synth) and 
 shift-3,5097a2b (shift constraints) on the final database of signoff-4a,sign-off timing checks only,4,,-2.568,,,-0.035,,not run,,,"shift hold -1.034 to +0.103 ns at slow and -0.510 to -0.035 ns at fast (the func SRAM pin misses); shift recovery no longer timed; scan_out[7] output hold -0.171 to +1.310 ns"
 floorplan-1 A,ee25c2e with the column packed north and 120 um channels,global routing (stopped after the first route),4,,-1.281,-19.95,,0.081,"2,413 (40 rounds)",not run,,,"after the tree: -2.720 ns at slow with maximum RC (placement estimate); wire length 5.970 m against 6.510 m; present column kept"
 floorplan-1 B,ee25c2e with the column packed north and 200 um channels,detailed routing (stopped in pass 7),4,,-1.699,-24.27,-1.571,0.072,0,"1,402 after pass 6",,,"after the tree: -3.271 ns at slow with maximum RC (placement estimate); wire length 6.012 m; present column kept"
+correlation-1,51397c6 on the databases of signoff-4a,timing sessions only (no flow stage),4,,-2.568,-313.59,,,,not run,,,"ECO extraction read at 1.12 and 0.88 of nominal capacitance reproduces the sign-off's slow slack; nominal extraction read -1.948 ns; repair settings on a copy of 4_cts.odb: 723 slew and 75 capacitance misses to none (estimate)"
+eco-1,f2f43c7 to 64fb694 on the routed database of signoff-4,ECO stage (three attempts; none finished),4,,-1.948,,-1.074,0.080,,"1,092,185 after the first pass of a whole-design reroute (stopped)",,,"estimated after repair; DRT-1010 traced to misread stored wires and removed; electrical repair on extracted parasitics did not work with the incremental global route"
