@@ -64,3 +64,7 @@ the die.
 
 The placed picture of trial A is ``runs/floorplan-1-placed.png`` (macros red, cells
 blue, pins green).
+
+The floorplan check's new frozen-outline item was seen to fail on trial A's placed
+database when a copy of the check held it to the die that the hook sizes for the
+new RTL (1330.56 by 2661.12 um), and to pass with the frozen values.
