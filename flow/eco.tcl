@@ -133,10 +133,18 @@ foreach {from to} $shift_hold_crossings {
 unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
-# While shifting, scan_en selects the scan input of every synchronizer first stage, so its
-# functional D pin captures nothing and gets no hold check; a hold buffer there would only slow
-# a crossing that the synchronizer absorbs.
-set_false_path -hold -to [get_pins -hierarchical *first_stage*/D]
+# While shifting, scan_en selects the scan input of every crossing receiver, so its functional D
+# pin captures nothing from the other domain; as in the shift constraints, only those paths lose
+# hold, and a hold buffer there would only slow a crossing that the synchronizer absorbs.
+set crossing_receivers {
+    clk_smp {u_smp_read.u_count_sync.first_stage*/D}
+    clk_core {u_out.u_write_gray_sync.first_stage*/D u_ring.u_acknowledge_sync.first_stage*/D u_out.dec_data*/D u_out.dec_quality*/D}
+    clk_mac {u_out.u_read_gray_sync.first_stage*/D}
+    clk_ring {u_ring.u_request_sync.first_stage*/D u_ring.config_word*/D}
+}
+foreach {source receivers} $crossing_receivers {
+    set_false_path -hold -from [get_clocks $source] -to [get_pins $receivers]
+}
 eco_figures "shift hold, estimated"
 repair_timing_helper -hold
 eco_figures "shift hold repaired, estimated"

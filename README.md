@@ -193,9 +193,8 @@ Open:
   `eco-1`) repaired to -1.074 ns setup and met hold (estimated), but its electrical
   repair on extracted parasitics did not work with the incremental global route, and
   its whole-design reroute was stopped at about a million router violations. The
-  committed stage (commit 34c33c7) has not been run as a whole. Its shift-hold
-  emulation excepts the synchronizer first stages only, not the 37 `u_ring.config_word`
-  D pins that the shift constraints also except
+  committed stage has not been run as a whole. Its shift-hold emulation takes the
+  crossing receivers of the shift constraints, each from its sending clock
 - electrical: 321 slew and 47 capacitance misses at slow (worst 4.722 ns and 415 fF)
   and one SRAM address slew miss at fast (run `signoff-4a`); the repair settings of
   run `correlation-1` cleared them on the estimate of a copy of `4_cts.odb` only
