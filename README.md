@@ -117,9 +117,18 @@ picture at the top is drawn from the final GDS of run `signoff-4a` by
 | `make picture` | draws `runs/placed.png` from the placed database |
 
 The project needs the `signoff` command, which is its sign-off, together with
-OpenROAD-flow-scripts, Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, the IHP SG13G2 kit at `$PDK_ROOT`, Python 3 with NumPy and pytest, and
-GNU make. `.ci/run` installs what is missing and runs the same steps as CI.
+OpenROAD-flow-scripts, Yosys with `read_slang`, OpenROAD, Verilator, SymbiYosys
+(`sby`), Icarus Verilog 13 or later, the IHP SG13G2 kit at `$PDK_ROOT`, Python 3
+with NumPy and pytest, GNU make and rsync. `.ci/run` runs the same steps as CI. It
+installs make, rsync and Icarus Verilog with apt-get and NumPy and pytest with pip.
+Everything else must be on the machine before it starts, because the machine's apt
+sources (Debian trixie) have no package for `sby` and the flow needs the machine's
+own Yosys, Verilator and OpenROAD. `.ci/run` stops with the tool's name when `sby`,
+`yosys`, `verilator`, `openroad` or `signoff` is missing from PATH, and stops when the
+apt install moves any of them. Debian's Icarus Verilog is 12.0, which runs the
+four-state simulation into its 600 s time-out, so `.ci/run` also stops unless the
+Icarus Verilog first on PATH is 13 or later (the machine's own in `/usr/local/bin`,
+ahead of Debian's in `/usr/bin`).
 
 The block is flat, so there is no hierarchy for a flat-timing script to join: the
 sign-off's own timing of the whole layout is the only timing run.
