@@ -10,9 +10,9 @@ the codeword a second time. The second decision goes to the MAC as an 8-bit data
 byte and an 8-bit quality byte. The block is flat, in IHP SG13G2, with eight SRAMs,
 and its core clock runs at 143 MHz.
 
-``FINGERS`` is 4. The read-port pattern of `Frame and slot pattern`_ needs at least
-four finger units, one for each antenna read in a cycle, and the latency of
-`Latency`_ leaves no room for five.
+``FINGERS`` is 4. It is the only value at which the block combines all four antennas
+and meets the frame, which falls short of the requirements' range of 3 to 6
+(`Limitations`_).
 
 Clocks, modes and resets
 ------------------------
@@ -687,6 +687,56 @@ accesses for as long as it lasts, so symbols wait and the latency bound does not
 apply. A commit in the middle of a snapshot load restarts the load from the new
 active half. Symbols whose snapshot was complete before the commit keep the old half,
 and their tracker updates are dropped when they come.
+
+Limitations
+-----------
+
+The block departs from the requirements in two ways. Both follow from the read-port
+pattern of `Frame and slot pattern`_, and neither is removed without a new pattern.
+
+Finger count
+~~~~~~~~~~~~
+
+The requirements accept 3 to 6 fingers per antenna, with the throughput of one
+codeword per 104 ``clk_core`` cycles independent of the count. The block meets that
+only at ``FINGERS = 4``. The RTL elaborates at the other three values as well, but
+the testbench, the reference model and every synthesis of the run table are at 4,
+and no other value is verified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ``FINGERS``
+     - outcome
+   * - 3
+     - In read step ``t`` antenna ``a`` feeds finger unit ``(t - a) mod F``, so at
+       ``F = 3`` antennas 0 and 3 share a unit in every step. A unit multiplies one
+       sample a cycle, so four antennas need four units (``antenna_of`` in
+       ``rake_comb`` never selects antenna 3, and ``finger_of`` in
+       ``rake_smp_read`` and ``rake_regen`` maps it onto antenna 0's unit).
+   * - 4
+     - 97 cycles a symbol when symbols wait. The ``workload`` run measures 103.82
+       cycles a codeword and 221 cycles of latency (``make test`` in CI at commit
+       4a56813).
+   * - 5
+     - Pass 1, the interference bank writes and pass 2 take ``8F`` cycles each and
+       cannot overlap, so a waiting symbol needs at least 120 cycles, more than the
+       frame. The latency estimate of `Latency`_ is about 245 cycles.
+   * - 6
+     - At least 144 cycles a symbol, for the same reason.
+
+Latency after a delay fall
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the largest finger delay falls by ``D`` chips, up to
+``ceil((13 D - 16) / 6) + 1`` symbols exceed the 240-cycle latency bound, as
+derived in `Finger delay changes`_. The first symbol under the new delays starts up
+to 13 cycles late for every chip of the fall, and waiting symbols run one every 97
+cycles, so the backlog drains by only about 7 cycles a frame. The ``ring_update``
+run lowers the largest delay from 40 to 12 chips and counts 49 symbols over the
+bound against the 59 allowed (``make test`` in CI at commit 4a56813). No codeword is
+lost or repeated.
 
 Verification
 ------------

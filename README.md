@@ -74,6 +74,28 @@ threads, was started for these changes and had not reached routing at this commi
 | DRC, LVS, antennas | clean | DRC and LVS clean (SRAMs as black boxes, density not checked); 84 antenna nets (worst ratio 821 against 200) | `signoff-4a` sign-off |
 | clocks at sign-off (propagated tree, slew, port arrivals) | pass | pass | `signoff-4a` sign-off |
 
+## Limitations
+
+Two departures from the requirements are designed in. Both come from the read-port
+pattern, and the specification's Limitations section gives their derivation.
+
+- `FINGERS` is 4, the only value at which the block combines all four antennas and
+  meets one codeword per 104 cycles. The requirements accept 3 to 6 fingers per
+  antenna with a throughput independent of the count. At three, antennas 0 and 3
+  share a finger unit in every read step, so one antenna is never combined. At five
+  and six, pass 1, the interference writes and pass 2 take 8 cycles a finger each and
+  cannot overlap, so a waiting symbol needs at least 120 or 144 cycles against the
+  frame of 104 (and about 245 cycles of latency at five). The RTL elaborates at 3, 5
+  and 6, but the bench, the reference model and every synthesis in the run table are
+  at 4. At 4 the `workload` run measures 103.82 cycles a codeword (`make test` in CI
+  at 4a56813).
+- After the largest finger delay falls by D chips, up to ceil((13 D - 16) / 6) + 1
+  symbols exceed the latency bound of 240 cycles, 59 for a fall from 40 to 12 chips,
+  because the first symbol under the new delays starts up to 13 cycles late a chip
+  and the backlog drains by only about 7 cycles a frame. The `ring_update` run makes
+  that fall and counts 49 symbols over the bound against the 59 allowed (`make test`
+  in CI at 4a56813). No codeword is lost or repeated.
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit 18f0c08. From then on an RTL change needs a reason
@@ -213,10 +235,10 @@ Open:
   `signoff-4a`; detailed routing 2 h 54 min), and the ECO round adds a reroute of its
   own, so one `make signoff` with the ECO round has not fitted in a working session;
   each stage's database carries over in the build cache
+- the two limitations above, against the requirements' range of finger counts and
+  their latency bound after a fall of the largest finger delay
 - size: 58,350 cells against the planned 32,000, because each complex multiplier
   and the symbol contexts are about twice the plan's estimate
-- after a fall of the largest finger delay, up to 59 symbols (48 measured) exceed
-  the latency bound, because a backlog drains by only about 7 cycles a frame
 - the finger multiply after the split still takes 5.152 ns at slow after
   synthesis without wires (run `rtl-1`), against about 4.5 ns sought
 - the floorplan's 52% holds at the freeze (51.95%); at the frozen outline the RTL of
