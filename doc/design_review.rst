@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it.
 Each row gives the failing case, its severity, the change made (or the reason for
 none) and the test or run that covers it. Bench runs are named by their ``+test``
-argument and described in the verification plan.
+argument and described in the verification plan. All twelve pass in ``make test``
+(CI at commit 4a56813) and in the sign-off's bench check (``make signoff-ci`` at
+commit b5666ab).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +50,8 @@ argument and described in the verification plan.
      - high
      - The specification draws the slot pattern and recomputes the latency.
        ``FINGERS`` is 4, since five fingers give about 245 cycles.
-     - ``workload`` prints ``latency_cycles``, held to 240 by the sign-off goal
+     - ``workload`` prints ``latency_cycles``, held to 240 by the sign-off goal (222
+       in ``make signoff-ci`` at commit b5666ab)
    * - The regenerator and tracker used first-pass chips of symbols whose second
        pass had corrected them.
      - medium
@@ -60,7 +63,8 @@ argument and described in the verification plan.
      - medium
      - Ready symbols start as soon as the read ports allow, delays change only at a
        symbol start, and the specification bounds the symbols over the latency.
-     - ``ring_update`` (largest delay from 40 to 12, symbols over the bound counted)
+     - ``ring_update`` (largest delay from 40 to 12, symbols over the bound counted,
+       49 against the 59 allowed in CI at commit 4a56813)
    * - After a core reset alone the configuration in use depended on the parity of
        the ring's toggle.
      - medium
@@ -71,17 +75,31 @@ argument and described in the verification plan.
      - medium
      - No change. The ceiling is the size check's and the planned size is held by
        the cell count at each synthesis and the choice of ``FINGERS``.
-     - run table, cell count at each synthesis
+     - The run table records the cell count of each synthesis, all at ``FINGERS``
+       = 4: 58,350 in run ci-2 and 60,288 in run rtl-1. That is under the ceiling
+       but about twice the planned 32,000, which stays open.
    * - Clocking the SRAMs 0.3 ns early used half of the 0.6 ns skew limit.
      - medium
      - The SRAM clock pins are balanced with the registers, and delay cells are
        budgeted at the macro inputs.
-     - clock-tree skew script and hold-cell area script (not run yet)
+     - ``scripts/check_clock_tree.py`` on the final database of run signoff-4a
+       (own check ``clock-tree`` of ``make signoff``) counts the SRAM clock pins
+       with the registers: every domain within 0.6 ns at three corners,
+       ``clk_core`` 0.450 ns at slow with its SRAM pins alone 0.253 ns.
+       ``scripts/check_hold_cells.py`` on the same database (``hold-cells``): 355
+       hold buffers, 0.49% of the standard-cell area against 8%. Hold into the SRAM
+       data pins still misses by 0.035 ns at fast (two endpoints into
+       ``u_tap_bank[1]``), a pending row of the sign-off. Neither check has run on
+       a layout of the RTL changed after the freeze, so for it both stay open until
+       the next ``make signoff``.
    * - The die of 1.12 by 2.24 mm was smaller than the core that 52% needs.
      - low
      - The die is sized from the synthesized area at 52% plus a uniform margin, at
-       1 by 2.
-     - floorplan check script in CI
+       1 by 2, and kept at 1300.32 by 2600.64 um from the RTL freeze on.
+     - ``scripts/check_floorplan.py`` in ``make ci-flow``: 52.03% in run ci-2, and
+       the outline as at the floorplan on the final database of run signoff-4a.
+       Its frozen-outline item was seen to fail on a wrong outline (run
+       floorplan-1).
    * - Nothing marked a packet start, so the odd-symbol rotation and the phase
        reference were undefined, and a second packet was decoded with inverted
        phase bits.
