@@ -116,3 +116,22 @@ HANDOFF_SDC_CHECK ?= $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/milonga_rake
 handoff-sdc-check:
 	$(call handoff_standalone,$(HANDOFF_SDC_CHECK))
 
+# The views loaded as a chip integrator would, one corner a session (HANDOFF_CHECK_VIEWS names
+# another folder of views to check).
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_DIR = $(FLOW_PROJECT)/build/handoff_check
+HANDOFF_KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+
+.PHONY: handoff-check
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	for corner in slow typ fast; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_LIBERTY=$(HANDOFF_CHECK_VIEWS)/milonga_rake_$$corner.lib \
+	    HANDOFF_CHECK_LEFS="$(HANDOFF_KIT_LEF)/sg13g2_tech.lef $(HANDOFF_KIT_LEF)/sg13g2_stdcell.lef $(HANDOFF_CHECK_VIEWS)/milonga_rake.lef" \
+	        $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/flow/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -E '^handoff-check|ERROR|Error' $(HANDOFF_CHECK_DIR)/$$corner.log; \
+	    grep -q "^handoff-check $$corner: PASS" $(HANDOFF_CHECK_DIR)/$$corner.log || status=1; \
+	done; \
+	exit $$status
