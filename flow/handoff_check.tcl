@@ -101,6 +101,15 @@ dict for {name direction} $lef_bits {
 }
 
 # directions and widths
+proc bus_range {indices} {
+    set first [lindex $indices 0]
+    set last [lindex $indices end]
+    if {$last - $first + 1 == [llength $indices]} {
+        return "\[$last:$first\]"
+    }
+    return "bits {$indices}"
+}
+
 set matched 0
 dict for {name direction} $lef_bits {
     if {![dict exists $lib_bits $name]} {
@@ -116,12 +125,15 @@ dict for {name direction} $lib_bits {
         mismatch "$name ($direction) is in the Liberty and not in the LEF"
     }
 }
+set buses_matched 0
 dict for {base indices} $lef_buses {
     set indices [lsort -integer $indices]
     if {![dict exists $lib_buses $base]} {
         mismatch "$base\[[lindex $indices end]:[lindex $indices 0]\] is a bus in the LEF and not in the Liberty"
     } elseif {[dict get $lib_buses $base] ne $indices} {
-        mismatch "$base has bits {$indices} in the LEF and {[dict get $lib_buses $base]} in the Liberty"
+        mismatch "$base is [bus_range $indices] in the LEF and [bus_range [dict get $lib_buses $base]] in the Liberty"
+    } else {
+        incr buses_matched
     }
 }
 dict for {name use} $lef_supplies {
@@ -133,8 +145,8 @@ dict for {name use} $lef_supplies {
         incr matched
     }
 }
-say "$matched of [expr {[dict size $lef_bits] + [dict size $lef_supplies]}] LEF pins match the Liberty by name and direction\
-    ([dict size $lef_buses] buses, [dict size $lef_supplies] supplies)"
+say "$matched of [expr {[dict size $lef_bits] + [dict size $lef_supplies]}] LEF pins match the Liberty in name and direction\
+    ([dict size $lef_supplies] of them supplies), and $buses_matched of [dict size $lef_buses] buses in width"
 
 # generated top
 set verilog $work/milonga_rake_top_$corner.v

@@ -4,8 +4,8 @@ Run handoff-1: hand-off views of the signoff-4a database
 The views were written by ``make handoff-views`` (commit e75da61, two threads, 20 min)
 from a copy of the final database of run ``signoff-4a`` (commit 7c9b203, ``FLOW_ECO=0``:
 ``6_final.odb``, ``6_final.spef``, ``6_final.gds``). That database holds the RTL from
-before run ``rtl-1``, so these views serve only to develop the targets and must not go
-to the chip. ``make handoff`` was not run, since it would rebuild the flow.
+before the combiner and reset changes of run ``rtl-1`` (commits 926acaf and b5666ab), so
+these views serve only to develop the targets and must not go to the chip. ``make handoff`` was not run, since it would rebuild the flow.
 
 Views
 -----
@@ -179,7 +179,7 @@ run it passed at all three corners. The slow session, shortened where bits repea
    handoff-check slow: read sg13g2_stdcell.lef
    handoff-check slow: read milonga_rake.lef
    handoff-check slow: read milonga_rake_slow.lib, cell milonga_rake_slow/milonga_rake
-   handoff-check slow: 155 of 155 LEF pins match the Liberty by name and direction (7 buses, 2 supplies)
+   handoff-check slow: 155 of 155 LEF pins match the Liberty in name and direction (2 of them supplies), and 7 of 7 buses in width
    handoff-check slow: linked milonga_rake_top, a top of 24 ports around one milonga_rake
    handoff-check slow: clk_core is a clock pin and clocks 79 arcs
    handoff-check slow: clk_smp is a clock pin and clocks 132 arcs
@@ -220,6 +220,16 @@ HANDOFF_CHECK_VIEWS=build/handoff_bad`` failed at every corner::
    handoff-check typ: FAIL with 1 mismatches
    handoff-check fast: MISMATCH clock clk_mac is not a clock pin in the Liberty
    handoff-check fast: FAIL with 1 mismatches
+
+A second copy whose slow Liberty declares ``smp_data`` as 63 bits (``bit_to : 1``,
+without the ``smp_data[0]`` group) failed on the width::
+
+   handoff-check slow: MISMATCH smp_data[0] (input) is in the LEF and not in the Liberty
+   handoff-check slow: MISMATCH smp_data is [63:0] in the LEF and [63:1] in the Liberty
+   handoff-check slow: FAIL with 2 mismatches
+
+With only the ``smp_data[0]`` group removed and the bus type left at 64 bits, OpenSTA
+still creates the bit from the type, so that fault shows only as a bit without an arc.
 
 The views of the earlier target failed it with 12 mismatches at each corner: the two
 supplies as plain inputs and eight ``scan_out`` bits with arcs from the flow's
