@@ -299,27 +299,51 @@ views into ``build/handoff/``:
    * - ``milonga_rake.lef``
      - abstract with outline, pins and obstructions
    * - ``milonga_rake_slow.lib``
-     - timing view at 1.08 V and 125 C
+     - timing view at 1.08 V and 125 C, timed with ``milonga_rake_slow.spef``
    * - ``milonga_rake_typ.lib``
-     - timing view at 1.20 V and 25 C
+     - timing view at 1.20 V and 25 C, timed with the nominal extraction, which is not
+       shipped
    * - ``milonga_rake_fast.lib``
-     - timing view at 1.32 V and -40 C (SRAMs at -55 C, their fastest view)
+     - timing view at 1.32 V and -40 C, timed with ``milonga_rake_fast.spef``; an
+       estimate, because the SRAMs' fastest view is at -55 C, and the file says so
    * - ``milonga_rake.v``
      - netlist without fill and tap cells
-   * - ``milonga_rake.spef``
-     - parasitics from the flow's extraction
-   * - ``milonga_rake.sdc``
-     - constraints of the final database, with ``scan_en`` and ``test_mode`` left free
+   * - ``milonga_rake_slow.spef``
+     - parasitics at maximum RC (capacitance times 1.12), as the sign-off reads the slow
+       corner
+   * - ``milonga_rake_fast.spef``
+     - parasitics at minimum RC (capacitance times 0.88), as the sign-off reads the fast
+       corner
+   * - ``milonga_rake_func.sdc``
+     - functional constraints, standalone, with each clock's reference register written in
+   * - ``milonga_rake_shift.sdc``
+     - shift constraints, standalone
+   * - ``MANIFEST``
+     - each file with its corner and what it rests on
 
 Each timing view is written in an OpenROAD session of its own with only its corner's
-Liberty loaded, because with several corners in one session the fast view takes the
-slow corner's clock-to-output delays. The views contain the clock trees' insertion
-delay and no source latency. They are written from the constraints without the input
-driving cells, because ``write_timing_model`` would otherwise add the clock port's
-driver into every arc. The constraints of each sign-off mode stand in
-``constraints/func.sdc`` and ``constraints/shift.sdc``.
+Liberty and SPEF loaded, because with several corners in one session the fast view takes
+the slow corner's clock-to-output delays. The views contain the clock trees' insertion
+delay and no source latency. They are written from the functional constraints without
+the input driving cells, because ``write_timing_model`` would otherwise add the clock
+port's driver into every arc. ``VDD`` and ``VSS`` are supply pins.
+
+The Liberty views hold the functional mode only. ``scan_en`` and ``test_mode`` are
+held low there, so they and ``scan_out`` have no arcs, and the arcs of ``scan_in``
+follow the functional bound. Scan shift must be timed flat, with the netlist, the SPEF
+and ``milonga_rake_shift.sdc``. Each SDC reads back to the same constraints as the
+project's own mode file, and the target fails if a path of the build machine, an
+environment variable or a ``source`` is left in either.
+
+``make handoff-check`` loads the views as a chip would: a generated top that
+instantiates the block, the kit's LEFs with the block's LEF, and the block's Liberty,
+one corner a session. Every LEF pin must match the Liberty in name, direction and
+width, every signal pin must have an arc or a listed reason, and each clock port must
+be a clock pin. It does not compare arc values with the sign-off, the LEF with the
+GDS, or the netlist's ports with the LEF, and it loads neither SPEF nor SDC. The LEF
+carries no antenna data.
 
 ``make handoff-views`` writes the views from the database that stands without running
 the flow. ``make handoff-views HANDOFF_STAGE=4_cts HANDOFF_GDS= HANDOFF_SPEF=`` gives an
 early set from the clock-tree database, without GDS and SPEF, whose timing views use
-placement estimates of the parasitics.
+the platform's placement estimates of the parasitics, without the RC corners.

@@ -135,7 +135,8 @@ picture at the top is drawn from the final GDS of run `signoff-4a` by
 | `make ci-flow` | the flow through placement, the floorplan and placement checks and `signoff run --early` |
 | `make signoff` | the flow to GDS, the project's own checks (`make own-checks`), then every sign-off check in both modes; `FLOW_ECO=0` leaves the ECO round out |
 | `make check-final`, `clock-tree`, `hold-cells`, `scan-shift`, `fourstate` | the project's own checks, one by one |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at maximum and minimum RC and standalone SDC of both modes in `build/handoff` |
+| `make handoff-check` | loads the views under a generated top at each corner and checks pins, widths, arcs and clock pins |
 | `make picture` | draws `runs/placed.png` from the placed database |
 
 The project needs the `signoff` command, which is its sign-off, together with
