@@ -10,6 +10,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 SOURCES = {
     "f25.sby": ("m25.patch", ["rake_tracker.sv", "rake_clock_gate.sv"]),
     "f29.sby": ("m29.patch", ["rake_regen.sv", "rake_clock_gate.sv"]),
+    "f93.sby": ("m93.patch", ["rake_smp_read.sv", "rake_fwht.sv", "rake_sync.sv", "rake_clock_gate.sv"]),
 }
 
 # each task and the status that shows it right: the negative tasks must fail
@@ -22,6 +23,9 @@ TASKS = [
     ("f29.sby", "hold_scan", "PASS"),
     ("f29.sby", "enable_unreset", "FAIL"),
     ("f29.sby", "cover", "PASS"),
+    ("f93.sby", "prove", "PASS"),
+    ("f93.sby", "decision_unreset", "FAIL"),
+    ("f93.sby", "cover", "PASS"),
 ]
 
 
