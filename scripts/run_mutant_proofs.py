@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+import argparse
+import os
+import signal
 import shutil
 import subprocess
 import sys
@@ -6,11 +9,16 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 
-# each proof reads a copy of its module with the mutant register beside the register as the RTL has it
+# each proof reads copies of RTL modules, one of them patched with the mutant register beside the register as
+# the RTL has it, and files of its own from tests/mutants
+GATE = ["rake_clock_gate.sv"]
+STREAM = ["rake_smp_read.sv", "rake_tap_ctrl.sv", "rake_comb.sv", "rake_finger.sv", "rake_fwht.sv", "rake_regen.sv",
+          "rake_sync.sv"]
 SOURCES = {
-    "f25.sby": ("m25.patch", ["rake_tracker.sv", "rake_clock_gate.sv"]),
-    "f29.sby": ("m29.patch", ["rake_regen.sv", "rake_clock_gate.sv"]),
-    "f93.sby": ("m93.patch", ["rake_smp_read.sv", "rake_fwht.sv", "rake_sync.sv", "rake_clock_gate.sv"]),
+    "f24.sby": ("m24.patch", STREAM + GATE, ["slgcp_model.sv", "stream_control.sv", "clock_toggle.v"]),
+    "f25.sby": ("m25.patch", ["rake_tracker.sv"] + GATE, ["slgcp_model.sv"]),
+    "f29.sby": ("m29.patch", ["rake_regen.sv"] + GATE, ["slgcp_model.sv"]),
+    "f93.sby": ("m93.patch", ["rake_smp_read.sv", "rake_fwht.sv", "rake_sync.sv"] + GATE, ["slgcp_model.sv"]),
 }
 
 # each task and the status that shows it right: the negative tasks must fail
@@ -28,27 +36,50 @@ TASKS = [
     ("f93.sby", "cover", "PASS"),
 ]
 
+# f24.sby has not been decided, so it runs only when asked for with --task
+
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--task", action="append", metavar="FILE:TASK", help="run this task alone, wanting PASS")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each task")
+    options = parser.parse_args()
+    tasks = TASKS
+    if options.task:
+        tasks = [(*entry.split(":", 1), "PASS") for entry in options.task]
+
     work = PROJECT / "build" / "mutant_proofs"
     shutil.rmtree(work, ignore_errors=True)
     shutil.copytree(PROJECT / "tests" / "mutants", work)
     wrong = 0
-    for file, task, wanted in TASKS:
-        patch, modules = SOURCES[file]
+    for file, task, wanted in tasks:
+        if file not in SOURCES:
+            print(f"FAIL {file} {task}: no such proof")
+            wrong += 1
+            continue
+        patch, modules, own = SOURCES[file]
         folder = work / f"{Path(file).stem}_{task}_src"
         folder.mkdir()
         for module in modules:
             shutil.copy(PROJECT / "rtl" / module, folder / module)
-        shutil.copy(work / file, folder / file)
-        shutil.copy(work / "slgcp_model.sv", folder / "slgcp_model.sv")
+        for name in [file] + own:
+            shutil.copy(work / name, folder / name)
         applied = subprocess.run(["patch", "-s", "-p1", "-i", str(work / patch)], cwd=folder)
         if applied.returncode != 0:
             print(f"FAIL {file} {task}: {patch} does not apply to the RTL")
             wrong += 1
             continue
-        subprocess.run(["sby", "-f", file, task], cwd=folder, stdout=subprocess.DEVNULL,
-                       stderr=subprocess.DEVNULL, timeout=600)
+        # the solvers run in their own session, so that a task out of time stops with all its processes
+        solver = subprocess.Popen(["sby", "-f", file, task], cwd=folder, stdout=subprocess.DEVNULL,
+                                  stderr=subprocess.DEVNULL, start_new_session=True)
+        try:
+            solver.wait(timeout=options.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(solver.pid, signal.SIGKILL)
+            solver.wait()
+            print(f"FAIL {file} {task}: no result in {options.timeout} s, wanted {wanted}")
+            wrong += 1
+            continue
         status_file = folder / f"{Path(file).stem}_{task}" / "status"
         status = status_file.read_text().split()[0] if status_file.exists() else "NONE"
         good = status == wanted
