@@ -258,78 +258,92 @@ in whole ``clk_core`` cycles from that edge.
 Surviving mutants
 -----------------
 
-Six mutants of the sign-off's draw passed the earlier runs. The stall run and the
-long ring reset catch three of them, and the other three cannot change any output.
+The sign-off draws 30 mutants over all modules and 20 more in control logic, and
+requires the runs to catch 26 and 14 of them. For the RTL of commit b5666ab the
+runs catch 27 of the 30 and 18 of the 20 (run ``mutants-1``,
+``signoff run signoff/milonga_rake.toml --only mutants`` at commit 328ca99, 1543 s).
+The five survivors are listed below with the number that the sign-off gives them.
+None of them can change an output as far as the RTL has been analysed. Three are
+proved equivalent, and for two the proof is still open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 42 50
 
-   * - mutant
+   * - number
+     - mutant
      - result
-   * - ``u_core_mac_reset.first_stage`` stuck at 1
-     - caught by ``reset_mac,stall``. The core side of the FIFO leaves the reset one
-       ``clk_core`` edge early and keeps the codeword that meets the second edge.
-   * - ``u_out.u_write_gray_sync.first_stage`` never reset
-     - caught by ``reset_mac,stall``, in its ``test_mode`` block. In functional mode
-       the release of ``rst_mac_n`` takes two ``clk_mac`` edges, and the first of them
-       reloads the stage, so at most a codeword leaves one ``clk_mac`` cycle earlier,
-       which the specification allows.
-   * - ``u_ring.u_request_sync.data_sync`` never reset
-     - caught by ``reset_ring``. With the request toggle high and acknowledged, the
-       reset clears the acknowledge but not the synchronized request, so the core
-       loads the shadow register, already at the reset values, as soon as the pin
-       falls. The long reset lets codewords of the new values leave before the
-       release.
-   * - ``u_regen`` shift term ``~recent_valid[0] | recent_has_second[0]`` stuck at 1
-     - no output can differ. The shift of symbol ``k`` also waits until pass 2 of
-       ``k-1`` reads its last chip. That pass can only begin once the decision of
-       ``k-2`` has started, and the decision takes 19 cycles while the reads before
-       the last chip take at least 28, so the term is always true when the others
-       are. A probe of this case in a copy of the RTL did not fire in any run.
-   * - ``u_regen.recent_has_second`` set without ``second_valid``
-     - no output can differ. The flag only feeds the term above, and raising it
-       earlier cannot change a shift that the other terms already decide.
-   * - ``u_smp_read.first_owned`` never reset
-     - no output can differ. The flag only qualifies ``first_done``, and ``u_fwht1``
-       is cleared by the same reset, so no ``first_done`` can come before a
-       ``first_start``, which sets the flag in any case.
+   * - 24
+     - ``u_regen`` shift term ``~recent_valid[0] | recent_has_second[0]`` stuck at 1
+     - not proved. No output differed in 420 runs of the mutant, and a probe of
+       the term never fired in the 420 runs of the RTL that pass (see
+       `Mutants 24 and 96`_).
+   * - 25
+     - ``u_tracker.u_accumulate[3].operand_i`` never reset
+     - proved equivalent (``f25.sby``). The proof was written for the frozen RTL
+       and passes unchanged on the RTL of commit b5666ab.
+   * - 29
+     - ``u_regen.index_slot`` never reset
+     - proved equivalent (``f29.sby``), as for number 25.
+   * - 93
+     - ``u_smp_read.first_owned`` never reset
+     - proved equivalent (``f93.sby``).
+   * - 96
+     - ``u_regen.recent_has_second`` set without ``second_valid``
+     - not proved, as for number 24, of which it is a weaker form. No output
+       differed in 420 runs of the mutant.
 
-After the pipelining of commit 0042db9 the draw changed. Its survivors are the three
-above that cannot change an output and two new ones (numbers 25 and 29 of the draw),
-which cannot change an output either.
+No new test was written, because no survivor was found to change an output. The
+same five mutants, with the same numbers, survived the sign-off's mutant check at
+commit c62096d, before commits 926acaf and b5666ab, and neither commit touches the
+logic that they change. The clock gates of commit b5666ab open while their
+registers are in reset, so a gated register that has lost its reset (numbers 25 and
+29) is now loaded during the reset from signals that are reset themselves. That
+hides those mutants further, and their proofs read the present ``rake_clock_gate``.
+
+Why no output can differ
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 92
 
-   * - mutant
-     - result
-   * - ``u_tracker.u_accumulate[3].operand_i`` never reset
-     - no output can differ. The register feeds only ``sum_i[3]``, which only the
-       eight correlation registers of finger 3 take, and each of them is clocked
-       only when its ``write`` bit is set. ``write`` is reset and is loaded at the
-       same ``turn_clock`` edge as the operand, so no correlation register takes the
+   * - number
+     - reason
+   * - 25
+     - the register feeds only ``sum_i[3]``, which only the eight correlation
+       registers of finger 3 take, and each of them is clocked only when its
+       ``write`` bit is set. ``write`` is reset and is loaded at the same
+       ``turn_clock`` edge as the operand, so no correlation register takes the
        operand before it has been loaded after the reset. With ``scan_en`` high the
        correlation registers are clocked regardless of ``write`` and do take it,
        which the sign-off sets aside because ``scan_en`` is low in functional mode.
-   * - ``u_regen.index_slot`` never reset
-     - no output can differ. Until the first ``pipe_clock`` edge after a reset,
-       ``index_enable`` and ``index_valid`` are low, so the slot selects of the
-       lookup stay zero. The unreset value then passes through ``code_slot``,
-       ``pair_slot`` and ``sum_slot`` only in stages whose valid bit is low. It
-       does reach the ``written_slot`` output of ``u_regen``, but only while
-       ``written_valid`` is low, and ``u_smp_read`` uses ``written_slot`` only
-       together with ``written_valid``. The bank address takes ``sum_parity`` only
-       while ``bank_write_now`` is high.
+   * - 29
+     - until the first ``pipe_clock`` edge after a reset, ``index_enable`` and
+       ``index_valid`` are low, so the slot selects of the lookup stay zero. The
+       unreset value then passes through ``code_slot``, ``pair_slot`` and
+       ``sum_slot`` only in stages whose valid bit is low. It does reach the
+       ``written_slot`` output of ``u_regen``, but only while ``written_valid`` is
+       low, and ``u_smp_read`` uses ``written_slot`` only together with
+       ``written_valid``. The bank address takes ``sum_parity`` only while
+       ``bank_write_now`` is high.
+   * - 93
+     - the flag is used only in ``first_decided = first_done & first_owned``.
+       ``u_fwht1`` has the same reset (``stream_reset_n``), so after a reset it is
+       neither busy nor done until ``first_start``, and that start sets the flag in
+       the mutant as in the RTL. A flag left set by the reset is therefore never
+       read.
+   * - 24 and 96
+     - see `Mutants 24 and 96`_.
 
-Both were proved on a copy of their module and simulated in the bench. The proof
-copies are patches to the RTL in ``tests/mutants/``, beside their SymbiYosys
-scripts, and ``make mutant-proofs`` (part of ``make test``) applies them to copies
-of the modules, runs every task and expects each proof to pass and each negative
-task to fail. With the tracker patch's ``write`` reset removed in the proof task,
-the script reports that proof as failed. The simulation copies were made under
-``build/`` and are not kept.
+Proofs
+~~~~~~
+
+The proof copies are patches to the RTL in ``tests/mutants/``, beside their
+SymbiYosys scripts. ``make mutant-proofs`` (part of ``make test``) runs
+``scripts/run_mutant_proofs.py``, which applies each patch to copies of the modules
+that its script reads, runs every task and expects each proof to pass and each
+negative task to fail. A patch that no longer applies to the RTL fails the run.
 
 Each proof copy holds the mutant register as the sign-off makes it, with no reset,
 and beside it the register as the RTL has it, together with the logic that it
@@ -337,13 +351,13 @@ feeds up to the registers or ports that must agree. SymbiYosys proves by
 k-induction (``smtbmc yices``, ``multiclock on``) that they agree in every step,
 with the reset asserted in the first step and every other input free. The clock
 gate cell is modelled as in the PDK, a latch that is open while the clock is low,
-followed by an AND gate.
+followed by an AND gate (``tests/mutants/slgcp_model.sv``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 22 18
+   :widths: 8 44 24 24
 
-   * - mutant
+   * - number
      - asserted in every step
      - assumed
      - result
@@ -360,63 +374,201 @@ followed by an AND gate.
        bit and keep valid slots below 3.
      - ``stream_slot`` is never 3, since ``u_smp_read`` counts it from 0 to 2
      - proved with ``scan_en`` free and with it low, 12 steps
+   * - 93
+     - ``first_decided`` equals ``first_done`` and the reference flag. The lemma
+       that closes the induction is that the transform unit is neither busy nor
+       done while the two flags differ.
+     - ``first_done`` and ``first_busy`` are those of a ``rake_fwht`` started by
+       ``first_start`` on the same reset
+     - proved with ``scan_en`` free, 8 steps
 
-Each proof also fails where it should. Cover statements reach a state after the
-reset in which each mutant register differs from its reference, and for number
-29 one in which ``written_slot`` differs at the port of ``u_regen``. The tracker
-proof fails at step 3 when ``scan_en`` is left free. Each proof fails in its base
-case when the register that guards the mutant (``write`` of finger 3 or
-``index_enable``) loses its reset as well.
-
-For the simulation each mutant was applied by hand to a copy of the RTL, in the
-same form, and the bench was built from it with the flags of
-``scripts/run_bench.py``. All twelve runs of ``design.json`` were made from 42
-starts: ``+verilator+rand+reset+1`` with ``+verilator+seed+1`` (the start that the
-sign-off's mutant runs use), ``+verilator+rand+reset+0``, and
-``+verilator+rand+reset+2`` with ``+verilator+seed+1`` to ``+verilator+seed+40``.
-The probe copies keep the RTL's register beside the mutant's and print a line when
-a correlation register or a lookup select, ``written_slot`` while
-``written_valid`` is high or the bank address while ``bank_write_now`` is high
-would take a value that differs from the one the RTL's register gives.
+Each proof also fails where it should, and the cover statements show that each
+mutant register does differ from its reference after a reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 14 34
+   :widths: 8 46 46
+
+   * - number
+     - negative task, which must fail
+     - cover statements, which must be reached
+   * - 25
+     - ``free_scan``, ``scan_en`` left free, fails at step 3. ``write_unreset``,
+       ``write`` of finger 3 without reset, fails in the base case at step 0.
+     - operand differs before the first load (step 1). A correlation register is
+       written with a nonzero operand (step 3).
+   * - 29
+     - ``enable_unreset``, ``index_enable`` without reset, fails in the base case
+       at step 0
+     - slot register differs after a reset (step 1). ``written_slot`` differs at
+       the port of ``u_regen`` (step 7).
+   * - 93
+     - ``decision_unreset``, the transform unit of the proof without reset, fails
+       in the base case at step 0
+     - flag differs after a reset (step 1). Flag set by a decision and kept
+       through a reset that clears the reference (step 6).
+
+Mutants 24 and 96
+~~~~~~~~~~~~~~~~~
+
+The history line of ``u_regen`` shifts in symbol ``k`` once its first decision is
+in (``history_shift``). The term ``~recent_valid[0] | recent_has_second[0]`` holds
+that shift until the second decision of ``k-2`` is in, since ``k-2`` then moves to
+the second-pass part of the line. Mutant 24 drops the term, and mutant 96 sets
+``recent_has_second`` without waiting for ``second_valid``, so that the term can
+only be true earlier. ``recent_has_second`` feeds nothing but the term, so both
+mutants are equivalent if the term is true in every cycle in which the other terms
+of ``history_shift`` are.
+
+The other terms hold the shift until pass 2 of ``k-1`` has read chip 7
+(``second_waiting``), and the pass-2 reads before chip 7 take at least 28 cycles. The
+second decision of ``k-2`` takes 19 cycles from ``second_start`` to ``second_valid``
+in ``u_fwht2``. Pass 2 of ``k-1`` can only begin while ``u_comb2`` is idle, which
+normally means that the decision of ``k-2`` has already started. The exception is
+the last pass-2 read of ``k-2``. While it sits in the two registers between the
+sample buffer and ``u_comb2`` (``tag_second`` and ``sample_second``), ``u_comb2``
+can be idle with the symbol incomplete, if that read was held back for more than
+the length of the combiner pipeline. Pass 1 of the next symbol and the bank writes
+hold back pass-2 reads, so such a last read is possible. If pass 2 of ``k-1`` began
+then and the output FIFO were full, the decision of ``k-2`` would wait for
+``codeword_valid`` to clear, and the shift could come before it. Reading the RTL,
+the held-back read goes in one of the two cycles between the last pass-1 read and
+the first bank write that follows it, while ``k-1`` still has most of its bank
+writes to make, so pass 2 of ``k-1`` cannot begin in that cycle. This rests on the
+pipeline lengths of ``u_smp_read`` and ``u_regen`` and has not been proved.
+
+A probe copy of the RTL prints a line in each cycle in which the term alone holds a
+shift back, in which a pass 2 begins with a sample of the previous pass still
+before ``u_comb2``, and in which ``u_comb2`` takes a chip estimate while a decision
+waits. It also prints the smallest number of cycles between the second decision of
+``k-2`` and the first cycle in which the other terms allow the shift of ``k``. None
+of the three lines was printed in any run. The smallest distance was 10 cycles in
+``reset_mac,stall``, whose FIFO is full, and 64 cycles in every other run that
+passed.
+
+A proof on a model of the core's stream control was tried. The model
+(``tests/mutants/stream_control.sv``) connects ``u_smp_read``, ``u_tap_ctrl``, both
+combiners and transform units and ``u_regen`` as the top level does. It leaves every
+other input free and assumes only that the tracker releases a slot whose second
+decision is in, outside a flush, as ``rake_tracker`` does, and that ``scan_en`` is
+low. The patch ``m24.patch`` asserts that the shift of mutant 24 equals the RTL's
+and that the flag of mutant 96 is set wherever the RTL's is. The second gives the
+shift of mutant 96 from that of mutant 24, because its term can then only be true
+where the RTL's is. ``tests/mutants/clock_toggle.v`` drives the core clock to
+change in every solver step, and the sample count, the symbol numbers and the seed
+port are cut to free values (``cutpoint``), which leaves about 240 register bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - model and engine
+     - time
+     - result
+   * - whole model, free clock, ``abc pdr``, both assertions
+     - 30 min, stopped
+     - release assertions of both transform units proved, neither mutant assertion
+       decided
+   * - cut model, free clock, ``abc pdr``
+     - 19 min, stopped
+     - flag of mutant 96 proved, shift of mutant 24 not decided
+   * - cut model, clock changing in every step, ``abc pdr``
+     - 24 min, stopped
+     - flag of mutant 96 and both release assertions proved, shift of mutant 24
+       not decided
+   * - cut model, clock changing in every step, ``smtbmc yices``, 16 steps
+     - 20 s
+     - induction fails from a state that no reset reaches (every slot free, both
+       places of the history line valid). The lemmas that would exclude such
+       states have not been written.
+
+The shift of mutant 24 therefore stays open, and so does mutant 96. ``f24.sby`` is
+not among the tasks of ``make mutant-proofs``. ``scripts/run_mutant_proofs.py
+--task f24.sby:prove --timeout SECONDS`` runs it alone.
+
+Runs
+~~~~
+
+Mutants 24 and 96 were each applied by hand to a copy of the RTL under ``build/``,
+in the form that the sign-off gives it, and the bench was built with the flags of
+``scripts/run_bench.py``. The runs of ``design.json`` were made from the start of
+all zeros (``+verilator+rand+reset+0``), from the start that the sign-off's mutant
+runs use (``+verilator+rand+reset+1`` with ``+verilator+seed+1``) and from
+``+verilator+rand+reset+2`` with ``+verilator+seed+N``. The probe copy was run with
+N from 1 to 40. The mutant copies were run with the 33 of those seeds from which
+the RTL passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 40
 
    * - build
      - runs
      - passed
      - remarks
-   * - mutant 25
+   * - probe copy of the RTL for mutants 24 and 96
      - 504
-     - 504
+     - 420
+     - no probe line. The 84 failures are every run from seeds 2, 18, 21, 25, 26,
+       30 and 39, each at time 0 (see below).
+   * - mutant 24
+     - 420
+     - 420
      -
-   * - mutant 29
-     - 504
-     - 504
-     -
-   * - probe copy of mutant 25
-     - 504
-     - 504
-     - no probe line. The register differed from the RTL's after a reset in 495
-       runs.
-   * - probe copy of mutant 29
-     - 504
-     - 504
-     - no probe line. The slot registers differed from the RTL's after a reset in
-       428 runs.
-   * - RTL as frozen, starts of all ones and all zeros and seeds 1, 10, 32 and 36
-     - 72
-     - 72
+   * - mutant 96
+     - 420
+     - 420
      -
 
-A reset synchronizer can begin low from a random start. Verilator then sees no
-falling edge when the pin falls, so registers behind a closed clock gate keep their
-random start in the frozen RTL too. With seeds 10, 32 and 36 this kept the ``write``
-bits of finger 3 at random values, and a first probe copy reported captures that
-the RTL's own register shared. The probe copies therefore start every reset
-synchronizer released, so that the first assertion of a pin is an edge as it is in
-hardware.
+From seeds 2, 18, 21, 25, 26, 30 and 39 every run fails at time 0 on the release
+assertion of ``u_fwht1`` or ``u_tracker``, for example::
+
+    [0] %Error: rake_fwht.sv:93: Assertion failed in milonga_rake_tb.dut.u_fwht1: 'assert' failed.
+
+These assertions check ``busy``, ``done`` and ``write`` at each rising edge of the
+unit's reset. From these starts Verilator sees such an edge at time 0, before any
+reset pin has fallen, and the registers still hold their random start. The
+failure therefore says nothing about the reset, but the assertions do not yet
+distinguish the two cases, so such starts cannot be used for the bench. The three
+random-start runs of ``design.json`` use seeds 36, 32 and 10, which are not among
+them.
+
+Earlier draws
+~~~~~~~~~~~~~
+
+In the first draw, six mutants passed the runs of that time. The stall run and the
+long ring reset were added for three of them. The other three, now numbers 24, 93
+and 96, were argued to be equivalent without a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - caught by
+   * - ``u_core_mac_reset.first_stage`` stuck at 1
+     - ``reset_mac,stall``. The core side of the FIFO leaves the reset one
+       ``clk_core`` edge early and keeps the codeword that meets the second edge.
+   * - ``u_out.u_write_gray_sync.first_stage`` never reset
+     - ``reset_mac,stall``, in its ``test_mode`` block. In functional mode the
+       release of ``rst_mac_n`` takes two ``clk_mac`` edges, and the first of them
+       reloads the stage, so at most a codeword leaves one ``clk_mac`` cycle
+       earlier, which the specification allows.
+   * - ``u_ring.u_request_sync.data_sync`` never reset
+     - ``reset_ring``. With the request toggle high and acknowledged, the reset
+       clears the acknowledge but not the synchronized request, so the core loads
+       the shadow register, already at the reset values, as soon as the pin falls.
+       The long reset lets codewords of the new values leave before the release.
+
+The pipelining of commit 0042db9 added numbers 25 and 29, which were proved as
+above. On the frozen RTL the mutant copies of 25 and 29 and their probe copies each
+passed 504 runs (12 runs from 42 starts), and the probe copies, which print a line
+where a correlation register, a lookup select, ``written_slot`` while
+``written_valid`` is high or the bank address while ``bank_write_now`` is high
+would take a value that differs from the RTL's, printed none. Those probe copies
+started every reset synchronizer released, because before commit b5666ab a
+synchronizer that began low left the registers behind a closed clock gate at their
+random start.
 
 Coverage
 --------
@@ -506,7 +658,11 @@ insertion it carries the chains. Port timing budgets are left to the timing chec
 
 Random starts are covered by three seeds only, and the release assertions watch
 the tracker's ``write`` bits and the transform units' ``busy`` and ``done``. Other
-registers behind clock gates are checked only through the codewords.
+registers behind clock gates are checked only through the codewords. From seven
+of 40 further seeds the release assertions fire at time 0, before any reset (see
+`Surviving mutants`_), so those starts cannot be used until the assertions skip
+that edge. Mutants 24 and 96 of the sign-off's draw have neither a test that
+catches them nor a proof.
 
 Scan shift simulation
 ---------------------
