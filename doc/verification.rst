@@ -520,6 +520,29 @@ the RTL passes.
      - 420
      -
 
+The sign-off's checks and ``make test`` were run again at commit 6999db7, with the
+proof of number 93 in place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - result
+   * - ``mutants-2``, ``signoff run signoff/milonga_rake.toml --only
+       bench,mutants,coverage``
+     - bench 12 of 12 runs pass (workload 103.82 cycles per codeword, latency 222
+       cycles), coverage 989 of 989 lines and 338 of 338 branches, mutants 27 of
+       30 and 18 of 20 with survivors 24, 25, 29, 93 and 96 (SIGNOFF PARTIAL)
+   * - ``make test``
+     - model tests 13 passed, bench 12 passed (latency 221 cycles in this run),
+       four-state simulation passed, mutant proofs 11 of 11 tasks as wanted
+
+The sign-off still counts numbers 25, 29 and 93 as survivors, because its own
+analysis does not finish on this design within its time. The copies of mutants 25,
+29 and 93 were not simulated again on the present RTL, and gate-level simulation
+and the rest of the sign-off were not run for this work.
+
 From seeds 2, 18, 21, 25, 26, 30 and 39 every run fails at time 0 on the release
 assertion of ``u_fwht1`` or ``u_tracker``, for example::
 
