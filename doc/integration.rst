@@ -237,6 +237,57 @@ clock arrival at the block's registers, so the chip balances its own registers o
 those interfaces to the insertion delay that the timing views give. Inside the block
 each tree has at most 2.7 ns of insertion delay and 0.6 ns of skew.
 
+The trees as built, on the final database of run signoff-4a (the RTL as frozen, without
+the ECO round) with its extracted parasitics, measured by ``make clock-tree`` with
+nominal delays (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion, slow
+     - skew, slow
+     - insertion, typical
+     - skew, typical
+     - insertion, fast
+     - skew, fast
+   * - ``clk_core``
+     - 2.290
+     - 0.450
+     - 1.539
+     - 0.339
+     - 1.105
+     - 0.279
+   * - ``clk_smp``
+     - 1.442
+     - 0.383
+     - 0.966
+     - 0.271
+     - 0.699
+     - 0.211
+   * - ``clk_mac``
+     - 0.531
+     - 0.023
+     - 0.359
+     - 0.027
+     - 0.260
+     - 0.031
+   * - ``clk_ring``
+     - 0.679
+     - 0.028
+     - 0.452
+     - 0.030
+     - 0.317
+     - 0.031
+
+Insertion is the latest arrival at a register or SRAM clock pin, and skew the spread
+between the earliest and the latest. These figures change with every layout and are
+replaced by those of the release run.
+
+Hold buffers and delay cells take 0.49% of the standard-cell area on the same database
+(355 hold buffers, no delay cells), against a limit of 8%. ``make hold-cells`` measures
+the share on the final database.
+
 In scan shift the tester drives all four clock ports from one 25 MHz source.
 
 Resets
