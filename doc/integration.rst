@@ -285,8 +285,8 @@ between the earliest and the latest. These figures change with every layout and 
 replaced by those of the release run.
 
 Hold buffers and delay cells take 0.49% of the standard-cell area on the same database
-(355 hold buffers, all sg13g2_dlygate4sd3_1, of 73,141 standard cells), against a limit of 8%. ``make hold-cells`` measures
-the share on the final database.
+(355 hold buffers, all ``sg13g2_dlygate4sd3_1``, among 73,141 standard cells), against a
+limit of 8%. ``make hold-cells`` measures the share on the final database.
 
 In scan shift the tester drives all four clock ports from one 25 MHz source.
 
