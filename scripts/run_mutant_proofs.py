@@ -23,6 +23,9 @@ SOURCES = {
 
 # each task and the status that shows it right: the negative tasks must fail
 TASKS = [
+    ("f24.sby", "prove", "PASS"),
+    ("f24.sby", "line_unreset", "FAIL"),
+    ("f24.sby", "flag_cover", "PASS"),
     ("f25.sby", "prove", "PASS"),
     ("f25.sby", "free_scan", "FAIL"),
     ("f25.sby", "write_unreset", "FAIL"),
@@ -36,7 +39,7 @@ TASKS = [
     ("f93.sby", "cover", "PASS"),
 ]
 
-# f24.sby has not been decided, so it runs only when asked for with --task
+# the full cover of f24.sby takes about half an hour and runs only when asked for with --task f24.sby:cover
 
 
 def main():
