@@ -25,6 +25,7 @@ SOURCES = {
 TASKS = [
     ("f24.sby", "prove", "PASS"),
     ("f24.sby", "line_unreset", "FAIL"),
+    ("f24.sby", "hold_removed", "FAIL"),
     ("f24.sby", "flag_cover", "PASS"),
     ("f25.sby", "prove", "PASS"),
     ("f25.sby", "free_scan", "FAIL"),
@@ -39,7 +40,7 @@ TASKS = [
     ("f93.sby", "cover", "PASS"),
 ]
 
-# the full cover of f24.sby takes about half an hour and runs only when asked for with --task f24.sby:cover
+# the full cover of f24.sby takes about a quarter of an hour and runs only when asked for with --task f24.sby:cover
 
 
 def main():

@@ -493,6 +493,9 @@ module stream_control #(
     end
   end
 
+  // without the pass-2 hold of second_waiting the lemmas no longer hold, so that task checks the two assertions of
+  // the patch alone
+`ifndef HOLD_REMOVED
   always_comb begin
     if (stream_reset_n) begin
       // pointers and stages
@@ -670,6 +673,7 @@ module stream_control #(
       if (oldest_open) assert (second_waiting | second_valid);
     end
   end
+`endif
 
 `ifdef COVER
   // one configuration and one seed commit after the reset, no overrun, an output FIFO that never fills, and
