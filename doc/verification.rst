@@ -263,8 +263,7 @@ requires the runs to catch 26 and 14 of them. For the RTL of commit b5666ab the
 runs catch 27 of the 30 and 18 of the 20 (run ``mutants-1``,
 ``signoff run signoff/milonga_rake.toml --only mutants`` at commit 328ca99, 1543 s).
 The five survivors are listed below with the number that the sign-off gives them.
-None of them can change an output as far as the RTL has been analysed. Three are
-proved equivalent, and for two the proof is still open.
+None of them can change an output, and all five are proved equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +274,8 @@ proved equivalent, and for two the proof is still open.
      - result
    * - 24
      - ``u_regen`` shift term ``~recent_valid[0] | recent_has_second[0]`` stuck at 1
-     - not proved. No output differed in 420 runs of the mutant, and a probe of
-       the term never fired in the 420 runs of the RTL that pass (see
-       `Mutants 24 and 96`_).
+     - proved equivalent (``f24.sby``, see `Mutants 24 and 96`_). No output
+       differed in 420 runs of the mutant.
    * - 25
      - ``u_tracker.u_accumulate[3].operand_i`` never reset
      - proved equivalent (``f25.sby``). The proof was written for the frozen RTL
@@ -290,8 +288,8 @@ proved equivalent, and for two the proof is still open.
      - proved equivalent (``f93.sby``).
    * - 96
      - ``u_regen.recent_has_second`` set without ``second_valid``
-     - not proved, as for number 24, of which it is a weaker form. No output
-       differed in 420 runs of the mutant.
+     - proved equivalent in the same proof as number 24, of which it is a weaker
+       form. No output differed in 420 runs of the mutant.
 
 No new test was written, because no survivor was found to change an output. The
 same five mutants, with the same numbers, survived the sign-off's mutant check at
@@ -381,6 +379,11 @@ followed by an AND gate (``tests/mutants/slgcp_model.sv``).
      - ``first_done`` and ``first_busy`` are those of a ``rake_fwht`` started by
        ``first_start`` on the same reset
      - proved with ``scan_en`` free, 8 steps
+   * - 24 and 96
+     - the shift of mutant 24 equals the RTL's, and the flag of mutant 96 is set
+       wherever the RTL's is, with the lemmas of `Mutants 24 and 96`_
+     - ``scan_en`` low, releases as ``rake_tracker`` makes them
+     - proved, 6 steps
 
 Each proof also fails where it should, and the cover statements show that each
 mutant register does differ from its reference after a reset.
@@ -421,21 +424,142 @@ mutants are equivalent if the term is true in every cycle in which the other ter
 of ``history_shift`` are.
 
 The other terms hold the shift until pass 2 of ``k-1`` has read chip 7
-(``second_waiting``), and the pass-2 reads before chip 7 take at least 28 cycles. The
-second decision of ``k-2`` takes 19 cycles from ``second_start`` to ``second_valid``
-in ``u_fwht2``. Pass 2 of ``k-1`` can only begin while ``u_comb2`` is idle, which
-normally means that the decision of ``k-2`` has already started. The exception is
-the last pass-2 read of ``k-2``. While it sits in the two registers between the
-sample buffer and ``u_comb2`` (``tag_second`` and ``sample_second``), ``u_comb2``
-can be idle with the symbol incomplete, if that read was held back for more than
-the length of the combiner pipeline. Pass 1 of the next symbol and the bank writes
-hold back pass-2 reads, so such a last read is possible. If pass 2 of ``k-1`` began
-then and the output FIFO were full, the decision of ``k-2`` would wait for
-``codeword_valid`` to clear, and the shift could come before it. Reading the RTL,
-the held-back read goes in one of the two cycles between the last pass-1 read and
-the first bank write that follows it, while ``k-1`` still has most of its bank
-writes to make, so pass 2 of ``k-1`` cannot begin in that cycle. This rests on the
-pipeline lengths of ``u_smp_read`` and ``u_regen`` and has not been proved.
+(``second_waiting``), and the pass-2 reads before chip 7 take at least 28 cycles.
+The second decision of ``k-2`` takes 19 cycles from ``second_start`` to
+``second_valid`` in ``u_fwht2``. Pass 2 of ``k-1`` can only begin while ``u_comb2``
+is idle. That means the decision of ``k-2`` has already started, unless the last
+pass-2 read of ``k-2`` is still in the two registers between the sample buffer and
+``u_comb2`` (``tag_second`` and ``sample_second``). With the output FIFO full, the
+decision of ``k-2`` would then wait for ``codeword_valid`` to clear, and the shift
+of ``k`` could come before it.
+
+The proof shows that this cannot happen. ``k-1`` is shifted only once pass 2 of ``k-2`` has
+reached chip 7, so at most four reads of ``k-2`` are left at that shift. Nothing
+else reads the sample buffer until the first pass-1 read of ``k`` (four cycles
+after the shift at the earliest) or the first bank write of ``k-1`` (five cycles
+after it), so the last read of ``k-2`` is made by the third cycle after the shift,
+and its samples have left ``u_comb2`` by the twelfth. ``k-1`` has its 32 bank
+writes only 36 cycles after the shift, so when its pass 2 begins, ``u_comb2`` is
+idle only because the decision of ``k-2`` has started. Pass 2 of ``k-1`` then makes at
+most one read per cycle, so its step count stays below the step count of
+``u_fwht2``, which reaches its last value of 18 when the decision is in. Pass 2 of
+``k-1`` is then at chip 4 at most, and ``second_waiting`` still holds the shift.
+
+The proof runs on a model of the core's stream control
+(``tests/mutants/stream_control.sv``), which connects ``u_smp_read``,
+``u_tap_ctrl``, both combiners and transform units and ``u_regen`` as the top level
+does. Every other input is free. The model assumes only that the tracker releases a
+slot whose second decision is in, outside a flush, as ``rake_tracker`` does, and that
+``scan_en`` is low. ``tests/mutants/clock_toggle.v`` drives the core clock to change
+in every solver step, and the sample count, the symbol numbers, the configured
+delay and the seed port registers are cut to free values (``cutpoint``). The patch
+``m24.patch`` adds the two assertions to ``u_regen``. The first is that the shift of
+mutant 24 equals the RTL's. The second is that the flag of mutant 96 is set wherever
+the RTL's is, and it gives the shift of mutant 96 from that of mutant 24, because
+its term can then only be true where the RTL's is.
+
+The model adds two counters that only observe, the cycles since the last shift and
+since the last pass-1 start, each held at 63 and reset by a flush. The lemmas are
+asserted in every step after the reset and are proved together with the two
+assertions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - lemmas
+   * - symbol order
+     - each stage is held by the slot that the pointers of ``u_smp_read`` and
+       ``u_regen`` give it. A snapshot load is for a started slot. Only the newest
+       symbol of the line can wait for its bank writes.
+   * - pass 1
+     - each read, tag and combiner stage of ``u_comb1`` holds the step that the
+       pass-1 counter gives it, so the first decision comes at least 45 cycles
+       after the pass-1 start, and no pass 1 is on its way at a shift
+   * - transform units
+     - ``step`` is at most 17 while busy and 18 with ``done``, and a unit owned by
+       a slot is busy
+   * - history line
+     - a valid line entry belongs to the slot before the next shift (newest) or the
+       one before that (oldest). A newest entry without its second decision is
+       shifted, written or in pass 2. An oldest entry without it is in pass 2,
+       with its reads, its samples, the pending decision or ``u_fwht2`` owned by it.
+   * - pass 2
+     - the items from the read counter to the accumulator of ``u_comb2`` are in read
+       order. A pending decision or a last sample on its way excludes any other
+       pass-2 read and ``second_owned``. While ``u_fwht2`` is owned and a pass 2
+       reads, its step count is below the unit's.
+   * - bank writes
+     - the write items from the job counter to the sum stage are in order, belong
+       to the newest slot, and item ``n`` is in stage ``d`` (1 for the counter to 5
+       for the sum stage) no sooner than ``n + d`` cycles after the shift. A written
+       slot is at least 37 cycles past its shift.
+   * - last reads of the oldest symbol
+     - while the newest symbol waits for its bank writes, a pass 2 still reading is
+       that of the oldest symbol at chip 7 with ``second_sub`` no less than the
+       cycles since the shift, pass 1 begins no sooner than two cycles after the
+       shift, and a pass-2 sample is in stage ``d`` of ``u_comb2`` (1 for
+       ``tag_second``) only until cycle ``3 + d`` after it
+   * - oldest decision
+     - with the oldest entry open and the newest symbol in pass 2, ``u_fwht2`` is
+       owned by the oldest slot and pass 2 is that of the newest. With the oldest
+       entry open, ``second_waiting`` or ``second_valid`` is high.
+
+``f24.sby`` proves by k-induction (``smtbmc yices``, ``multiclock on``) in 6 solver
+steps, three cycles of the core clock. Two negative tasks must fail. The task
+``line_unreset`` leaves ``recent_valid`` without reset, so that the line can hold an
+entry after the reset. The task ``hold_removed`` drops the pass-2 term of
+``second_waiting`` in the copy of ``u_smp_read``, so that the shift of ``k`` waits
+only for the bank writes of ``k-1``, and checks the two assertions of the patch
+without the lemmas by bounded model checking from the reset, on the plain run below.
+The flag cover
+reaches a cycle in which the flag of mutant 96 is set and the RTL's is not, with a
+plain run (one configuration and one seed commit after the reset, no overrun, an
+output FIFO that never fills, every decided slot released at once). The full cover
+adds, on the same run, a cycle with the oldest entry open, in which the term of
+mutant 24 is false, and a shift with the oldest entry in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - task
+     - time
+     - result
+   * - ``prove``
+     - 4 s
+     - passed
+   * - ``line_unreset``, must fail
+     - 3 s
+     - fails in the base case at step 1, on the lemmas that tie a valid entry to its
+       slot and stage
+   * - ``hold_removed``, must fail
+     - 150 s
+     - fails at step 505 (cycle 252) on the shift of mutant 24, which comes while
+       the RTL's is held for the second decision of ``k-2``
+   * - ``flag_cover``
+     - 75 s
+     - flag of mutant 96 ahead of the RTL's at step 161, after the first shift
+   * - ``cover``, alone with ``--task f24.sby:cover --timeout 1800``
+     - 806 s
+     - flag of mutant 96 ahead at step 161, oldest entry open at step 353, shift
+       with the oldest entry in place at step 545
+
+All but the full cover are part of ``make mutant-proofs``, which took 292 s for its
+15 tasks on two cores. The full cover was run alone on one core with the same
+files. Both runs were made on the RTL of commit b5666ab.
+
+The induction was also run by hand on a copy in which the hold of
+``second_waiting`` ends at chip 2 instead of chip 7, with an earlier form of the
+lemmas. It then fails on the shift of mutant 24 and on the last lemma. That copy is
+not kept.
+
+Before the lemmas were written, ABC PDR was run on the same model for up to 30 min
+per run. It proved the flag of mutant 96 and the release assertions of both
+transform units but did not decide the shift of mutant 24, and k-induction without
+lemmas failed from states that no reset reaches (every slot free, both places of the
+history line valid).
 
 A probe copy of the RTL prints a line in each cycle in which the term alone holds a
 shift back, in which a pass 2 begins with a sample of the previous pass still
@@ -445,46 +569,6 @@ waits. It also prints the smallest number of cycles between the second decision 
 of the three lines was printed in any run. The smallest distance was 10 cycles in
 ``reset_mac,stall``, whose FIFO is full, and 64 cycles in every other run that
 passed.
-
-A proof on a model of the core's stream control was tried. The model
-(``tests/mutants/stream_control.sv``) connects ``u_smp_read``, ``u_tap_ctrl``, both
-combiners and transform units and ``u_regen`` as the top level does. It leaves every
-other input free and assumes only that the tracker releases a slot whose second
-decision is in, outside a flush, as ``rake_tracker`` does, and that ``scan_en`` is
-low. The patch ``m24.patch`` asserts that the shift of mutant 24 equals the RTL's
-and that the flag of mutant 96 is set wherever the RTL's is. The second gives the
-shift of mutant 96 from that of mutant 24, because its term can then only be true
-where the RTL's is. ``tests/mutants/clock_toggle.v`` drives the core clock to
-change in every solver step, and the sample count, the symbol numbers and the seed
-port are cut to free values (``cutpoint``), which leaves about 240 register bits.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - model and engine
-     - time
-     - result
-   * - whole model, free clock, ``abc pdr``, both assertions
-     - 30 min, stopped
-     - release assertions of both transform units proved, neither mutant assertion
-       decided
-   * - cut model, free clock, ``abc pdr``
-     - 19 min, stopped
-     - flag of mutant 96 proved, shift of mutant 24 not decided
-   * - cut model, clock changing in every step, ``abc pdr``
-     - 24 min, stopped
-     - flag of mutant 96 and both release assertions proved, shift of mutant 24
-       not decided
-   * - cut model, clock changing in every step, ``smtbmc yices``, 16 steps
-     - 20 s
-     - induction fails from a state that no reset reaches (every slot free, both
-       places of the history line valid). The lemmas that would exclude such
-       states have not been written.
-
-The shift of mutant 24 therefore stays open, and so does mutant 96. ``f24.sby`` is
-not among the tasks of ``make mutant-proofs``. ``scripts/run_mutant_proofs.py
---task f24.sby:prove --timeout SECONDS`` runs it alone.
 
 Runs
 ~~~~
