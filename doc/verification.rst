@@ -548,7 +548,11 @@ mutant 24 is false, and a shift with the oldest entry in place.
 
 All but the full cover are part of ``make mutant-proofs``, which took 292 s for its
 15 tasks on two cores. The full cover was run alone on one core with the same
-files. Both runs were made on the RTL of commit b5666ab.
+files. Both runs were made on the RTL of commit b5666ab. ``make test`` at commit
+89cca53 passed in 370 s (model tests 13 passed, bench 12 passed with 103.82 cycles
+per codeword and a latency of 221 cycles, four-state simulation passed, mutant
+proofs 15 of 15 tasks as wanted). The sign-off's mutant check, gate-level simulation
+and the bench runs of the mutant copies were not run again for this proof.
 
 The induction was also run by hand on a copy in which the hold of
 ``second_waiting`` ends at chip 2 instead of chip 7, with an earlier form of the
