@@ -625,6 +625,7 @@ proof of number 93 in place:
    * - ``make test``
      - model tests 13 passed, bench 12 passed (latency 221 cycles in this run),
        four-state simulation passed, mutant proofs 11 of 11 tasks as wanted
+       (before the proof of 24 and 96, which brought them to 15 of 15)
 
 The sign-off still counts numbers 25, 29 and 93 as survivors, because its own
 analysis does not finish on this design within its time. The copies of mutants 25,
@@ -772,8 +773,9 @@ the tracker's ``write`` bits and the transform units' ``busy`` and ``done``. Oth
 registers behind clock gates are checked only through the codewords. From seven
 of 40 further seeds the release assertions fire at time 0, before any reset (see
 `Surviving mutants`_), so those starts cannot be used until the assertions skip
-that edge. Mutants 24 and 96 of the sign-off's draw have neither a test that
-catches them nor a proof.
+that edge. Mutants 24 and 96 of the sign-off's draw are proved equivalent on a
+model of the core's stream control, not on the whole design (see `Surviving
+mutants`_).
 
 Scan shift simulation
 ---------------------
