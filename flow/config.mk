@@ -55,7 +55,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # x1 gates over 400 to 1,700 um (runs/correlation-1.rst).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement. On the RTL and floorplan of run signoff-5 it took the flow's
+# slack after the tree from -0.802 to -0.108 ns and TNS from -50.97 to -0.42 ns, for 0.6% more cell
+# area (run place-1). An earlier trial (run cts-2) lost slack at the enables of cloned clock gates;
+# the gates are now cloned by region before the tree, and place-1 shows no such miss.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

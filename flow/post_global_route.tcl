@@ -30,5 +30,11 @@ estimate_parasitics -global_routing
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# repair_antennas routes again without allowing congestion, and the router then counts routes that
+# still overflow as none, so the estimate stops with EST-0005 (run signoff-5, after 2 h 43 min of
+# the stage). An empty incremental route with congestion allowed makes the routes count again.
+global_route -start_incremental
+global_route -end_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/stage_summary.tcl
