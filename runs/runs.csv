@@ -36,3 +36,6 @@ floorplan-1 A,ee25c2e with the column packed north and 120 um channels,global ro
 floorplan-1 B,ee25c2e with the column packed north and 200 um channels,detailed routing (stopped in pass 7),4,,-1.699,-24.27,-1.571,0.072,0,"1,402 after pass 6",,,"after the tree: -3.271 ns at slow with maximum RC (placement estimate); wire length 6.012 m; present column kept"
 correlation-1,51397c6 on the databases of signoff-4a,timing sessions only (no flow stage),4,,-2.568,-313.59,,,,not run,,,"ECO extraction read at 1.12 and 0.88 of nominal capacitance reproduces the sign-off's slow slack; nominal extraction read -1.948 ns; repair settings on a copy of 4_cts.odb: 723 slew and 75 capacitance misses to none (estimate)"
 eco-1,f2f43c7 to 64fb694 on the routed database of signoff-4,ECO stage (three attempts; none finished),4,,-1.948,,-1.074,0.080,,"1,092,185 after the first pass of a whole-design reroute (stopped)",,,"estimated after repair; DRT-1010 traced to misread stored wires and removed; electrical repair on extracted parasitics did not work with the incremental global route"
+handoff-1,fbf1579 to 4f2fcba on the final database of signoff-4a (earlier RTL),hand-off views and make handoff-check only,4,,-2.568,,,-0.035,,not run,,,"views for development only; corner SPEF equal to the sign-off's; func slack in the Liberty sessions within 37 ps of the sign-off's; check passes at three corners and fails on four faulty Liberty copies"
+signoff-5,"34c33c7 and 328ca99 (clean clone, 12 threads)",global routing (stopped with EST-0005 after 2 h 43 min),4,60288,-0.802,-50.97,-1.495,0.080,0 at the first route,not run,1958481,52.96,"after the tree at slow with maximum RC: -1.081 ns, TNS -197.1 ns, 869 endpoints; repair at global routing 73 min; antenna repair on congested global routes left the estimate without routes; utilization at floorplan"
+place-1,f5d5b3c with GPL_TIMING_DRIVEN=1 (4 threads; floorplan of signoff-5),clock tree,4,,-0.108,-0.42,,0.080,,not run,1969436,,"at slow with maximum RC: -0.481 ns, TNS -24.9 ns, 221 endpoints (signoff-5: -1.081, -197.1, 869); operand-stage RTL variant not landed: -0.927 ns wirelength-driven, -1.056 ns timing-driven"
