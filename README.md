@@ -28,7 +28,7 @@ handled (run `eco-1`), a whole-design reroute of the repaired database made no p
 and was stopped, so no run with the ECO round has reached a verdict.
 
 Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `eco-1`,
-`floorplan-1`):
+`floorplan-1`, `signoff-5`, `place-1`):
 
 - the flow's estimates and the ECO stage's extraction use the sign-off's RC corners
   (capacitance times 1.12 at slow and 0.88 at fast, `flow/parasitics.tcl`); on the
@@ -47,10 +47,19 @@ Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `
   from -1.034 to +0.103 ns at slow and shift recovery and output hold misses are gone;
 - the floorplan hook keeps the frozen outline whatever the cell area; two compact SRAM
   columns were tried and lost setup slack, so the present column stays (run
-  `floorplan-1`).
+  `floorplan-1`);
+- global placement is timing-driven (commit 6eac596): after the tree, setup at slow
+  with maximum RC went from -1.081 to -0.481 ns and the failing endpoints from 869 to
+  221 on the same floorplan (run `place-1`, a 4-thread trial);
+- after the antenna repair at global routing the hook makes the congested global
+  routes count again, which stopped run `signoff-5` with EST-0005 after 2 h 43 min of
+  that stage.
 
-Run `signoff-5`, a whole `make signoff` of commit 34c33c7 in a clean clone at 12
-threads, was started for these changes and had not reached routing at this commit.
+Run `signoff-5` (commits 34c33c7 and 328ca99, clean clone, 12 threads) stopped at
+global routing on that fault, without a verdict (record `runs/signoff-5.rst`). Run
+`signoff-6`, a whole `make signoff` of commit 6eac596 in a clean clone at 12 threads,
+was started for the changes above and was in synthesis at this commit. Its stages
+carry over in the build cache.
 
 ## Targets and results
 
@@ -207,18 +216,34 @@ Closed:
   hold, recovery and scan output hold pass (run `shift-3`)
 - the ECO stage's DRT-1010 stops traced to stored wires that the router misreads,
   and such nets are routed again (run `eco-1`)
+- hand-off views from one database: SPEF at maximum and minimum RC, Liberty at each
+  corner timed with its own SPEF in a session of its own, standalone SDC of both modes,
+  and `make handoff-check`, which loads them under a generated top and was seen to fail
+  on four faulty Liberty copies (run `handoff-1`, on the earlier RTL's database)
+- every surviving mutant of the present draw (24, 25, 29, 93 and 96) is proved
+  equivalent in `make mutant-proofs`, each proof with a task that must fail
+  (`doc/verification.rst`); 24 and 96 on a model of the core's stream control
+- CI installs Icarus Verilog through apt and stops plainly when a tool of the machine
+  is missing or moved; a clean clone passed `.ci/run` with an empty HOME
+- the limitations on the finger count and on latency after a delay fall are stated
+  with their reasons (Limitations above)
+- timing-driven placement for the setup misses spread over the datapath (run `place-1`)
 
 Open:
 - sign-off: run `signoff-4a` ended SIGNOFF FAIL; without the four stale pending rows
   it would read SIGNOFF OPEN, with antenna, slack and electrical open as below. No
-  run with the ECO round has yet reached a verdict
+  run with the ECO round has yet reached a verdict. Run `signoff-5` stopped at global
+  routing, and run `signoff-6` (commit 6eac596) is under way
+- release 1.0 waits for a SIGNOFF PASS; the hand-off views, integration figures and
+  README targets still come from `signoff-4a`
 - antennas: 84 nets on the detailed routes of `signoff-4a` (worst ratio 821 against
   200), after 486 diodes on the global routes; the ECO stage now has up to two
   antenna rounds, not yet run
 - timing: setup -2.568 ns at slow in func (724 endpoints, inside `u_comb1`, from its
   tap and finger registers to the finger multipliers), func hold -0.035 ns at fast
   into an SRAM's data pins (run `signoff-4a`, no ECO round). The combiner changes of
-  run `rtl-1` have no layout yet. The shift misses of `signoff-4a` (hold -1.034 ns,
+  run `rtl-1` have no routed layout yet; after the tree they left -1.081 ns at slow with
+  maximum RC, and timing-driven placement -0.481 ns (runs `signoff-5`, `place-1`). The shift misses of `signoff-4a` (hold -1.034 ns,
   recovery -0.152 ns, output hold -0.171 ns) are cleared by the shift constraints on
   that database (run `shift-3`), not yet on a new layout
 - ECO stage: it has never finished on a routed database. Its last attempt (run
