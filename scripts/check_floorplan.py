@@ -118,7 +118,7 @@ def scan_flops(block):
 
 def check_settings(settings):
     expected = {"FLOORPLAN_UTILIZATION": str(int(UTILIZATION)), "MIN_ROUTING_LAYER": "Metal2",
-                "MAX_ROUTING_LAYER": "Metal5", "SCAN_CHAINS": str(CHAINS), "GPL_TIMING_DRIVEN": "0"}
+                "MAX_ROUTING_LAYER": "Metal5", "SCAN_CHAINS": str(CHAINS), "GPL_TIMING_DRIVEN": "1"}
     for key, value in expected.items():
         result(f"setting {key}", settings.get(key) == value, f"{settings.get(key)!r}, wanted {value!r}")
     channel = float(settings.get("MACRO_CHANNEL_MIN", "0"))

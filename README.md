@@ -243,7 +243,8 @@ Open:
   tap and finger registers to the finger multipliers), func hold -0.035 ns at fast
   into an SRAM's data pins (run `signoff-4a`, no ECO round). The combiner changes of
   run `rtl-1` have no routed layout yet; after the tree they left -1.081 ns at slow with
-  maximum RC, and timing-driven placement -0.481 ns (runs `signoff-5`, `place-1`). The shift misses of `signoff-4a` (hold -1.034 ns,
+  maximum RC, and timing-driven placement -0.481 ns (runs `signoff-5`, `place-1`). The
+  shift misses of `signoff-4a` (hold -1.034 ns,
   recovery -0.152 ns, output hold -0.171 ns) are cleared by the shift constraints on
   that database (run `shift-3`), not yet on a new layout
 - ECO stage: it has never finished on a routed database. Its last attempt (run
@@ -256,7 +257,8 @@ Open:
   and one SRAM address slew miss at fast (run `signoff-4a`); the repair settings of
   run `correlation-1` cleared them on the estimate of a copy of `4_cts.odb` only
 - the enables of cloned gates missed setup by up to 4.8 ns after the tree when placement
-  was made timing-driven (run `cts-2`, clone clk2), which bounds how far cloning can go
+  was first made timing-driven (run `cts-2`, clone clk2); with the gates cloned by region
+  no enable failed after the tree (run `place-1`), but no routed layout shows it yet
 - a whole run took 5 h 16 min from synthesis to the verdict at 12 threads (run
   `signoff-4a`; detailed routing 2 h 54 min), and the ECO round adds a reroute of its
   own, so one `make signoff` with the ECO round has not fitted in a working session;
