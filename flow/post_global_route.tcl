@@ -31,10 +31,16 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# repair_antennas routes again without allowing congestion, and the router then counts routes that
-# still overflow as none, so the estimate stops with EST-0005 (run signoff-5, after 2 h 43 min of
-# the stage). An empty incremental route with congestion allowed makes the routes count again.
+# After repair_antennas the router counts routes that still overflow as none, so the estimate
+# stopped with EST-0005 (run signoff-5, after 2 h 43 min of the stage). An empty incremental route
+# with congestion allowed should make them count again; should the estimate still find no routes,
+# the design is routed again as a whole, which keeps the diodes but not the jumpers.
 global_route -start_incremental
 global_route -end_incremental
-estimate_parasitics -global_routing
+if {[catch {estimate_parasitics -global_routing}]} {
+    utl::warn FLW 966 "no global routes after the antenna repair, the design is routed again"
+    global_route
+    check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_rerouted.log
+    estimate_parasitics -global_routing
+}
 source $::env(FLOW_DIR)/stage_summary.tcl
