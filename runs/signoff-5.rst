@@ -23,11 +23,13 @@ Cause and fix
 
 The incremental routes of ``flow/post_global_route.tcl`` allow congestion and leave the
 remaining overflow to the detailed router, and in this run they ended with overflow
-(``GRT-0115`` three times; run signoff-4a had none). The router counts a congested route
-as a route only while congestion is allowed, and ``repair_antennas`` routes again without
-allowing it, so the estimate after the antenna repair found no routes. The hook now runs an
+(``GRT-0115`` three times; run signoff-4a had none). In the router's public source a
+congested route counts as a route only while congestion is allowed, so the estimate after
+the antenna repair found no routes once the antenna repair's own rerouting had left
+congestion disallowed. That last step is inferred and was not traced in the tool. The hook now runs an
 empty incremental route with congestion allowed after the antenna repair (commit
-6eac596). The stage's first 2 h 40 min were not lost to this fault alone: the two setup
+6eac596), and should the estimate still find no routes, routes the design again as a
+whole (commit e7cd341). Neither has yet run on this design. The stage's first 2 h 40 min were not lost to this fault alone: the two setup
 repairs took 73 and 6 minutes and the wire-length repair about an hour.
 
 Figures up to the stop

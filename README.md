@@ -57,9 +57,11 @@ Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `
 
 Run `signoff-5` (commits 34c33c7 and 328ca99, clean clone, 12 threads) stopped at
 global routing on that fault, without a verdict (record `runs/signoff-5.rst`). Run
-`signoff-6`, a whole `make signoff` of commit 6eac596 in a clean clone at 12 threads,
-was started for the changes above and was in synthesis at this commit. Its stages
-carry over in the build cache.
+`signoff-6`, a whole `make signoff` in a clean clone at 12 threads, was started at
+commit 6eac596 for the changes above and carried on at e7cd341, whose fallback in the
+global routing hook it read when that stage reached the hook. At this commit it was in
+global routing, where its first route had ended with 460 overflowing tiles (none in
+`signoff-5`). Its stages carry over in the build cache.
 
 ## Targets and results
 
