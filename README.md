@@ -61,7 +61,9 @@ global routing on that fault, without a verdict (record `runs/signoff-5.rst`). R
 commit 6eac596 for the changes above and carried on at e7cd341, whose fallback in the
 global routing hook it read when that stage reached the hook. At this commit it was in
 global routing, where its first route had ended with 460 overflowing tiles (none in
-`signoff-5`). Its stages carry over in the build cache.
+`signoff-5`), and its setup repair started from -2.238 ns, TNS -177.1 ns on 448
+endpoints by the global-route estimate (`signoff-5`: -1.850 ns, -292.9 ns, 755). Its
+stages carry over in the build cache.
 
 ## Targets and results
 
