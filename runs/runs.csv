@@ -39,3 +39,7 @@ eco-1,f2f43c7 to 64fb694 on the routed database of signoff-4,ECO stage (three at
 handoff-1,fbf1579 to 4f2fcba on the final database of signoff-4a (earlier RTL),hand-off views and make handoff-check only,4,,-2.568,,,-0.035,,not run,,,"views for development only; corner SPEF equal to the sign-off's; func slack in the Liberty sessions within 37 ps of the sign-off's; check passes at three corners and fails on four faulty Liberty copies"
 signoff-5,"34c33c7 and 328ca99 (clean clone, 12 threads)",global routing (stopped with EST-0005 after 2 h 43 min),4,60288,-0.802,-50.97,-1.495,0.080,0 at the first route,not run,1958481,52.96,"after the tree at slow with maximum RC: -1.081 ns, TNS -197.1 ns, 869 endpoints; repair at global routing 73 min; antenna repair on congested global routes left the estimate without routes; utilization at floorplan"
 place-1,f5d5b3c with GPL_TIMING_DRIVEN=1 (4 threads; floorplan of signoff-5),clock tree,4,,-0.108,-0.42,,0.080,,not run,1969436,,"at slow with maximum RC: -0.481 ns, TNS -24.9 ns, 221 endpoints (signoff-5: -1.081, -197.1, 869); operand-stage RTL variant not landed: -0.927 ns wirelength-driven, -1.056 ns timing-driven"
+place-2,5f98ee2 (databases of signoff-6; 3 to 8 threads),global routing without repair (one session each),4,,-5.458,-280.4,,,666,not run,,,"present column: 339 nets straddle a macro pair after the tree; 93 of them on failing paths, 25 below -1.0 ns, among them the worst; at slow with maximum RC on the global routes, first route of ten rounds; wire length 6.642 m"
+place-2 corridor 120,5f98ee2 with the column 120 um west of the core's east edge (5 threads),global routing without repair,4,,-7.199,-631.4,,,1447,not run,,,"flow after the tree -0.968 ns; 302 straddling nets; overflow moved into the narrowed west band; not landed"
+place-2 corridor 240,5f98ee2 with the column 240 um west of the core's east edge (5 threads),global routing without repair,4,,-5.862,-538.7,,,3891,not run,,,"flow after the tree -1.045 ns; 237 straddling nets; wire length 7.451 m; not landed"
+place-2 open channels,5f98ee2 without the channel blockages (3 threads),global routing without repair,4,,-3.995,-405.4,,,370,not run,,,"flow after the tree -0.088 ns; 529 straddling nets; wire length 6.412 m; worse TNS on more endpoints; not landed"
