@@ -27,16 +27,18 @@ estimate_parasitics -global_routing
 # overflow) five iterations placed 480 diodes in 127 s at 3 threads and left no violation on the
 # global routes. After detailed routing, the same repair of run signoff-3 placed 604 diodes and the
 # reroute took 95 minutes (12,803 violations after its first pass).
-repair_antennas -iterations 5 -ratio_margin 30
+# The repair reroutes the nets that it changes, and like every global route of this stage it
+# leaves the remaining overflow to the detailed router (-allow_congestion). Without that option,
+# on congested routes, it stopped the stage with EST-0005 in the estimate after it (run
+# signoff-5) or rerouted for over an hour after its diodes (run signoff-6, and a copy of the signoff-4a
+# routes with 85% of each layer's capacity cut: over 1.5 h without the option, 1.5 min with it, and
+# the estimate then found its routes).
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# After repair_antennas the router counts routes that still overflow as none, so the estimate
-# stopped with EST-0005 (run signoff-5, after 2 h 43 min of the stage). An empty incremental route
-# with congestion allowed should make them count again; should the estimate still find no routes,
-# the design is routed again as a whole, which keeps the diodes but not the jumpers.
-global_route -start_incremental
-global_route -end_incremental
+# Should the estimate still find no routes, the design is routed again as a whole, which keeps
+# the diodes but not the jumpers, and the antennas are checked again.
 if {[catch {estimate_parasitics -global_routing}]} {
     utl::warn FLW 966 "no global routes after the antenna repair, the design is routed again"
     global_route

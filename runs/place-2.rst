@@ -5,7 +5,7 @@ Run signoff-6 reproduced run place-1 after the tree (-0.108 ns, TNS -0.42 ns by 
 flow's estimate), but its setup repair at global routing started from -2.238 ns, TNS
 -177.1 ns on 448 endpoints, and ended at -1.722 ns, TNS -75.2 ns on 253 (flow log of
 ``5_1_grt``). This run looks for the cause of that step on signoff-6's own databases
-and judges four placements against it. None of them landed.
+and judges five placements against it. None of them landed.
 
 Method
 ------
@@ -83,6 +83,10 @@ pair at either end.
 has kept free of logic since run route-2): more room for the logic, at the risk of more
 straddling nets.
 
+*Routability-driven placement off* (``GPL_ROUTABILITY_DRIVEN=0`` on the make command line):
+the routability mode inflates cells where its estimate of demand is high, which counts
+the straddling nets' boxes over the west band and may push logic into the channels.
+
 *Straddling cells released*: after global placement, the cells of each straddling net
 that stand in a channel were released and placed again in the west band, with the other
 channel cells held. With an exclusive region over the channels and an incremental
@@ -100,41 +104,49 @@ hold the logic: with the channels closed, about 0.98 mm2 of movable cells would 
      - present column (signoff-6)
      - corridor of 120 um
      - open channels
+     - routability off
    * - placed wire length after global placement
      - 3.961 m
      - 3.912 m
      - 4.180 m
      - 3.561 m
+     - 3.886 m
    * - flow's setup after the tree
      - -0.108 ns, TNS -0.42 ns
      - -0.968 ns, TNS -13.28 ns
      - -1.045 ns, TNS -18.75 ns
      - -0.088 ns, TNS -0.23 ns
+     - -0.374 ns, TNS -1.31 ns
    * - setup after the tree, slow at maximum RC, placement estimate
      - -0.481 ns, TNS -24.9 ns, 221 endpoints
      - -1.223 ns, TNS -67.4 ns, 335
      - -1.271 ns, TNS -84.2 ns, 362
      - -1.190 ns, TNS -28.7 ns, 147
+     - -0.740 ns, TNS -21.5 ns, 187
    * - straddling nets after the tree
      - 339
      - 302
      - 237
      - 529
+     - 380
    * - first global route: wire length
      - 6.642 m
      - 6.681 m
      - 7.451 m
      - 6.412 m
+     - 6.584 m
    * - first global route: overflow (Metal2, Metal4, all)
      - 145, 476, 666
      - 442, 951, 1,447
      - 1,020, 2,617, 3,891
      - 131, 207, 370
+     - 186, 286, 522
    * - setup on the global routes, slow at maximum RC
      - -5.458 ns, TNS -280.4 ns, 668 endpoints
      - -7.199 ns, TNS -631.4 ns, 947
      - -5.862 ns, TNS -538.7 ns, 722
      - -3.995 ns, TNS -405.4 ns, 769
+     - -8.370 ns, TNS -447.5 ns, 671
 
 The corridors moved the overflow into the narrowed west band beside the interference
 and tap-bank pairs (x 300 to 600 um, y 600 to 800 um) and lost slack at every step, so
@@ -143,7 +155,9 @@ placed, 6.412 against 6.642 m routed) and the overflow (370 against 666 tiles), 
 the tree's estimate, but the placer used the room to straddle more (529 nets): on the
 global routes the worst slack was better (-3.995 against -5.458 ns) and the total worse
 (-405.4 against -280.4 ns on 769 against 668 endpoints). The repair at global routing
-works on the total, so the blockages stay.
+works on the total, so the blockages stay. Without the routability mode the placer
+straddled more as well (380 nets), and the global routes lost 2.9 ns of worst slack and
+167 ns of total, so the mode stays on.
 
 What follows
 ------------

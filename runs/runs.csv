@@ -43,3 +43,4 @@ place-2,5f98ee2 (databases of signoff-6; 3 to 8 threads),global routing without 
 place-2 corridor 120,5f98ee2 with the column 120 um west of the core's east edge (5 threads),global routing without repair,4,,-7.199,-631.4,,,1447,not run,,,"flow after the tree -0.968 ns; 302 straddling nets; overflow moved into the narrowed west band; not landed"
 place-2 corridor 240,5f98ee2 with the column 240 um west of the core's east edge (5 threads),global routing without repair,4,,-5.862,-538.7,,,3891,not run,,,"flow after the tree -1.045 ns; 237 straddling nets; wire length 7.451 m; not landed"
 place-2 open channels,5f98ee2 without the channel blockages (3 threads),global routing without repair,4,,-3.995,-405.4,,,370,not run,,,"flow after the tree -0.088 ns; 529 straddling nets; wire length 6.412 m; worse TNS on more endpoints; not landed"
+place-2 routability off,5f98ee2 with GPL_ROUTABILITY_DRIVEN=0 (3 threads),global routing without repair,4,,-8.370,-447.5,,,522,not run,,,"flow after the tree -0.374 ns; 380 straddling nets; wire length 6.584 m; not landed"

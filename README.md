@@ -28,7 +28,7 @@ handled (run `eco-1`), a whole-design reroute of the repaired database made no p
 and was stopped, so no run with the ECO round has reached a verdict.
 
 Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `eco-1`,
-`floorplan-1`, `signoff-5`, `place-1`):
+`floorplan-1`, `signoff-5`, `place-1`, `place-2`, `signoff-6`):
 
 - the flow's estimates and the ECO stage's extraction use the sign-off's RC corners
   (capacitance times 1.12 at slow and 0.88 at fast, `flow/parasitics.tcl`); on the
@@ -51,19 +51,29 @@ Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `
 - global placement is timing-driven (commit 6eac596): after the tree, setup at slow
   with maximum RC went from -1.081 to -0.481 ns and the failing endpoints from 869 to
   221 on the same floorplan (run `place-1`, a 4-thread trial);
-- after the antenna repair at global routing the hook makes the congested global
-  routes count again, which stopped run `signoff-5` with EST-0005 after 2 h 43 min of
-  that stage.
+- the antenna repair at global routing leaves overflow to the detailed router like the
+  stage's other routes (`repair_antennas -allow_congestion`). Without it the repair on
+  congested global routes stopped run `signoff-5` with EST-0005 and kept run `signoff-6`
+  rerouting for over an hour after its diodes; on a congested copy of earlier routes it
+  then finished in 1.5 minutes and the estimate found its routes. It has not yet run
+  inside a whole global routing stage.
 
-Run `signoff-5` (commits 34c33c7 and 328ca99, clean clone, 12 threads) stopped at
-global routing on that fault, without a verdict (record `runs/signoff-5.rst`). Run
-`signoff-6`, a whole `make signoff` in a clean clone at 12 threads, was started at
-commit 6eac596 for the changes above and carried on at e7cd341, whose fallback in the
-global routing hook it read when that stage reached the hook. At this commit it was in
-global routing, where its first route had ended with 460 overflowing tiles (none in
-`signoff-5`), and its setup repair started from -2.238 ns, TNS -177.1 ns on 448
-endpoints by the global-route estimate (`signoff-5`: -1.850 ns, -292.9 ns, 755). Its
-stages carry over in the build cache.
+Run `signoff-5` stopped at global routing on EST-0005, without a verdict (record
+`runs/signoff-5.rst`). Run `signoff-6` (record `runs/signoff-6.rst`), a whole `make
+signoff` in a clean clone at 12 threads, started at 6eac596 and carried on at 5f98ee2,
+reproduced `place-1` after the tree and ran the global routing stage: its first route
+left 460 overflowing tiles, and its repairs took setup from -2.238 ns (TNS -177.1 ns,
+448 endpoints) to -2.062 ns (TNS -68.8 ns, 107 endpoints) by the global-route estimate,
+in about 2 h 40 min. Its antenna repair then did not end within the session, so the stage
+wrote no database, and the run reached neither detailed routing nor a verdict.
+
+Run `place-2` traced the step from the tree's estimate (-0.481 ns at slow with maximum
+RC) to the first global routes (-5.458 ns) to 339 nets that straddle a macro pair: the
+SRAM pairs block both vertical layers over most of the core width, so such a net is
+routed round the pair, up to about 2 mm for 300 um, and such nets carry the two worst
+classes of paths. East corridors beside the column, open channels, placement without
+the routability mode and a second placement of the straddling cells were tried and none
+was better, so the floorplan and placement settings stay as they are.
 
 ## Targets and results
 
@@ -236,8 +246,14 @@ Closed:
 Open:
 - sign-off: run `signoff-4a` ended SIGNOFF FAIL; without the four stale pending rows
   it would read SIGNOFF OPEN, with antenna, slack and electrical open as below. No
-  run with the ECO round has yet reached a verdict. Run `signoff-5` stopped at global
-  routing, and run `signoff-6` (commit 6eac596) is under way
+  run with the ECO round has yet reached a verdict. Runs `signoff-5` and `signoff-6`
+  both ended in the antenna repair at global routing, which now leaves congestion to
+  the detailed router; no whole global routing stage has run with that change yet
+- setup at global routing: nets that straddle a macro pair are routed round it, and
+  the placer does not see it (run `place-2`); four placements against it were no
+  better. Keeping each channel's logic to the SRAMs that it reads (from the data flow),
+  or a column order in which the SRAMs that one unit reads face each other, was not
+  tried
 - release 1.0 waits for a SIGNOFF PASS; the hand-off views, integration figures and
   README targets still come from `signoff-4a`
 - antennas: 84 nets on the detailed routes of `signoff-4a` (worst ratio 821 against
