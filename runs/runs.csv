@@ -44,4 +44,4 @@ place-2 corridor 120,5f98ee2 with the column 120 um west of the core's east edge
 place-2 corridor 240,5f98ee2 with the column 240 um west of the core's east edge (5 threads),global routing without repair,4,,-5.862,-538.7,,,3891,not run,,,"flow after the tree -1.045 ns; 237 straddling nets; wire length 7.451 m; not landed"
 place-2 open channels,5f98ee2 without the channel blockages (3 threads),global routing without repair,4,,-3.995,-405.4,,,370,not run,,,"flow after the tree -0.088 ns; 529 straddling nets; wire length 6.412 m; worse TNS on more endpoints; not landed"
 place-2 routability off,5f98ee2 with GPL_ROUTABILITY_DRIVEN=0 (3 threads),global routing without repair,4,,-8.370,-447.5,,,522,not run,,,"flow after the tree -0.374 ns; 380 straddling nets; wire length 6.584 m; not landed"
-signoff-6,"6eac596, carried on at e7cd341 and 5f98ee2 (clean clone, 12 threads)",global routing (antenna repair did not end within the session),4,,-2.238,-177.1,-2.062,-0.075,460 at the first route,not run,,52.96,"after the tree equal to place-1 (-0.108 ns); setup repair 3,392 s to -1.722 ns, rebuffer removal and resizing to -2.062 ns, TNS -68.8 ns, 107 endpoints; 1,351 wire-length buffers; antenna repair without -allow_congestion rerouted for over an hour after 110 diodes"
+signoff-6,"6eac596, carried on at e7cd341 and 5f98ee2 (clean clone, 12 threads)",global routing (stopped in its antenna repair after 4 h 36 min of the stage),4,,-2.238,-177.1,-2.062,-0.075,460 at the first route,not run,,52.96,"after the tree equal to place-1 (-0.108 ns); setup repair 3,392 s to -1.722 ns, rebuffer removal and resizing to -2.062 ns, TNS -68.8 ns, 107 endpoints; 1,351 wire-length buffers; antenna repair without -allow_congestion rerouted for 1 h 32 min after 110 diodes"

@@ -59,8 +59,8 @@ After the wire-length repair the antenna repair began::
     [INFO GRT-0012] Found 106 antenna violations.
     [INFO GRT-0015] Inserted 110 diodes.
 
-and then wrote nothing for over an hour, the process busy on one to two cores, until the
-session ended. The same had happened to a reproduction on a copy of the signoff-4a global
+and then wrote nothing for 1 h 32 min, the process busy on one to two cores, and was
+stopped (signal 15 after 4 h 36 min of the stage; no ``5_1_grt.odb``). The same had happened to a reproduction on a copy of the signoff-4a global
 routes with 85% of each layer's capacity cut: after ``Inserted 860 diodes`` it was still
 in the repair 1 h 50 min later. The repair reroutes the nets that it changes, and the
 stage's hook called it without ``-allow_congestion``, although every other global route of

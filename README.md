@@ -64,8 +64,9 @@ signoff` in a clean clone at 12 threads, started at 6eac596 and carried on at 5f
 reproduced `place-1` after the tree and ran the global routing stage: its first route
 left 460 overflowing tiles, and its repairs took setup from -2.238 ns (TNS -177.1 ns,
 448 endpoints) to -2.062 ns (TNS -68.8 ns, 107 endpoints) by the global-route estimate,
-in about 2 h 40 min. Its antenna repair then did not end within the session, so the stage
-wrote no database, and the run reached neither detailed routing nor a verdict.
+in about 2 h 40 min. Its antenna repair then rerouted for 1 h 32 min without an end and
+was stopped, so the stage wrote no database, and the run reached neither detailed
+routing nor a verdict.
 
 Run `place-2` traced the step from the tree's estimate (-0.481 ns at slow with maximum
 RC) to the first global routes (-5.458 ns) to 339 nets that straddle a macro pair: the
