@@ -27,4 +27,6 @@ if {[remove_serial_rebuffers] > 0} {
 
 detailed_placement
 check_placement -verbose
+# the legalization moves the repair's cells, so the summary estimates the wires again
+estimate_parasitics -placement
 source $::env(FLOW_DIR)/stage_summary.tcl
