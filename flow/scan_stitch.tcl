@@ -1,3 +1,8 @@
+# After global placement: cells of nets that straddle a macro pair first move west of the pair
+# (flow/straddle_move.tcl), then the scan chains are stitched by location.
+source $::env(FLOW_DIR)/straddle_move.tcl
+straddle_move
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)

@@ -26,7 +26,7 @@ STAGES = [
       "flow/pins.tcl", "flow/tapcell.tcl", "flow/pdn.tcl"]),
     ("3_place", ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_2_place_iop.tcl", "3_3_place_gp.odb", "3_4_place_resized.odb",
                  "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"],
-     ["flow/scan_stitch.tcl", "flow/connect_supplies.tcl", "flow/parasitics.tcl"]),
+     ["flow/scan_stitch.tcl", "flow/straddle_move.tcl", "flow/connect_supplies.tcl", "flow/parasitics.tcl"]),
     ("4_cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
      ["flow/backend.mk", "flow/clock_geometry.tcl", "flow/clock_gate_clone.tcl", "flow/post_cts.tcl", "flow/serial_buffers.tcl",
       "flow/clock_sides.tcl", "flow/clock_fanout.tcl", "flow/stage_summary.tcl"]),

@@ -45,3 +45,7 @@ place-2 corridor 240,5f98ee2 with the column 240 um west of the core's east edge
 place-2 open channels,5f98ee2 without the channel blockages (3 threads),global routing without repair,4,,-3.995,-405.4,,,370,not run,,,"flow after the tree -0.088 ns; 529 straddling nets; wire length 6.412 m; worse TNS on more endpoints; not landed"
 place-2 routability off,5f98ee2 with GPL_ROUTABILITY_DRIVEN=0 (3 threads),global routing without repair,4,,-8.370,-447.5,,,522,not run,,,"flow after the tree -0.374 ns; 380 straddling nets; wire length 6.584 m; not landed"
 signoff-6,"6eac596, carried on at e7cd341 and 5f98ee2 (clean clone, 12 threads)",global routing (stopped in its antenna repair after 4 h 36 min of the stage),4,,-2.238,-177.1,-2.062,-0.075,460 at the first route,not run,,52.96,"after the tree equal to place-1 (-0.108 ns); setup repair 3,392 s to -1.722 ns, rebuffer removal and resizing to -2.062 ns, TNS -68.8 ns, 107 endpoints; 1,351 wire-length buffers; antenna repair without -allow_congestion rerouted for 1 h 32 min after 110 diodes"
+place-3 fences depth 1,77419d1 with channel fences of depth 1 on make's command line (4 threads),global routing without repair,4,,-3.368,-617.9,,,480,not run,,,"tree database at maximum RC -4.558 ns, TNS -591.9 ns (stage summary -0.569 ns before a new estimate); 26 straddling nets; wire length 8.669 m; not landed"
+place-3 fences depth 3,77419d1 with channel fences of depth 3 on make's command line (4 threads),global routing without repair,4,,-13.202,-2493.8,,,84112,not run,,,"tree database at maximum RC -6.609 ns; 98 straddling nets; wire length 11.698 m; not landed"
+place-3 fences depth 2,77419d1 with channel fences of depth 2 on make's command line (4 threads),global placement (stopped with GPL-0307),4,,,,,,,not run,,,"global placement diverged; not landed"
+place-3 fences depth 1 open 200,77419d1 with the fence script of run place-3 and the west 200 um of each channel open (4 threads),global placement (stopped with RSZ-2008),4,,,,,,,not run,,,"timing-driven global placement stopped: buffering pin _217935_/X: wire step options empty; not landed"
