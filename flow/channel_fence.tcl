@@ -79,7 +79,7 @@ proc channel_fence_create {} {
     set halo [expr {round($::env(CHANNEL_FENCE_HALO) * $dbu)}]
     set column [channel_fence_column $block]
     if {[llength $column] % 2 != 0} {
-        utl::error FLW 941 "the column has [llength $column] macros, not pairs"
+        utl::error FLW 981 "the column has [llength $column] macros, not pairs"
     }
     set channels [expr {[llength $column] / 2}]
 
@@ -167,7 +167,7 @@ proc channel_fence_create {} {
             set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         }
         set box_area [expr {([$core xMax] - $x_min) * double($y_max - $y_min) / ($dbu * $dbu)}]
-        utl::info FLW 942 [format "channel %d fence (%.1f, %.1f) to (%.1f, %.1f): %d cells, %.0f um2, %.0f%% of the fence" \
+        utl::info FLW 982 [format "channel %d fence (%.1f, %.1f) to (%.1f, %.1f): %d cells, %.0f um2, %.0f%% of the fence" \
             $channel [expr {$x_min / double($dbu)}] [expr {$y_min / double($dbu)}] [expr {[$core xMax] / double($dbu)}] \
             [expr {$y_max / double($dbu)}] $count $area [expr {100.0 * $area / $box_area}]]
     }
@@ -189,11 +189,11 @@ proc channel_fence_remove {} {
         }
     }
     if {![info exists ::channel_fence_blockages]} {
-        utl::error FLW 944 "no channel fences to remove"
+        utl::error FLW 984 "no channel fences to remove"
     }
     foreach box $::channel_fence_blockages {
         set blockage [odb::dbBlockage_create $block {*}$box]
         $blockage setSoft
     }
-    utl::info FLW 943 "channel fences removed, [llength $::channel_fence_blockages] soft blockages restored"
+    utl::info FLW 983 "channel fences removed, [llength $::channel_fence_blockages] soft blockages restored"
 }

@@ -1,11 +1,13 @@
-Run place-3: channel fences by data flow, judged at global routing
-===============================================================
+Run place-3: channel fences, the compact column again, and straddling cells moved west
+==================================================================================
 
 Run place-2 traced the step from -0.481 ns after the tree to -5.458 ns on the first global
 routes (slow corner, maximum RC) to nets that straddle a back-to-back SRAM pair, and left one
 idea untried: choose each channel's logic from the data flow rather than let the placer fill
-the channels. This run tries it with ``flow/channel_fence.tcl``. None of its placements landed;
-the flow's configuration does not set the hook.
+the channels. This run tries that with channel fences (``flow/channel_fence.tcl``), runs the
+compact column of run floorplan-1 again with the present settings, and then moves the cells
+of each straddling net west of its pair after global placement (``flow/straddle_move.tcl``).
+The fences and the compact column were not taken; the move was, at commit dc39200.
 
 What the fences do
 ------------------
@@ -165,3 +167,68 @@ whatever channel room it has with logic whose nets cross a pair.
 
 The placed picture of depth 1 is ``runs/place-3-fenced.png`` (macros red, cells blue, pins
 green): the channels hold only the cells at the SRAM pins, the west band is full.
+
+Straddling cells moved west
+---------------------------
+
+``flow/straddle_move.tcl`` runs after global placement, ahead of the scan stitching (both from
+``flow/scan_stitch.tcl``, the flow's hook after global placement). For each net of at most 60
+pins with cells in the channels on both sides of a pair, the channel cells of one side (the
+side with fewer, as long as none of them has a pin on an SRAM net, since those stay at the
+SRAM pins) move to 10 um west of the pair's west end, at their own height. A moved cell then
+stands in the west band and can straddle no pair; its other nets grow along its channel,
+where the horizontal layers are free. Legalization and the placement repair follow as usual.
+
+On signoff-6's netlist the move took 169 cells in its first round, from 238 straddling nets
+to 77 (the rest have a cell at an SRAM pin on both sides), in 90 s. The trial ran the hook from
+make's command line in a clone of e4baa31 (4 threads, same code as committed, with its two
+settings then read from the environment), judged as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline (signoff-6)
+     - cells moved west
+   * - straddling nets after global placement (after the move), after the tree
+     - 244, 339
+     - 77, 232
+   * - setup after the tree, slow at maximum RC, placement estimate
+     - -0.481 ns, TNS -24.9 ns, 221 endpoints
+     - -0.916 ns, TNS -38.7 ns, 268
+   * - flow's setup after the tree (its own summary, both corners; the trial's with the new
+       estimate after the last legalization of commit e4baa31, the baseline's without)
+     - -0.108 ns, TNS -0.42 ns
+     - -0.701 ns, TNS -9.17 ns
+   * - first global route: wire length
+     - 6.642 m
+     - 6.705 m
+   * - first global route: overflowing tiles (Metal2, Metal4, all)
+     - 145, 476, 666
+     - 167, 175, 396
+   * - setup on the global routes, slow at maximum RC
+     - -5.458 ns, TNS -280.4 ns, 668 endpoints
+     - -2.109 ns, TNS -227.9 ns, 626
+
+The worst endpoints on the global routes are now ``u_tap_bank[1]`` A_DIN[16] (-2.109 ns),
+the second combiner's ``finger_q[24..30]`` (-1.69 to -1.82 ns) and ``u_smp_buf[2]`` B_ADDR[6]
+and [7]; the first combiner's finger products, the worst class of the baseline, are no longer
+among the first fifteen. The tree's estimate is 0.4 ns worse than the baseline's, which the
+repair at global routing has to make up, but the step from the tree to the global routes is
+1.2 ns instead of 5.0 ns.
+
+The placement repair and the tree stage add straddling nets again (77 after the move, 133
+after the placement repair, 232 after the tree): their buffers and resized cells are placed
+where the placer left room. A second move in the tree stage, after its repair and before its
+last legalization, was judged the same way (``flow/post_cts.tcl`` changed in a trial clone
+from the first trial's placement, 4 threads): it moved 65 more cells (149 straddling nets to
+85), but with no repair after it the tree's estimate fell to -3.187 ns (TNS -73.2 ns, 300
+endpoints), and on the global routes it gave -2.223 ns, TNS -235.9 ns on 625 endpoints with
+287 overflowing tiles and 168 straddling nets, no better than the single move. It was not
+taken; a move ahead of the tree's repair was not tried.
+
+The placed picture with the move is ``runs/place-3-moved.png``; the compact column's is
+``runs/place-3-compact.png``.
+
+The placement and tree databases of the trial stay in the build cache of its clone with the
+content hashes of commit dc39200, so that a run of that commit can start at global routing.

@@ -49,3 +49,6 @@ place-3 fences depth 1,77419d1 with channel fences of depth 1 on make's command 
 place-3 fences depth 3,77419d1 with channel fences of depth 3 on make's command line (4 threads),global routing without repair,4,,-13.202,-2493.8,,,84112,not run,,,"tree database at maximum RC -6.609 ns; 98 straddling nets; wire length 11.698 m; not landed"
 place-3 fences depth 2,77419d1 with channel fences of depth 2 on make's command line (4 threads),global placement (stopped with GPL-0307),4,,,,,,,not run,,,"global placement diverged; not landed"
 place-3 fences depth 1 open 200,77419d1 with the fence script of run place-3 and the west 200 um of each channel open (4 threads),global placement (stopped with RSZ-2008),4,,,,,,,not run,,,"timing-driven global placement stopped: buffering pin _217935_/X: wire step options empty; not landed"
+place-3 compact column,e4baa31 (files) with the compact column of run floorplan-1 (MACRO_CHANNEL=200; 4 threads),global routing without repair,4,,-8.833,-616.0,,,6,not run,,,"tree database at maximum RC -0.804 ns, TNS -38.4 ns; 330 straddling nets after the tree; wire length 6.281 m; not landed"
+place-3 straddle move,e4baa31 with flow/straddle_move.tcl after global placement (4 threads; landed as dc39200),global routing without repair,4,,-2.109,-227.9,,,396,not run,,,"tree database at maximum RC -0.916 ns, TNS -38.7 ns; flow after the tree -0.701 ns; 232 straddling nets after the tree (77 after the move); wire length 6.705 m; landed"
+place-3 second move,dc39200 with a second move in the tree stage after its repair (4 threads),global routing without repair,4,,-2.223,-235.9,,,287,not run,,,"tree database at maximum RC -3.187 ns, TNS -73.2 ns; 168 straddling nets; wire length 6.712 m; not landed"

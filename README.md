@@ -28,7 +28,7 @@ handled (run `eco-1`), a whole-design reroute of the repaired database made no p
 and was stopped, so no run with the ECO round has reached a verdict.
 
 Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `eco-1`,
-`floorplan-1`, `signoff-5`, `place-1`, `place-2`, `signoff-6`):
+`floorplan-1`, `signoff-5`, `place-1`, `place-2`, `signoff-6`, `place-3`, `signoff-7`):
 
 - the flow's estimates and the ECO stage's extraction use the sign-off's RC corners
   (capacitance times 1.12 at slow and 0.88 at fast, `flow/parasitics.tcl`); on the
@@ -55,8 +55,16 @@ Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `
   stage's other routes (`repair_antennas -allow_congestion`). Without it the repair on
   congested global routes stopped run `signoff-5` with EST-0005 and kept run `signoff-6`
   rerouting for over an hour after its diodes; on a congested copy of earlier routes it
-  then finished in 1.5 minutes and the estimate found its routes. It has not yet run
-  inside a whole global routing stage.
+  then finished in 1.5 minutes and the estimate found its routes, and inside the whole
+  global routing stage of run `signoff-7` SIGNOFF7_ANTENNA;
+- after global placement, the cells of each net that straddles an SRAM pair move west of
+  the pair (`flow/straddle_move.tcl`, commit dc39200): on the first global routes setup
+  at slow with maximum RC went from -5.458 to -2.109 ns (TNS -280.4 to -227.9 ns) and the
+  overflowing tiles from 666 to 396 (run `place-3`, a 4-thread trial judged at global
+  routing). No routed layout has it yet;
+- the tree stage estimates the wires again after its last legalization before its
+  summary (commit e4baa31); without it a trial's summary read -0.569 ns where the
+  written database gave -4.558 ns.
 
 Run `signoff-5` stopped at global routing on EST-0005, without a verdict (record
 `runs/signoff-5.rst`). Run `signoff-6` (record `runs/signoff-6.rst`), a whole `make
@@ -73,8 +81,14 @@ RC) to the first global routes (-5.458 ns) to 339 nets that straddle a macro pai
 SRAM pairs block both vertical layers over most of the core width, so such a net is
 routed round the pair, up to about 2 mm for 300 um, and such nets carry the two worst
 classes of paths. East corridors beside the column, open channels, placement without
-the routability mode and a second placement of the straddling cells were tried and none
-was better, so the floorplan and placement settings stay as they are.
+the routability mode and a second placement of the straddling cells were no better. Run
+`place-3` then tried channel fences chosen from the data flow (fewer straddling nets,
+but a crowded west band: 31% more routed wire and TNS -617.9 ns), the compact column of
+run `floorplan-1` again (almost no overflow, but as many straddling nets and -8.833 ns),
+and moving the straddling cells west of their pair after global placement, which was
+taken.
+
+SIGNOFF7_PARAGRAPH
 
 ## Targets and results
 
@@ -251,10 +265,13 @@ Open:
   both ended in the antenna repair at global routing, which now leaves congestion to
   the detailed router; no whole global routing stage has run with that change yet
 - setup at global routing: nets that straddle a macro pair are routed round it, and
-  the placer does not see it (run `place-2`); four placements against it were no
-  better. Keeping each channel's logic to the SRAMs that it reads (from the data flow),
-  or a column order in which the SRAMs that one unit reads face each other, was not
-  tried
+  the placer does not see it (run `place-2`). Moving the straddling cells west of their
+  pair after global placement took the first global routes from -5.458 to -2.109 ns
+  (run `place-3`); the placement repair and the tree add straddling nets again (77
+  after the move, 232 after the tree), and no repair at global routing or routed
+  layout has run with the move yet. Channel fences from the data flow and the compact
+  column were tried and not taken; a column order in which the SRAMs that one unit
+  reads face each other was not tried
 - release 1.0 waits for a SIGNOFF PASS; the hand-off views, integration figures and
   README targets still come from `signoff-4a`
 - antennas: 84 nets on the detailed routes of `signoff-4a` (worst ratio 821 against
