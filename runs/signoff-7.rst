@@ -1,0 +1,59 @@
+Run signoff-7: a whole global routing stage with the antenna repair that allows congestion
+=========================================================================================
+
+``make signoff FLOW_THREADS=12`` in the clone of runs signoff-6, with the files of commit
+e4baa31 (the antenna repair at global routing with ``-allow_congestion`` of commit 8398c1c,
+and the tree stage's new estimate before its summary). Synthesis, floorplan and placement
+were kept by their content hashes from signoff-6; the tree stage ran again, since its
+script changed. The run went through global routing and into detailed routing, where it
+was stopped with the working session. Its global routing database is kept in the clone's
+build cache with the content hashes of e4baa31, so that detailed routing can start from it.
+The straddle move of commit dc39200 (run place-3) is not in this run.
+
+Figures
+-------
+
+Flow's own lines (``4_1_cts.log``, ``5_1_grt.log``); the global-route estimate and the
+sign-off's RC corners (``flow/parasitics.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - the tree stage (10 min 48 s)
+     - setup -0.179 ns, TNS -1.16 ns; hold +0.079 ns (summary with a new estimate after
+       the last legalization; signoff-6's summary without it read -0.108 ns)
+   * - first global route (965 s)
+     - 460 overflowing tiles, 6.774 m of wire, as in signoff-6
+   * - setup repair at global routing (2,922 s)
+     - from -2.238 ns; 371 buffers, 526 cells resized; 12 hold buffers
+   * - serial rebuffer cells removed, second repair without buffering (806 s)
+     - 126 cells removed; -2.062 ns, TNS -68.8 ns, 107 endpoints, as in signoff-6
+   * - wire-length repair
+     - 896 long wires, 5 slew and 4 capacitance misses; 1,351 buffers in 902 nets
+   * - antenna repair on the global routes
+     - 257 violations: 167 jumpers for 152 nets; 106: 110 diodes; 2: 1 jumper; 1: 1 diode;
+       then none. ``check_antennas``: 0 net and 0 pin violations
+   * - end of the stage (2 h 42 min 41 s; the hook after the first route 5,247 s)
+     - setup -2.318 ns, TNS -60.48 ns; hold -0.146 ns; 2,012,666 um2 of cells and macros,
+       62% of the core
+
+The antenna repair with ``-allow_congestion`` ended in its fifth round with no violation on
+the global routes, and the estimate after it found the routes, so the fallback whole route
+(FLW-0966) was not needed. In runs signoff-5 and signoff-6 the same repair without the option
+stopped the stage with EST-0005 or rerouted for over an hour.
+
+Setup at the end of the stage (-2.318 ns) is 0.26 ns worse than after the second repair
+(-2.062 ns), and hold went from the repair's -0.075 ns to -0.146 ns: the wire-length buffers
+and the antenna jumpers and diodes come after the last timing repair. Which endpoints moved
+was not read. The ECO stage on the routed database repairs both.
+
+What follows
+------------
+
+Detailed routing of this database, the ECO round, the final stage and the sign-off have not
+run. With the straddle move of commit dc39200 the first global routes read -2.109 ns at slow
+with maximum RC against -5.458 ns here (run place-3), so a run of that commit, whose placement
+and tree databases are kept in the build cache, is the one to carry to a verdict; this run's
+database stays as the fallback for a routed layout.

@@ -56,7 +56,8 @@ Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `
   congested global routes stopped run `signoff-5` with EST-0005 and kept run `signoff-6`
   rerouting for over an hour after its diodes; on a congested copy of earlier routes it
   then finished in 1.5 minutes and the estimate found its routes, and inside the whole
-  global routing stage of run `signoff-7` SIGNOFF7_ANTENNA;
+  global routing stage of run `signoff-7` it went from 257 violations to none in five
+  rounds, and the estimate after it found the routes;
 - after global placement, the cells of each net that straddles an SRAM pair move west of
   the pair (`flow/straddle_move.tcl`, commit dc39200): on the first global routes setup
   at slow with maximum RC went from -5.458 to -2.109 ns (TNS -280.4 to -227.9 ns) and the
@@ -88,7 +89,14 @@ run `floorplan-1` again (almost no overflow, but as many straddling nets and -8.
 and moving the straddling cells west of their pair after global placement, which was
 taken.
 
-SIGNOFF7_PARAGRAPH
+Run `signoff-7` (record `runs/signoff-7.rst`), a whole `make signoff` in the clone of
+`signoff-6` at the files of e4baa31 (without the straddle move), completed the global
+routing stage for the first time since `signoff-4a`, in 2 h 43 min: the same repairs as
+`signoff-6` to -2.062 ns, then 1,351 wire-length buffers and the antenna repair, which
+ended with no violation; the stage ended at -2.318 ns (TNS -60.48 ns) and hold -0.146 ns
+by the flow's estimate. It was stopped in detailed routing with the working session, so
+it has no verdict. Its global routing database and the placement and tree databases of
+the straddle-move trial carry over in the build cache.
 
 ## Targets and results
 
@@ -257,13 +265,18 @@ Closed:
 - the limitations on the finger count and on latency after a delay fall are stated
   with their reasons (Limitations above)
 - timing-driven placement for the setup misses spread over the datapath (run `place-1`)
+- the antenna repair at global routing on congested routes: a whole global routing
+  stage with it ended with no antenna violation on the global routes (run `signoff-7`)
+- nets that straddle an SRAM pair: their cells move west of the pair after global
+  placement, -2.109 against -5.458 ns on the first global routes (run `place-3`)
 
 Open:
 - sign-off: run `signoff-4a` ended SIGNOFF FAIL; without the four stale pending rows
   it would read SIGNOFF OPEN, with antenna, slack and electrical open as below. No
-  run with the ECO round has yet reached a verdict. Runs `signoff-5` and `signoff-6`
-  both ended in the antenna repair at global routing, which now leaves congestion to
-  the detailed router; no whole global routing stage has run with that change yet
+  run with the ECO round has yet reached a verdict. Run `signoff-7` completed global
+  routing (antennas none on the global routes, setup -2.318 ns by the estimate) and
+  was stopped in detailed routing; no run with the straddle move has gone past the
+  tree
 - setup at global routing: nets that straddle a macro pair are routed round it, and
   the placer does not see it (run `place-2`). Moving the straddling cells west of their
   pair after global placement took the first global routes from -5.458 to -2.109 ns
