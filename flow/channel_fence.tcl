@@ -17,17 +17,11 @@
 # the soft blockages of flow/macro_place.tcl, so that legalization, the tree and the repairs work
 # as before.
 
-proc channel_fence_column {block} {
-    set column {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend column [list [[$inst getBBox] yMax] $inst]
-        }
-    }
-    return [lmap entry [lsort -integer -decreasing -index 0 $column] {lindex $entry 1}]
-}
+# the column from north to south: straddle_column of flow/straddle_move.tcl
+source [file join [file dirname [info script]] straddle_move.tcl]
 
-proc channel_fence_neighbours {inst fanout_limit} {
+# the pins of every signal net of a cell that the search follows (at most fanout_limit pins)
+proc channel_fence_followed {inst fanout_limit} {
     set result {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -35,14 +29,19 @@ proc channel_fence_neighbours {inst fanout_limit} {
             continue
         }
         set iterms [$net getITerms]
-        if {[llength $iterms] > $fanout_limit} {
-            continue
+        if {[llength $iterms] <= $fanout_limit} {
+            lappend result {*}$iterms
         }
-        foreach other $iterms {
-            set neighbour [$other getInst]
-            if {![[$neighbour getMaster] isBlock]} {
-                lappend result $neighbour
-            }
+    }
+    return $result
+}
+
+proc channel_fence_neighbours {inst fanout_limit} {
+    set result {}
+    foreach other [channel_fence_followed $inst $fanout_limit] {
+        set neighbour [$other getInst]
+        if {![[$neighbour getMaster] isBlock]} {
+            lappend result $neighbour
         }
     }
     return $result
@@ -51,19 +50,9 @@ proc channel_fence_neighbours {inst fanout_limit} {
 # the easternmost SRAM pin of the given macros that a cell connects to through a net that the search follows
 proc channel_fence_pin_x {inst macros fanout_limit} {
     set x_max -1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set iterms [$net getITerms]
-        if {[llength $iterms] > $fanout_limit} {
-            continue
-        }
-        foreach other $iterms {
-            if {[lsearch -exact $macros [$other getInst]] >= 0} {
-                set x_max [expr {max($x_max, [[$other getBBox] xMax])}]
-            }
+    foreach other [channel_fence_followed $inst $fanout_limit] {
+        if {[lsearch -exact $macros [$other getInst]] >= 0} {
+            set x_max [expr {max($x_max, [[$other getBBox] xMax])}]
         }
     }
     return $x_max
@@ -77,7 +66,7 @@ proc channel_fence_create {} {
     set fanout_limit $::env(CHANNEL_FENCE_FANOUT)
     # the placement stage does not see MACRO_PLACE_HALO, so the fences keep their own copy of it
     set halo [expr {round($::env(CHANNEL_FENCE_HALO) * $dbu)}]
-    set column [channel_fence_column $block]
+    set column [straddle_column $block]
     if {[llength $column] % 2 != 0} {
         utl::error FLW 981 "the column has [llength $column] macros, not pairs"
     }
