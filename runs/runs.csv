@@ -53,3 +53,4 @@ place-3 compact column,e4baa31 (files) with the compact column of run floorplan-
 place-3 straddle move,e4baa31 with flow/straddle_move.tcl after global placement (4 threads; landed as dc39200),global routing without repair,4,,-2.109,-227.9,,,396,not run,,,"tree database at maximum RC -0.916 ns, TNS -38.7 ns; flow after the tree -0.701 ns; 232 straddling nets after the tree (77 after the move); wire length 6.705 m; landed"
 place-3 second move,dc39200 with a second move in the tree stage after its repair (4 threads),global routing without repair,4,,-2.223,-235.9,,,287,not run,,,"tree database at maximum RC -3.187 ns, TNS -73.2 ns; 168 straddling nets; wire length 6.712 m; not landed"
 signoff-7,"e4baa31 files, clone of signoff-6 (12 threads)",global routing (stage complete; stopped in detailed routing),4,,-2.238,-177.1,-2.318,-0.146,460 at the first route,not run,,52.96,"tree -0.179 ns with a fresh estimate; repairs to -2.062 ns, then wire-length buffers and antenna repair to -2.318 ns, TNS -60.48 ns at the end of the stage; antenna repair with -allow_congestion: 257 violations to none in five rounds; stage 2 h 43 min"
+signoff-8,"7a28705 (12 threads; placement and tree from the place-3 trial, 4 threads)",global routing (stopped in its setup repair with the working session),4,,-3.474,-264.3,,,49 at the first route,not run,,,"first route 6.802 m; setup repair at -1.308 ns, TNS -192.7 ns after 422 iterations when stopped; no database written"

@@ -28,7 +28,8 @@ handled (run `eco-1`), a whole-design reroute of the repaired database made no p
 and was stopped, so no run with the ECO round has reached a verdict.
 
 Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `eco-1`,
-`floorplan-1`, `signoff-5`, `place-1`, `place-2`, `signoff-6`, `place-3`, `signoff-7`):
+`floorplan-1`, `signoff-5`, `place-1`, `place-2`, `signoff-6`, `place-3`, `signoff-7`,
+`signoff-8`):
 
 - the flow's estimates and the ECO stage's extraction use the sign-off's RC corners
   (capacitance times 1.12 at slow and 0.88 at fast, `flow/parasitics.tcl`); on the
@@ -97,6 +98,14 @@ ended with no violation; the stage ended at -2.318 ns (TNS -60.48 ns) and hold -
 by the flow's estimate. It was stopped in detailed routing with the working session, so
 it has no verdict. Its global routing database and the placement and tree databases of
 the straddle-move trial carry over in the build cache.
+
+Run `signoff-8`, `make signoff FLOW_THREADS=12` at commit 7a28705 (with the straddle move)
+from the trial's placement and tree, was started for the last hour of the working session
+and stopped with it in the setup repair at global routing: its first route left 49
+overflowing tiles (against 460 in `signoff-7`) and 6.802 m of wire; by the flow's estimate
+over both corners the repair started at -3.474 ns (TNS -264.3 ns, 464 endpoints, against
+-2.238 ns in `signoff-7`) and stood at -1.308 ns (TNS -192.7 ns) after 422 iterations,
+where `signoff-7`'s whole repair ended at -1.722 ns. No database of that stage was written.
 
 ## Targets and results
 
