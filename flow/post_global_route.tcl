@@ -6,9 +6,11 @@ if {[remove_serial_rebuffers] > 0} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     repair_timing_helper -skip_buffering
-    global_route -start_incremental
+    # The incremental route after this repair stopped run signoff-9 after 1 h 56 min with
+    # GRT-0229 (an edge usage of 65535, that is an underflow); the design is routed again as a
+    # whole instead, which took 1,114 s for the first routes of that run.
     detailed_placement
-    global_route -end_incremental
+    global_route -congestion_iterations 40 -allow_congestion
     estimate_parasitics -global_routing
 } else {
     global_route -end_incremental
@@ -19,7 +21,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_wire_length $::env(REPAIR_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
-global_route -end_incremental
+# should the incremental router fail here as after the second repair, the design is routed again
+if {[catch {global_route -end_incremental} message]} {
+    utl::warn FLW 967 "incremental global route after the wire-length repair failed: $message; the design is routed again"
+    global_route -congestion_iterations 40 -allow_congestion
+}
 estimate_parasitics -global_routing
 
 # Antenna repair on the global routes, with diodes for 30% over each ratio so that the detailed
