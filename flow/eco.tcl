@@ -2,8 +2,8 @@
 #
 # Reads 5_2_route.odb (detailed routing and its antenna repair, before fill), times it on
 # extracted parasitics, repairs slew, capacitance, fanout, setup and hold, legalizes only the
-# new and resized cells, reroutes the nets whose pins changed or moved, places the fill
-# cells, and writes 5_4_eco.odb, which 'make eco' then makes the routed database 5_route.odb.
+# new and resized cells, gives the changed nets new guides, routes every signal net again from
+# its guides, repairs antennas, places the fill cells, and writes 5_4_eco.odb, which 'make eco' then makes the routed database 5_route.odb.
 # Figures go to the log: before, from extracted parasitics with the func constraints; during
 # repair, estimated; after rerouting, extracted, with hold timed as in the shift mode.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -40,64 +40,6 @@ proc eco_snapshot {} {
         dict set nets [$net getName] $pins
     }
     return [list $cells $nets]
-}
-
-# straight segments of a stored wire: layer, both ends, and whether either end carries an extension
-proc wire_segments {decoder wire} {
-    set segments {}
-    set layer ""
-    set last {}
-    $decoder begin $wire
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set layer [[$decoder getLayer] getName]
-            set last {}
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            if {$op == $odb::dbWireDecoder_POINT} {
-                set point [list {*}[$decoder getPoint] 0]
-            } else {
-                set point [list {*}[lrange [$decoder getPoint_ext] 0 1] 1]
-            }
-            if {$last ne {} && [lrange $last 0 1] ne [lrange $point 0 1]} {
-                lassign $last x1 y1 ext1
-                lassign $point x2 y2 ext2
-                lappend segments [list $layer [expr {$x1 == $x2}] $x1 $y1 $x2 $y2 [expr {$ext1 || $ext2}]]
-            }
-            set last $point
-        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-            set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-            set top [[$via getTopLayer] getName]
-            set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
-        }
-    }
-    return $segments
-}
-
-# The detailed router of this OpenROAD reads such a wire back as one diagonal segment and stops
-# with DRT-1010: a segment whose end carries an extension (the planar patch that the router draws
-# into an SRAM or port pin) meets a segment of the other direction on the same layer. In run
-# signoff-4 each of the 124 nets named by DRT-1010 had this shape, and 1,539 nets of its
-# 5_2_route.odb had it (1,520 on SRAM pins, 19 on ports); the stored wires are orthogonal.
-proc misread_wire {decoder wire} {
-    set segments [wire_segments $decoder $wire]
-    foreach patch $segments {
-        lassign $patch layer vertical x1 y1 x2 y2 extended
-        if {!$extended} {
-            continue
-        }
-        foreach other $segments {
-            lassign $other other_layer other_vertical ox1 oy1 ox2 oy2
-            if {$other_layer ne $layer || $other_vertical == $vertical} {
-                continue
-            }
-            foreach {px py} [list $x1 $y1 $x2 $y2] {
-                if {($px == $ox1 && $py == $oy1) || ($px == $ox2 && $py == $oy2)} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
 }
 
 eco_extract before
@@ -164,7 +106,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# nets whose pins changed, or that touch a new, resized or moved cell, lose their wires
+# Nets whose pins changed, or that touch a new, resized or moved cell: the incremental global
+# route below gives them new guides, and every other net keeps its guides (run eco-2: 0 of
+# 69,308 kept nets had new guides).
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -188,34 +132,26 @@ foreach net [[ord::get_db_block] getNets] {
         dict set touched $name 1
     }
 }
-set repaired [dict size $touched]
 
-# nets whose wires the router would misread lose them too
-set decoder [odb::dbWireDecoder]
-set misread 0
+# Every signal net loses its wires and keeps its guides, so that the detailed route below is a
+# first routing of the whole design from the guides, as in the detailed routing stage. On a
+# routed database the detailed router of this OpenROAD runs a whole first pass over the die
+# anyway, and on the wires that it read back it added violations by the hundred thousand
+# (runs eco-1 and eco-2: 796,332 after 80% of the first pass, where the first pass of the
+# detailed routing stage of run signoff-7 ended with 61,929); it also misread some stored pin
+# patches and stopped with DRT-1010 (run eco-1).
+set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
-        continue
-    }
-    if {[misread_wire $decoder [$net getWire]]} {
-        dict set touched [$net getName] 1
-        incr misread
-    }
-}
-
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr unrouted
     }
-    incr rerouted
 }
-utl::info FLW 962 "ECO: $rerouted nets to reroute ($repaired changed by the repair, $misread more with a wire that the router misreads)"
+utl::info FLW 962 "ECO: [dict size $touched] nets changed by the repair get new guides; $unrouted signal nets lose their wires and are routed again"
 
 # as the flow's own incremental routes: ten rounds, and any overflow left to the detailed router
 log_cmd global_route -end_incremental -congestion_iterations 10 -allow_congestion
@@ -235,10 +171,10 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A detailed route on a routed database can still stop on a wire that the ECO did not touch:
-# with DRT-1231 (a pin without an access point; the instance's nets then lose their wires) or
-# with DRT-1010 (a misread wire of a shape not caught above; the net loses its wire). The route
-# then runs again, at most eight times. The names come from this stage's log, from where the
+# A detailed route can stop with DRT-1231 (a pin without an access point; the instance's nets
+# then lose their wires) or, on wires that it drew and reads back in the antenna rounds, with
+# DRT-1010 (a misread wire; the net loses its wire). The route then runs again, at most eight
+# times. The names come from this stage's log, from where the
 # failed route began.
 proc eco_log_size {} {
     set log [file join $::env(LOG_DIR) 5_4_eco.log]

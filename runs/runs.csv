@@ -54,3 +54,5 @@ place-3 straddle move,e4baa31 with flow/straddle_move.tcl after global placement
 place-3 second move,dc39200 with a second move in the tree stage after its repair (4 threads),global routing without repair,4,,-2.223,-235.9,,,287,not run,,,"tree database at maximum RC -3.187 ns, TNS -73.2 ns; 168 straddling nets; wire length 6.712 m; not landed"
 signoff-7,"e4baa31 files, clone of signoff-6 (12 threads)",global routing (stage complete; stopped in detailed routing),4,,-2.238,-177.1,-2.318,-0.146,460 at the first route,not run,,52.96,"tree -0.179 ns with a fresh estimate; repairs to -2.062 ns, then wire-length buffers and antenna repair to -2.318 ns, TNS -60.48 ns at the end of the stage; antenna repair with -allow_congestion: 257 violations to none in five rounds; stage 2 h 43 min"
 signoff-8,"7a28705 (12 threads; placement and tree from the place-3 trial, 4 threads)",global routing (stopped in its setup repair with the working session),4,,-3.474,-264.3,,,49 at the first route,not run,,,"first route 6.802 m; setup repair at -1.308 ns, TNS -192.7 ns after 422 iterations when stopped; no database written"
+signoff-9,"ec517c8 (12 threads; placement and tree from the place-3 trial, 4 threads)",global routing (stopped by GRT-0229 in the incremental route after the second repair; no database),4,,-3.474,-264.3,-1.658,0.050,49 at the first route,not run,,,"first route 6.802 m; setup repair to -1.308 ns, TNS -105.8 ns (302 endpoints); 119 serial rebuffer cells removed; second repair -1.658 ns, TNS -109.8 ns (186 endpoints); stopped after 1 h 56 min"
+eco-2,"ec517c8 ECO stage on the signoff-4a routed database (7c9b203; 4 threads)",ECO round (stopped in the first detailed-route pass),4,,-2.568,,-1.705,0.081,,"796,332 router violations at 80% of the first pass",,,"extraction before the repair equal to the signoff-4a sign-off; 3,860 nets without wires; the router went over the whole die; kept nets keep their guides (0 of 69,308 changed)"
