@@ -104,7 +104,7 @@ detailed route only for extraction and let the ECO's route be the final one.
 Change
 ------
 
-Commit NEXT (``flow/eco.tcl``): after the repair, every signal net loses its wires and
+Commit ddcc5af (``flow/eco.tcl``): after the repair, every signal net loses its wires and
 keeps its guides, and the nets that the repair changed get new guides from the incremental
 global route, so that the ECO's detailed route is a first routing of the whole design, as
 in the detailed routing stage, at its cost (about three hours at 12 threads). The stage
