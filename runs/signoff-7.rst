@@ -57,3 +57,60 @@ run. With the straddle move of commit dc39200 the first global routes read -2.10
 with maximum RC against -5.458 ns here (run place-3), so a run of that commit, whose placement
 and tree databases are kept in the build cache, is the one to carry to a verdict; this run's
 database stays as the fallback for a routed layout.
+
+Failing classes at the end of the stage
+---------------------------------------
+
+Read afterwards from the stage's database (``5_1_grt.odb``, its global routes loaded from
+the stored guides, estimate at the sign-off's RC corners, 2 threads; the same figures as
+the stage's end: setup -2.318 ns on 248 endpoints, TNS -60.49 ns; hold -0.146 ns on 11).
+Failing endpoints grouped by start and end register, the worst twelve of 44 classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ns)
+     - endpoints
+     - from, to
+   * - -2.318
+     - 8
+     - ``u_comb2.select_interference_q`` to ``u_comb2.finger_q``
+   * - -0.886
+     - 4
+     - ``u_comb1.tap_q`` to ``u_comb1.u_finger[*].u_unit.q_by_q_high``
+   * - -0.846
+     - 6
+     - ``u_comb1.tap_q`` to ``u_comb1.u_finger[*].u_unit.i_by_q_high``
+   * - -0.732
+     - 4
+     - ``u_comb2.select_sample`` to ``u_comb2.finger_q``
+   * - -0.666
+     - 20
+     - ``u_smp_read.sample_slot`` to ``u_comb1.select_sample``
+   * - -0.641
+     - 21
+     - ``u_smp_read.sample_slot`` to ``u_comb2.select_sample``
+   * - -0.622
+     - 8
+     - ``u_comb1.select_sample`` to ``u_comb1.finger_q``
+   * - -0.515
+     - 13
+     - ``u_regen.code_select`` to ``u_regen.pair_i``
+   * - -0.495
+     - 9
+     - SRAM ``u_smp_buf[*]`` ``B_DOUT`` to ``u_smp_read.sample_word``
+   * - -0.443
+     - 28
+     - ``u_tap_ctrl.snapshot_taps`` to SRAM ``u_tap_bank[*]`` ``A_DIN``
+   * - -0.392
+     - 2
+     - ``u_comb1.tap_i`` to ``u_comb1.u_finger[*].u_unit.q_by_i_high``
+   * - -0.367
+     - 4
+     - ``u_comb1.u_finger[*].u_unit.i_by_i_low`` to ``u_comb1.u_finger[*].u_unit.product_i``
+
+One class stands 1.4 ns below the rest. Its worst path (``u_comb2.select_interference_q[37]``
+to ``u_comb2.finger_q[30]``, 8.47 ns from clock pin to D pin) passes 17 buffers that the
+repairs put on long wires (``wire*`` and ``place*``, 4.07 ns together) between 20 logic cells: the second
+combiner's interference select logic is spread over distant parts of the core. The other
+classes are within 0.9 ns.

@@ -25,7 +25,12 @@ read SIGNOFF OPEN. The figures below come from that run unless another run is na
 Run `signoff-4` was the same `make signoff` with the ECO round. Its ECO stage never
 finished: after the router's misreading of its own pin patches (DRT-1010) was traced and
 handled (run `eco-1`), a whole-design reroute of the repaired database made no progress
-and was stopped, so no run with the ECO round has reached a verdict.
+and was stopped, so no run with the ECO round has reached a verdict. Run `eco-2` ran the
+committed ECO stage on the `signoff-4a` routed database: its repair went from -2.568 to
+-1.705 ns (estimated), but its detailed route of the 3,860 nets without wires went over
+the whole die at the pace of a first routing and reached 796,332 violations at 80% of
+its first pass. The ECO stage now routes every signal net again from its guides
+(commit ddcc5af), which has not yet run past its global route.
 
 Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `eco-1`,
 `floorplan-1`, `signoff-5`, `place-1`, `place-2`, `signoff-6`, `place-3`, `signoff-7`,
@@ -66,7 +71,12 @@ Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `
   routing). No routed layout has it yet;
 - the tree stage estimates the wires again after its last legalization before its
   summary (commit e4baa31); without it a trial's summary read -0.569 ns where the
-  written database gave -4.558 ns.
+  written database gave -4.558 ns;
+- after the second setup repair at global routing the design is routed again as a
+  whole (commit bd25274), since the incremental route there stopped run `signoff-9` with
+  GRT-0229 (record `runs/signoff-9.rst`);
+- the ECO stage routes every signal net again from its guides (commit ddcc5af, record
+  `runs/eco-2.rst`).
 
 Run `signoff-5` stopped at global routing on EST-0005, without a verdict (record
 `runs/signoff-5.rst`). Run `signoff-6` (record `runs/signoff-6.rst`), a whole `make
@@ -260,8 +270,6 @@ Closed:
   and three bench runs start from random values (run `rtl-1`)
 - shift constraints for what the tester does; on the `signoff-4a` database shift
   hold, recovery and scan output hold pass (run `shift-3`)
-- the ECO stage's DRT-1010 stops traced to stored wires that the router misreads,
-  and such nets are routed again (run `eco-1`)
 - hand-off views from one database: SPEF at maximum and minimum RC, Liberty at each
   corner timed with its own SPEF in a session of its own, standalone SDC of both modes,
   and `make handoff-check`, which loads them under a generated top and was seen to fail
@@ -294,6 +302,11 @@ Open:
   layout has run with the move yet. Channel fences from the data flow and the compact
   column were tried and not taken; a column order in which the SRAMs that one unit
   reads face each other was not tried
+- setup classes: at the end of `signoff-7`'s global routing stage the second
+  combiner's interference select to its finger sums stands at -2.318 ns, its worst path
+  through 17 buffers on long wires (4.07 ns), 1.4 ns below the next class (the first
+  combiner's tap to finger products, -0.886 ns); 44 classes fail in all (record
+  `runs/signoff-7.rst`)
 - release 1.0 waits for a SIGNOFF PASS; the hand-off views, integration figures and
   README targets still come from `signoff-4a`
 - antennas: 84 nets on the detailed routes of `signoff-4a` (worst ratio 821 against
@@ -307,12 +320,15 @@ Open:
   shift misses of `signoff-4a` (hold -1.034 ns,
   recovery -0.152 ns, output hold -0.171 ns) are cleared by the shift constraints on
   that database (run `shift-3`), not yet on a new layout
-- ECO stage: it has never finished on a routed database. Its last attempt (run
-  `eco-1`) repaired to -1.074 ns setup and met hold (estimated), but its electrical
-  repair on extracted parasitics did not work with the incremental global route, and
-  its whole-design reroute was stopped at about a million router violations. The
-  committed stage has not been run as a whole. Its shift-hold emulation takes the
-  crossing receivers of the shift constraints, each from its sending clock
+- ECO stage: it has never finished on a routed database. In runs `eco-1` and `eco-2`
+  its repairs worked (to -1.074 and -1.705 ns setup, hold met, estimated), but its
+  detailed route on the routed database went over the whole die and ran into hundreds
+  of thousands of violations. It now routes every signal net again from its guides
+  (commit ddcc5af), which costs a whole detailed routing (about three hours at 12
+  threads) and has run only to the end of its global route. Its electrical repair on
+  extracted parasitics gives new nets no wire parasitics (EST-0027) and left 165 slew
+  misses on the estimate in `eco-2`. Its shift-hold emulation takes the crossing
+  receivers of the shift constraints, each from its sending clock
 - electrical: 321 slew and 47 capacitance misses at slow (worst 4.722 ns and 415 fF)
   and one SRAM address slew miss at fast (run `signoff-4a`); the repair settings of
   run `correlation-1` cleared them on the estimate of a copy of `4_cts.odb` only
