@@ -306,7 +306,11 @@ Open:
   combiner's interference select to its finger sums stands at -2.318 ns, its worst path
   through 17 buffers on long wires (4.07 ns), 1.4 ns below the next class (the first
   combiner's tap to finger products, -0.886 ns); 44 classes fail in all (record
-  `runs/signoff-7.rst`)
+  `runs/signoff-7.rst`). On that path the clock-to-output and the 20 logic cells of the
+  subtraction and saturation take about 4.35 ns of the 6.15 ns from launch to the
+  required time, which leaves 1.8 ns for the wires where they took 4.07 ns. By that
+  reckoning the path needs a register stage on the travelling operand, an RTL change
+  with its effect on latency and the slot pattern to show; not made
 - release 1.0 waits for a SIGNOFF PASS; the hand-off views, integration figures and
   README targets still come from `signoff-4a`
 - antennas: 84 nets on the detailed routes of `signoff-4a` (worst ratio 821 against
