@@ -114,3 +114,37 @@ to ``u_comb2.finger_q[30]``, 8.47 ns from clock pin to D pin) passes 17 buffers 
 repairs put on long wires (``wire*`` and ``place*``, 4.07 ns together) between 20 logic cells: the second
 combiner's interference select logic is spread over distant parts of the core. The other
 classes are within 0.9 ns.
+
+Where the class's registers sit in the same database (median of each group's cell origins,
+in um; the die is 1300.32 by 2600.64 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - x
+     - y
+   * - ``u_comb2.select_interference_q``
+     - 48
+     - 1016.6
+     - 453.6
+   * - ``u_comb2.select_sample``
+     - 64
+     - 697.9
+     - 419.6
+   * - ``u_comb2.finger_q``
+     - 32
+     - 289.0
+     - 835.4
+   * - ``u_comb2.u_finger`` (multipliers)
+     - 616
+     - 135.4
+     - 1349.5
+
+The selects sit in the channel between the two interference SRAMs (``u_int_bank[1]``
+up to y = 137.7 um, ``u_int_bank[0]`` from y = 515.1 um, both from x = 685.1 um to the
+core's east edge), whose read data they take; the finger registers sit 0.7 mm west and
+0.4 mm north of them, on the way to the multipliers, which sit near the west edge by the
+tap SRAMs' rows. The subtraction between the two register groups is stretched over that
+distance.
