@@ -114,4 +114,14 @@ with this change ran on the same database to the end of its global route
     [INFO FLW-0962] ECO: 2349 nets changed by the repair get new guides; 72670 signal nets lose their wires and are routed again
     [INFO FLW-0963] ECO: stopped before detailed routing
 
-Its detailed route, antenna rounds and extraction after it have not run.
+The stage with this change was then started again on the same database (3 threads, 14
+router passes as in the flow, at low priority beside the two runs). Its first pass::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 0 violations.
+    Completing 30% with 12286 violations.
+
+where the first pass of signoff-7's detailed routing stage read 0, 0 and 10,573 at the same
+points, and the committed stage 0, 0 and 270,884. The route behaves as a first routing.
+It had not ended when the working session closed; its later passes, antenna rounds and
+extraction have not run.
