@@ -56,3 +56,4 @@ signoff-7,"e4baa31 files, clone of signoff-6 (12 threads)",global routing (stage
 signoff-8,"7a28705 (12 threads; placement and tree from the place-3 trial, 4 threads)",global routing (stopped in its setup repair with the working session),4,,-3.474,-264.3,,,49 at the first route,not run,,,"first route 6.802 m; setup repair at -1.308 ns, TNS -192.7 ns after 422 iterations when stopped; no database written"
 signoff-9,"ec517c8 (12 threads; placement and tree from the place-3 trial, 4 threads)",global routing (stopped by GRT-0229 in the incremental route after the second repair; no database),4,,-3.474,-264.3,-1.658,0.050,49 at the first route,not run,,,"first route 6.802 m; setup repair to -1.308 ns, TNS -105.8 ns (302 endpoints); 119 serial rebuffer cells removed; second repair -1.658 ns, TNS -109.8 ns (186 endpoints); stopped after 1 h 56 min"
 eco-2,"ec517c8 ECO stage on the signoff-4a routed database (7c9b203; 4 threads)",ECO round (stopped in the first detailed-route pass),4,,-2.568,,-1.705,0.081,,"796,332 router violations at 80% of the first pass",,,"extraction before the repair equal to the signoff-4a sign-off; 3,860 nets without wires; the router went over the whole die; kept nets keep their guides (0 of 69,308 changed)"
+signoff-10,"bd25274 (12 threads; placement and tree from the place-3 trial, 4 threads)",global routing (stage complete; stopped in detailed routing),4,,-3.474,-264.3,-2.438,0.013,49 at the first route,not run,,62,"as signoff-9 to the second repair (-1.658 ns); whole route in place of the incremental one; 1,209 wire-length buffers; antenna 244 violations to none; end of stage -2.438 ns, TNS -74.30 ns; stage 3 h 30 min on a shared machine; database recorded in the build cache"

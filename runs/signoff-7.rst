@@ -49,6 +49,44 @@ Setup at the end of the stage (-2.318 ns) is 0.26 ns worse than after the second
 and the antenna jumpers and diodes come after the last timing repair. Which endpoints moved
 was not read. The ECO stage on the routed database repairs both.
 
+Detailed routing
+----------------
+
+In the next working session the run was carried on from this database: ``make signoff
+FLOW_THREADS=12`` in the same clone (files of e4baa31) kept every stage through global
+routing by its content hashes and began detailed routing. The machine ran the global
+routing of signoffs 9 and 10 beside it, and for two hours the 4-thread ECO trial of
+record eco-2. Router passes (``5_2_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations at its end
+     - elapsed
+   * - 0
+     - 61,929
+     - 39 min 40 s
+   * - 1
+     - 43,517
+     - 41 min 27 s
+   * - 2
+     - 41,012
+     - 44 min 44 s
+   * - 3
+     - 16,611
+     - 55 min 12 s
+   * - 4
+     - 12,058
+     - 57 min 33 s
+   * - 5
+     - 10,059
+     - 46 min 15 s
+
+Run signoff-4a's first routing, on routes without overflow and an unshared machine, took
+2 h 54 min for all 14 passes. This one was stopped with the working session in pass
+6; the router writes no database before its end, so nothing of it carries over.
+
 What follows
 ------------
 

@@ -117,6 +117,21 @@ over both corners the repair started at -3.474 ns (TNS -264.3 ns, 464 endpoints,
 -2.238 ns in `signoff-7`) and stood at -1.308 ns (TNS -192.7 ns) after 422 iterations,
 where `signoff-7`'s whole repair ended at -1.722 ns. No database of that stage was written.
 
+Run `signoff-9` (record `runs/signoff-9.rst`), the same `make signoff` at ec517c8, ran the
+global routing stage with the straddle move from its start and stopped after 1 h 56 min with
+GRT-0229 (an edge usage of 65535) in the incremental route after the second setup repair,
+which had reached -1.658 ns (TNS -109.8 ns, 186 endpoints). Run `signoff-10` (record
+`runs/signoff-10.rst`) at bd25274, which routes the design again as a whole at that point,
+repeated `signoff-9` exactly up to there and completed the stage in 3 h 30 min on a shared
+machine: the antenna repair ended with no violation, hold at +0.013 ns, but setup at
+-2.438 ns (TNS -74.30 ns) after the whole route, 1,209 wire-length buffers and the
+antenna repair, 0.12 ns worse than `signoff-7` despite 49 overflowing tiles at the first
+route against 460. Its database is in the build cache under the content hashes of
+bd25274, so `make signoff` at the landing commit starts at detailed routing. Signoff-7's
+detailed routing was carried on beside it (61,929 violations after the first pass, 10,059
+after the sixth) and stopped with the session. Run `eco-2` (record `runs/eco-2.rst`) showed
+why the ECO stage never finished (above).
+
 ## Targets and results
 
 | target | specification | result | source |
@@ -290,16 +305,18 @@ Closed:
 Open:
 - sign-off: run `signoff-4a` ended SIGNOFF FAIL; without the four stale pending rows
   it would read SIGNOFF OPEN, with antenna, slack and electrical open as below. No
-  run with the ECO round has yet reached a verdict. Run `signoff-7` completed global
-  routing (antennas none on the global routes, setup -2.318 ns by the estimate) and
-  was stopped in detailed routing; no run with the straddle move has gone past the
-  tree
+  run with the ECO round has yet reached a verdict. Runs `signoff-7` (without the move,
+  setup -2.318 ns) and `signoff-10` (with it, -2.438 ns) completed global routing with
+  no antenna on the global routes; neither has a detailed routing that ended
 - setup at global routing: nets that straddle a macro pair are routed round it, and
   the placer does not see it (run `place-2`). Moving the straddling cells west of their
   pair after global placement took the first global routes from -5.458 to -2.109 ns
   (run `place-3`); the placement repair and the tree add straddling nets again (77
-  after the move, 232 after the tree), and no repair at global routing or routed
-  layout has run with the move yet. Channel fences from the data flow and the compact
+  after the move, 232 after the tree). With the move the global routing stage of run
+  `signoff-10` reached -1.658 ns after its repairs (against -2.062 ns without it) but
+  ended at -2.438 ns after the whole route, the wire-length buffers and the antenna
+  repair (against -2.318 ns), so the gain did not reach the end of the stage; no routed
+  layout has the move yet. Channel fences from the data flow and the compact
   column were tried and not taken; a column order in which the SRAMs that one unit
   reads face each other was not tried
 - setup classes: at the end of `signoff-7`'s global routing stage the second
@@ -340,9 +357,10 @@ Open:
   was first made timing-driven (run `cts-2`, clone clk2); with the gates cloned by region
   no enable failed after the tree (run `place-1`), but no routed layout shows it yet
 - a whole run took 5 h 16 min from synthesis to the verdict at 12 threads (run
-  `signoff-4a`; detailed routing 2 h 54 min), and the ECO round adds a reroute of its
-  own, so one `make signoff` with the ECO round has not fitted in a working session;
-  each stage's database carries over in the build cache
+  `signoff-4a`; detailed routing 2 h 54 min). The global routing stage now takes 2 h 45
+  min to 3 h 30 min, and the ECO round routes the whole design again (about three hours),
+  so one `make signoff` with the ECO round takes about ten hours from the tree and spans
+  two or three working sessions; each stage's database carries over in the build cache
 - the two limitations above, against the requirements' range of finger counts and
   their latency bound after a fall of the largest finger delay
 - size: 58,350 cells against the planned 32,000, because each complex multiplier
