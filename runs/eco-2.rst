@@ -120,8 +120,10 @@ router passes as in the flow, at low priority beside the two runs). Its first pa
     Completing 10% with 0 violations.
     Completing 20% with 0 violations.
     Completing 30% with 12286 violations.
+    Completing 70% with 24053 violations.
+    Completing 80% with 35369 violations.
 
-where the first pass of signoff-7's detailed routing stage read 0, 0 and 10,573 at the same
-points, and the committed stage 0, 0 and 270,884. The route behaves as a first routing.
+where the first pass of signoff-7's detailed routing stage read 0, 0, 10,573, 23,365 and
+36,287 at the same points, and the committed stage 0, 0, 270,884, 535,337 and 796,332. The route behaves as a first routing.
 It had not ended when the working session closed; its later passes, antenna rounds and
 extraction have not run.
