@@ -34,7 +34,7 @@ its first pass. The ECO stage now routes every signal net again from its guides
 
 Since run `signoff-4a` (runs `correlation-1`, `rtl-1`, `shift-1` to `shift-3`, `eco-1`,
 `floorplan-1`, `signoff-5`, `place-1`, `place-2`, `signoff-6`, `place-3`, `signoff-7`,
-`signoff-8`):
+`signoff-8`, `eco-2`, `signoff-9`, `signoff-10`):
 
 - the flow's estimates and the ECO stage's extraction use the sign-off's RC corners
   (capacitance times 1.12 at slow and 0.88 at fast, `flow/parasitics.tcl`); on the
