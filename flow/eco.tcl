@@ -56,6 +56,100 @@ log_cmd global_route -start_incremental
 # signoff-13, inside an incremental routing session as this one, and the global routing stage no
 # longer removes them either (flow/post_global_route.tcl).
 repair_design_helper
+
+# Slew and capacitance left after repair_design. On extracted parasitics repair_design finds
+# the violations but judges its buffering of a net by its own wire estimate, and the sign-off of
+# run signoff-17 read 15 slew and 3 capacitance misses on 8 nets driven by single-strength
+# gates and flops (up to 3.07 ns against 2.507 ns). Each net whose pin misses a limit, or comes
+# within the repair margin of it, gets a strong buffer right at its driver, which then drives
+# only that buffer's input; the setup repair below sees the buffer's delay.
+proc eco_buffer_weak_drivers {before_cells} {
+    set block [ord::get_db_block]
+    # the repair margin of the earlier stages, applied to every limit for this search only
+    set_max_transition [expr {2.5074 * (100 - $::env(SLEW_MARGIN)) / 100.0}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    # the library's own limit again (the slow corner's default_max_transition)
+    set_max_transition 2.5074 [current_design]
+    set nets {}
+    set lines 0
+    set unresolved 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        incr lines
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            # the report prints bus bits plain; the database keeps them escaped
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        set iterm "NULL"
+        if {$slash > 0 && $inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            # a port or a pin that the database does not name so: reported, not repaired here
+            incr unresolved
+            utl::warn FLW 969 "ECO: slew or capacitance pin $name not found in the database"
+            continue
+        }
+        dict set nets [[$iterm getNet] getName] 1
+    }
+    if {$lines == 0 && [regexp {VIOLATED} $text]} {
+        error "ECO: the slew and capacitance report could not be read"
+    }
+    set buffered 0
+    set split 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        # A net that repair_design has just split drives only its new buffers, and the timer
+        # still gives it the extracted wire of the whole former net: it is left as it is.
+        set loads 0
+        set old_loads 0
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                incr loads
+                if {[dict exists $before_cells [[$iterm getInst] getName]]} {
+                    incr old_loads
+                }
+            }
+        }
+        if {$loads > 0 && $old_loads == 0} {
+            incr split
+            continue
+        }
+        set location [[$driver getInst] getLocation]
+        set x [expr {double([lindex $location 0]) / [$block getDbUnitsPerMicron]}]
+        set y [expr {double([lindex $location 1]) / [$block getDbUnitsPerMicron]}]
+        set sta_net [get_nets -quiet $name]
+        if {$sta_net eq ""} {
+            error "ECO: net $name not found by the timer"
+        }
+        insert_buffer -net $sta_net -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+            -buffer_name [format "eco_drive_%d" $buffered]
+        incr buffered
+    }
+    utl::info FLW 968 "ECO: $lines pins, $unresolved not found; [dict size $nets] nets miss a slew or capacitance limit within the margin; $split of them drive only buffers that repair_design added; $buffered get a strong buffer at their driver"
+}
+eco_figures "repair_design, estimated"
+eco_buffer_weak_drivers $before_cells
+eco_figures "strong drivers, estimated"
 repair_timing_helper -setup
 # hold with its delay cells kept off the nets of near-critical setup paths
 source $::env(FLOW_DIR)/hold_guard.tcl
@@ -176,7 +270,10 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Up to 40 passes, where the detailed routing stage stops after 14: that stage of run signoff-17
+# went from 40 violations after its 11th pass to 23 and 11, and ended with 11 after its 14th,
+# passes of 28, 12, 6 and 2 seconds. The router stops by itself once no violation is left.
+lappend route_args -droute_end_iter 40
 # A detailed route can stop with DRT-1231 (a pin without an access point; the instance's nets
 # then lose their wires) or, on wires that it drew and reads back in the antenna rounds, with
 # DRT-1010 (a misread wire; the net loses its wire). The route then runs again, at most eight
