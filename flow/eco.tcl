@@ -1,7 +1,8 @@
 # ECO round on the routed database, run by 'make eco' through the flow's 'run' target.
 #
 # Reads 5_2_route.odb (detailed routing and its antenna repair, before fill), times it on
-# extracted parasitics, repairs slew, capacitance, fanout, setup and hold, legalizes only the
+# extracted parasitics, repairs slew, capacitance and fanout, takes delay buffers out of the
+# clocks of SRAMs whose read paths are short of slack, repairs setup and hold, legalizes only the
 # new and resized cells, gives the changed nets new guides, routes every signal net again from
 # its guides (unless the repair changed no net and no net breaks an antenna rule), repairs
 # antennas, places the fill cells, and writes 5_4_eco.odb, which 'make eco' then makes the routed database 5_route.odb.
@@ -56,6 +57,195 @@ log_cmd global_route -start_incremental
 # signoff-13, inside an incremental routing session as this one, and the global routing stage no
 # longer removes them either (flow/post_global_route.tcl).
 repair_design_helper
+
+# SRAM clocks. The tree reaches each SRAM through a chain of its own delay buffers
+# (delaybuf_*), which put the SRAM clocks of run signoff-17 up to 0.65 ns after the registers
+# that take their read data (2.492 against 1.842 ns at slow for u_tap_bank[0] to
+# u_tap_ctrl.snapshot_taps), and its tap-memory read paths were the last setup misses of the ECO
+# repair (-0.047 ns), while the same late clock made its write data miss hold and take delay
+# cells. Where an SRAM's worst read path has less than ECO_SRAM_READ_TARGET of slack, the last
+# delay buffer before its clock pin is taken out (its loads move to its input net), one buffer a
+# round for at most three rounds, where that buffer drives SRAM clock pins only. Each buffer is
+# about 0.1 ns at slow. The SRAM inputs then need less hold delay and have less setup slack:
+# eco_trade_sram_input_delay gives the delay cells in front of each SRAM input whose setup slack is
+# under 0.25 ns the next smaller size, as long as the pin keeps the flow's hold margin.
+set ::eco_sram_read_target 0.15
+set ::eco_sram_input_floor 0.25
+proc eco_sram_clock_pins {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e6} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc eco_worst_slack {paths} {
+    set worst 1e9
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+proc eco_advance_sram_clocks {} {
+    set block [ord::get_db_block]
+    set bypassed 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set chosen {}
+        foreach pin [eco_sram_clock_pins] {
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            if {![string match delaybuf_* [get_full_name $cell]]} {
+                continue
+            }
+            set read [eco_worst_slack [find_timing_paths -from $pin -path_delay max -group_path_count 1]]
+            if {$read >= $::eco_sram_read_target} {
+                continue
+            }
+            # only SRAM clock pins on this net, so that no register moves with them
+            set ok 1
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $load] ref_name]]} {
+                    set ok 0
+                }
+            }
+            if {$ok} {
+                dict set chosen [get_full_name $cell] [format "%s read %.3f ns" [get_full_name $pin] $read]
+            }
+        }
+        if {[dict size $chosen] == 0} {
+            break
+        }
+        dict for {name reason} $chosen {
+            set cell [get_cells $name]
+            set in_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+            set out_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            set loads [get_pins -of_objects $out_net -filter "direction == input"]
+            foreach load $loads {
+                disconnect_pin $out_net $load
+                connect_pin $in_net $load
+            }
+            delete_instance $cell
+            delete_net $out_net
+            incr bypassed
+            utl::info FLW 970 "ECO SRAM clock round $round: $name taken out ($reason)"
+        }
+    }
+    utl::info FLW 970 "ECO SRAM clocks: $bypassed delay buffers taken out"
+}
+
+
+proc eco_trade_sram_input_delay {} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
+                 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+    set resized 0
+    set pins 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+                     -filter "direction == input && is_clock == 0"] {
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup >= $::eco_sram_input_floor} {
+            continue
+        }
+        incr pins
+        # the delay cells and buffers in a row in front of the pin, each driving that row alone
+        set load $pin
+        for {set depth 0} {$depth < 4 && [get_property $pin slack_max] < $::eco_sram_input_floor} {incr depth} {
+            set net [get_nets -of_objects $load]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            # loads other than antenna diodes
+            set loads 0
+            foreach other [get_pins -of_objects $net -filter "direction == input"] {
+                if {[get_property [get_cells -of_objects $other] ref_name] ne "sg13g2_antennanp"} {
+                    incr loads
+                }
+            }
+            if {[llength $driver] != 1 || $loads != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![dict exists $smaller $master]} {
+                utl::info FLW 971 [format "ECO SRAM input %s: setup %.3f ns, hold %.3f ns; %s (%s) is no delay cell" \
+                    [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min] [get_full_name $cell] $master]
+                break
+            }
+            while {[dict exists $smaller $master] && [get_property $pin slack_max] < $::eco_sram_input_floor} {
+                set next [dict get $smaller $master]
+                replace_cell $cell [lindex [get_lib_cells */$next] 0]
+                if {[get_property $pin slack_min] < $margin} {
+                    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                    break
+                }
+                set master $next
+                incr resized
+            }
+            set load [get_pins -of_objects $cell -filter "direction == input"]
+        }
+    }
+    utl::info FLW 971 "ECO SRAM inputs: $pins under [format %.2f $::eco_sram_input_floor] ns of setup slack, $resized delay cells made smaller"
+}
+
+
+# Setup left after repair_timing: on each of the worst failing paths, each single- or
+# double-strength cell is given the next larger size of its own kind (sg13g2_inv_1 to
+# sg13g2_inv_2 and so on), and keeps it where the endpoint's slack rises by 5 ps or more while
+# the design's worst slack does not fall. A resize keeps the nets as they are, so the extracted
+# wires still stand. In trial T5 on signoff-17's routed database repair_timing left one endpoint,
+# u_tracker.tap_held[26] at -0.042 ns, behind an sg13g2_inv_1 driving 98 fF (0.667 ns).
+proc eco_upsize_worst_paths {target} {
+    set kept 0
+    for {set round 1} {$round <= 3} {incr round} {
+        # names first: a resize makes the timer's path objects invalid
+        set worklist {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $target] {
+            set cells {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output" && ![get_property $pin is_clock]} {
+                    lappend cells [get_full_name [get_cells -of_objects $pin]]
+                }
+            }
+            lappend worklist [get_full_name [get_property $path endpoint]] $cells
+        }
+        set before $kept
+        foreach {endpoint_name cells} $worklist {
+            set endpoint [get_pins -quiet $endpoint_name]
+            foreach cell_name $cells {
+                set cell [get_cells -quiet $cell_name]
+                if {$endpoint eq "" || $cell eq ""} {
+                    continue
+                }
+                set master [get_property $cell ref_name]
+                if {![regexp {^(sg13g2_[a-z0-9]+)_([12])$} $master -> stem size]} {
+                    continue
+                }
+                set larger [get_lib_cells -quiet */${stem}_[expr {$size * 2}]]
+                set inst [[ord::get_db_block] findInst $cell_name]
+                if {$larger eq "" || $inst eq "NULL" || [$inst isDoNotTouch]} {
+                    continue
+                }
+                set slack [get_property $endpoint slack_max]
+                set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+                replace_cell $cell [lindex $larger 0]
+                if {[get_property $endpoint slack_max] >= $slack + 0.005 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $worst - 1e-4} {
+                    incr kept
+                } else {
+                    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                }
+            }
+        }
+        if {$kept == $before} {
+            break
+        }
+    }
+    utl::info FLW 972 "ECO: $kept cells on the worst setup paths made one size larger"
+}
 
 # Slew and capacitance left after repair_design. On extracted parasitics repair_design finds
 # the violations but judges its buffering of a net by its own wire estimate, and the sign-off of
@@ -148,9 +338,19 @@ proc eco_buffer_weak_drivers {before_cells} {
     utl::info FLW 968 "ECO: $lines pins, $unresolved not found; [dict size $nets] nets miss a slew or capacitance limit within the margin; $split of them drive only buffers that repair_design added; $buffered get a strong buffer at their driver"
 }
 eco_figures "repair_design, estimated"
+eco_advance_sram_clocks
+eco_trade_sram_input_delay
+eco_figures "SRAM clocks, estimated"
 eco_buffer_weak_drivers $before_cells
 eco_figures "strong drivers, estimated"
+# The setup repair aims 0.15 ns above zero here, where the earlier stages aim 0.05 ns: the routes
+# drawn again after this repair move the worst slack by about a tenth of a nanosecond either way.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 0.15
 repair_timing_helper -setup
+eco_upsize_worst_paths $::env(SETUP_SLACK_MARGIN)
+eco_figures "setup repaired, estimated"
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 # hold with its delay cells kept off the nets of near-critical setup paths
 source $::env(FLOW_DIR)/hold_guard.tcl
 repair_hold_guarded
@@ -258,6 +458,8 @@ log_cmd global_route -end_incremental -congestion_iterations 10 -allow_congestio
 
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
     utl::info FLW 963 "ECO: stopped before detailed routing"
+    report_checks -path_delay max -group_path_count 6 -endpoint_path_count 1 -fields {cap slew fanout input_pins} -digits 3
+    report_checks -path_delay min -group_path_count 6 -endpoint_path_count 1 -digits 3 -format end
     exit
 }
 
