@@ -540,18 +540,24 @@ proc eco_detailed_route {route_args} {
 }
 if {$reroute} {
     eco_detailed_route $route_args
+    # the routed database before the antenna rounds, for diagnosis; no later step reads it
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 }
 
 # Antenna repair, at most two rounds. The detailed routing stage repairs none
 # (flow/detail_route.mk), and each round costs another detailed route. Within this session the
 # router keeps the wires that it drew, so the second route reads none of them back.
+# repair_antennas updates the global routes, and without -allow_congestion it marks the guides
+# congested where the ECO's global route left overflow, and the detailed router then refuses
+# them: run signoff-18 stopped so (DRT-0352, "Input route guides are congested") after its
+# first detailed route had ended with no violation. The margin is the global routing stage's.
 for {set round 1} {$reroute && $round <= 2} {incr round} {
     set antenna_nets [check_antennas]
     utl::info FLW 965 "ECO antenna round $round: $antenna_nets nets break an antenna rule"
     if {$antenna_nets == 0} {
         break
     }
-    repair_antennas
+    repair_antennas -ratio_margin 30 -allow_congestion
     eco_detailed_route $route_args
 }
 if {$round > 2} {
