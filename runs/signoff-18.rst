@@ -83,4 +83,6 @@ Fix (commit 8f2d7c2): the antenna rounds call ``repair_antennas -ratio_margin 30
 database before the antenna rounds (``5_4_eco_route.odb``, for diagnosis). On a copy of
 signoff-17's routed database in a separate build folder (script
 ``scripts/analysis/eco_antenna_round.tcl``, 3 threads), the same call placed 100 diodes for
-70 nets and the detailed route that followed began its passes without DRT-0352.
+70 nets, and the detailed route that followed ran without DRT-0352 from 1,090 violations
+after its first pass (on wires read back from the file) to none, in about 17 minutes;
+``check_antennas`` then found 3 nets, against 70 before the round.
