@@ -3,9 +3,10 @@
 # Reads 5_2_route.odb (detailed routing and its antenna repair, before fill), times it on
 # extracted parasitics, repairs slew, capacitance and fanout, takes delay buffers out of the
 # clocks of SRAMs whose read paths are short of slack, repairs setup and hold, legalizes only the
-# new and resized cells, gives the changed nets new guides, routes every signal net again from
-# its guides (unless the repair changed no net and no net breaks an antenna rule), repairs
-# antennas, places the fill cells, and writes 5_4_eco.odb, which 'make eco' then makes the routed database 5_route.odb.
+# new and resized cells, gives the changed nets new guides and routes them again while every
+# other net keeps its wires (no route where the repair changed no net and no net breaks an
+# antenna rule), repairs antennas, places the fill cells, and writes 5_4_eco.odb, which
+# 'make eco' then makes the routed database 5_route.odb.
 # Figures go to the log: before, from extracted parasitics with the func constraints; during
 # repair, estimated; after rerouting, extracted, with hold timed as in the shift mode.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -251,9 +252,10 @@ proc eco_upsize_worst_paths {target} {
 # the violations but judges its buffering of a net by its own wire estimate, and the sign-off of
 # run signoff-17 read 15 slew and 3 capacitance misses on 8 nets driven by single-strength
 # gates and flops (up to 3.07 ns against 2.507 ns). Each net whose pin misses a limit, or comes
-# within the repair margin of it, gets a strong buffer right at its driver, which then drives
-# only that buffer's input; the setup repair below sees the buffer's delay.
-proc eco_buffer_weak_drivers {before_cells} {
+# within the repair margin of it, and whose driver has one or two times the drive strength, gets
+# a strong buffer right at its driver, which then drives only that buffer's input; the setup
+# repair below sees the buffer's delay.
+proc eco_buffer_weak_drivers {} {
     set block [ord::get_db_block]
     # the repair margin of the earlier stages, applied to every limit for this search only
     set_max_transition [expr {2.5074 * (100 - $::env(SLEW_MARGIN)) / 100.0}] [current_design]
@@ -293,7 +295,7 @@ proc eco_buffer_weak_drivers {before_cells} {
         error "ECO: the slew and capacitance report could not be read"
     }
     set buffered 0
-    set split 0
+    set strong 0
     foreach name [dict keys $nets] {
         set net [$block findNet $name]
         if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isDoNotTouch]} {
@@ -308,20 +310,13 @@ proc eco_buffer_weak_drivers {before_cells} {
         if {$driver eq "NULL" || ![string match sg13g2_* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        # A net that repair_design has just split drives only its new buffers, and the timer
-        # still gives it the extracted wire of the whole former net: it is left as it is.
-        set loads 0
-        set old_loads 0
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver} {
-                incr loads
-                if {[dict exists $before_cells [[$iterm getInst] getName]]} {
-                    incr old_loads
-                }
-            }
-        }
-        if {$loads > 0 && $old_loads == 0} {
-            incr split
+        # A net that repair_design has just split drives only its new buffers, which it placed
+        # near the loads, and the timer still gives it the extracted wire of the whole former
+        # net; in run signoff-19 such nets left their single-strength drivers on long wires
+        # (_199122_ 2.84 ns). Every flagged net whose driver has one or two times the drive
+        # strength gets the buffer; a stronger driver is left as it is.
+        if {![regexp {_[12]$} [[[$driver getInst] getMaster] getName]]} {
+            incr strong
             continue
         }
         set location [[$driver getInst] getLocation]
@@ -335,13 +330,34 @@ proc eco_buffer_weak_drivers {before_cells} {
             -buffer_name [format "eco_drive_%d" $buffered]
         incr buffered
     }
-    utl::info FLW 968 "ECO: $lines pins, $unresolved not found; [dict size $nets] nets miss a slew or capacitance limit within the margin; $split of them drive only buffers that repair_design added; $buffered get a strong buffer at their driver"
+    utl::info FLW 968 "ECO: $lines pins, $unresolved not found; [dict size $nets] nets miss a slew or capacitance limit within the margin; $strong of them have a driver of four times the drive strength or more; $buffered get a strong buffer at their driver"
 }
 eco_figures "repair_design, estimated"
+
+# repair_design here sees the new nets that it makes without any wire (EST-0027) and gives them
+# single-strength buffers: in run signoff-19 its fanout and wire buffers (sg13g2_buf_1) drove
+# 0.31 to 0.49 pF once routed, with slews up to 3.4 ns, and setup went from +0.153 ns by the
+# stage's estimate to -3.637 ns after the route. Each buffer that it added becomes an
+# sg13g2_buf_8, which drives 0.5 pF well inside the slew limit.
+proc eco_strengthen_new_buffers {before_cells} {
+    set strengthened 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before_cells $name] || ![regexp {^sg13g2_buf_[124]$} $master]} {
+            continue
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */sg13g2_buf_8] 0]
+        incr strengthened
+    }
+    utl::info FLW 973 "ECO: $strengthened buffers added by repair_design made sg13g2_buf_8"
+}
+eco_strengthen_new_buffers $before_cells
+eco_figures "new buffers strengthened, estimated"
 eco_advance_sram_clocks
 eco_trade_sram_input_delay
 eco_figures "SRAM clocks, estimated"
-eco_buffer_weak_drivers $before_cells
+eco_buffer_weak_drivers
 eco_figures "strong drivers, estimated"
 # The setup repair aims 0.15 ns above zero here, where the earlier stages aim 0.05 ns: the routes
 # drawn again after this repair move the worst slack by about a tenth of a nanosecond either way.
@@ -427,28 +443,31 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Every signal net loses its wires and keeps its guides, so that the detailed route below is a
-# first routing of the whole design from the guides, as in the detailed routing stage. On a
-# routed database the detailed router of this OpenROAD runs a whole first pass over the die
-# anyway, and on the wires that it read back it added violations by the hundred thousand
-# (runs eco-1 and eco-2: 796,332 after 80% of the first pass, where the first pass of the
-# detailed routing stage of run signoff-7 ended with 61,929); it also misread some stored pin
-# patches and stopped with DRT-1010 (run eco-1).
-# A repair that changed no net, on routed wires that break no antenna rule, leaves the wires as
-# the detailed router drew them, and the stage then costs no route.
+# Only the nets that the repair changed lose their wires; every other net keeps the wires that
+# the detailed routing stage drew, and the detailed route below is an incremental one. Run
+# signoff-19 routed every signal net again from its guides (as since commit ddcc5af): the route
+# itself ended clean, but it moved long nets and clock leaves, so that weak drivers and new
+# buffers met other loads than the repair had timed (setup -3.637 ns, 24 slew misses) and five
+# clock pins of u_smp_read went over the clock slew limit at typical (170.7 ps against 150).
+# Whole-design reroutes came in after runs eco-1 and eco-2, where the router, reading its
+# routed wires back, went over the whole die and added violations by the hundred thousand and
+# misread stored pin patches (DRT-1010, now handled below). On signoff-17's routed database the
+# router of this OpenROAD reads the wires back cleanly: after an antenna repair on it
+# (scripts/analysis/eco_antenna_round.tcl) its first pass left 1,090 violations and its later
+# passes none.
+# A repair that changed no net, on routed wires that break no antenna rule, costs no route.
 set antennas_routed [check_antennas]
 set reroute [expr {[dict size $touched] > 0 || $antennas_routed > 0}]
 set unrouted 0
-if {$reroute} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unrouted
-        }
+foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
     }
 }
 utl::info FLW 962 "ECO: [dict size $touched] nets changed by the repair get new guides; $antennas_routed nets break an antenna rule on the routed wires; $unrouted signal nets lose their wires and are routed again"
@@ -568,7 +587,10 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction, which drops the router's patch shapes: in run
+# signoff-19, written after it, the sign-off's routing check read 17,807 minimum-area
+# violations on Metal2 to Metal4 where the router had ended with none.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 eco_extract after
 eco_figures "after, shift-mode hold"
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
