@@ -456,9 +456,25 @@ foreach net [[ord::get_db_block] getNets] {
 # (scripts/analysis/eco_antenna_round.tcl) its first pass left 1,090 violations and its later
 # passes none.
 # A repair that changed no net, on routed wires that break no antenna rule, costs no route.
+# The nets on SRAM pins lose their wires as well: the router misreads some of its own stored
+# wires at the SRAMs' pins (DRT-1010, "Unsupported non-orthogonal wire"), and in the first try of
+# run signoff-20 each attempt stopped on about 40 more of them (125 nets, among them
+# u_smp_write's buffer_write_data and the clk_smp leaves of the sample buffers).
 set antennas_routed [check_antennas]
 set reroute [expr {[dict size $touched] > 0 || $antennas_routed > 0}]
 set unrouted 0
+if {$reroute} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND})} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+    }
+}
 foreach name [dict keys $touched] {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
