@@ -464,6 +464,14 @@ set antennas_routed [check_antennas]
 set reroute [expr {[dict size $touched] > 0 || $antennas_routed > 0}]
 set unrouted 0
 if {$reroute} {
+    # and the nets on the block's ports, where the same misreading stopped the second try
+    # (scan_out[1], dec_data[2], one net an attempt)
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND})} {
+            dict set touched [$net getName] 1
+        }
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
             foreach iterm [$inst getITerms] {
