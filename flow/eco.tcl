@@ -3,10 +3,10 @@
 # Reads 5_2_route.odb (detailed routing and its antenna repair, before fill), times it on
 # extracted parasitics, repairs slew, capacitance and fanout, takes delay buffers out of the
 # clocks of SRAMs whose read paths are short of slack, repairs setup and hold, legalizes only the
-# new and resized cells, gives the changed nets new guides and routes them again while every
-# other net keeps its wires (no route where the repair changed no net and no net breaks an
-# antenna rule), repairs antennas, places the fill cells, and writes 5_4_eco.odb, which
-# 'make eco' then makes the routed database 5_route.odb.
+# new and resized cells, gives the changed nets new guides, routes every signal net again from
+# its guides (unless the repair changed no net and no net breaks an antenna rule), repairs
+# antennas, places the fill cells, and writes 5_4_eco.odb, which 'make eco' then makes the
+# routed database 5_route.odb.
 # Figures go to the log: before, from extracted parasitics with the func constraints; during
 # repair, estimated; after rerouting, extracted, with hold timed as in the shift mode.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -443,55 +443,30 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Only the nets that the repair changed lose their wires; every other net keeps the wires that
-# the detailed routing stage drew, and the detailed route below is an incremental one. Run
-# signoff-19 routed every signal net again from its guides (as since commit ddcc5af): the route
-# itself ended clean, but it moved long nets and clock leaves, so that weak drivers and new
-# buffers met other loads than the repair had timed (setup -3.637 ns, 24 slew misses) and five
-# clock pins of u_smp_read went over the clock slew limit at typical (170.7 ps against 150).
-# Whole-design reroutes came in after runs eco-1 and eco-2, where the router, reading its
-# routed wires back, went over the whole die and added violations by the hundred thousand and
-# misread stored pin patches (DRT-1010, now handled below). On signoff-17's routed database the
-# router of this OpenROAD reads the wires back cleanly: after an antenna repair on it
-# (scripts/analysis/eco_antenna_round.tcl) its first pass left 1,090 violations and its later
-# passes none.
-# A repair that changed no net, on routed wires that break no antenna rule, costs no route.
-# The nets on SRAM pins lose their wires as well: the router misreads some of its own stored
-# wires at the SRAMs' pins (DRT-1010, "Unsupported non-orthogonal wire"), and in the first try of
-# run signoff-20 each attempt stopped on about 40 more of them (125 nets, among them
-# u_smp_write's buffer_write_data and the clk_smp leaves of the sample buffers).
+# Every signal net loses its wires and keeps its guides, so that the detailed route below is a
+# first routing of the whole design from the guides, as in the detailed routing stage: 15
+# passes to no violation in 1 h 07 min in runs signoff-18 and signoff-19. On the wires that it
+# reads back, the detailed router of this OpenROAD goes over the whole die and adds violations
+# by the hundred thousand: runs eco-1 and eco-2 (796,332 after 80% of the first pass), and the
+# third try of run signoff-20, which kept the wires of every net that the repair had not
+# changed, 988,679 after the first pass. It also misreads some stored wires at SRAM and port
+# pins (DRT-1010: the first two tries of signoff-20, about 40 SRAM nets an attempt, then one
+# port net an attempt).
+# A repair that changed no net, on routed wires that break no antenna rule, leaves the wires as
+# the detailed router drew them, and the stage then costs no route.
 set antennas_routed [check_antennas]
 set reroute [expr {[dict size $touched] > 0 || $antennas_routed > 0}]
 set unrouted 0
 if {$reroute} {
-    # and the nets on the block's ports, where the same misreading stopped the second try
-    # (scan_out[1], dec_data[2], one net an attempt)
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND})} {
-            dict set touched [$net getName] 1
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
         }
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND})} {
-                    dict set touched [$net getName] 1
-                }
-            }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
         }
-    }
-}
-foreach name [dict keys $touched] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
     }
 }
 utl::info FLW 962 "ECO: [dict size $touched] nets changed by the repair get new guides; $antennas_routed nets break an antenna rule on the routed wires; $unrouted signal nets lose their wires and are routed again"
