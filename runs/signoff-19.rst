@@ -89,11 +89,11 @@ Diagnosis
 - The estimate after the repairs (+0.153 ns) did not foresee any of this: placement
   estimates of every net in a trial (T8) read -0.324 ns with no slew or capacitance miss.
 
-Fixes (commits 3022a85 and 5af39ce), run as signoff-20: the database is written before the
-extraction; only the nets that the repair changed, and the nets on SRAM pins, lose their
-wires (an incremental route); buffers that the ECO's repair_design adds become
-``sg13g2_buf_8``; every flagged net with a 1x or 2x driver gets the strong buffer at its
-driver, split or not.
+Fixes: run signoff-20 tried them (record ``runs/signoff-20.rst``). Commit 24b1cdb keeps
+these: the database is written before the extraction; buffers that the ECO's repair_design
+adds become ``sg13g2_buf_8``; every flagged net with a 1x or 2x driver gets the strong buffer
+at its driver, split or not. Keeping the wires of the unchanged nets, which would have kept
+the clock leaves, did not work there, so the clock slew miss has no fix yet.
 
 The worst paths come from the sign-off's reports of this run; the FLW lines and the counts
 above come from the ECO stage's log and the own checks' logs in the build folder.

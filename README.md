@@ -34,12 +34,15 @@ limits are open, each with its row in `signoff/pending`:
 - clock slew 170.7 ps against 150 ps at typical at five clock pins, from the same
   whole-design reroute; one antenna net.
 
-The fixes are committed (commits 3022a85 and 5af39ce): the ECO stage writes its database
-before extracting it, routes again only the nets that its repair changed and the nets
-on SRAM pins, makes its new buffers `sg13g2_buf_8`, and buffers every flagged net with a
-single- or double-strength driver. They have not yet been through a whole `make signoff`
-to a verdict. The run records are in `runs/` (table `runs/runs.csv`, the history up to
-run `signoff-17` in `runs/history.rst`).
+The fixes for the first two are committed (commit 24b1cdb): the ECO stage writes its
+database before extracting it, makes the buffers that its repair_design adds
+`sg13g2_buf_8`, and puts a strong buffer at every flagged net's single- or double-strength
+driver. They have not been through a whole `make signoff` to a verdict. Run `signoff-20`
+tried to keep the wires of every net that the ECO repair does not change, which would also
+keep the clock leaves as routed; the router could not take the stored wires back (DRT-1010
+at SRAM and port pins, then 988,679 violations after its first pass), so the stage still
+routes every net again and the clock slew miss has no fix yet. The run records are in
+`runs/` (table `runs/runs.csv`, the history up to run `signoff-17` in `runs/history.rst`).
 
 ## Targets and results
 
@@ -100,8 +103,10 @@ Closed:
 
 Open:
 - sign-off (run `signoff-19`, SIGNOFF FAIL): DRC, routing, setup, slew and capacitance,
-  clock slew and one antenna net, with the causes and committed fixes above; the fixes
-  have not been through a whole run to a verdict
+  clock slew and one antenna net, with the causes above; the committed fixes (commit
+  24b1cdb) have not been through a whole run to a verdict, and the clock slew miss has none
+- the ECO stage routes every signal net again (about 1 h 07 min); an incremental route on
+  the stored wires did not work (run `signoff-20`)
 - release 1.0: waits for a SIGNOFF PASS; the hand-off views, `doc/integration.rst` and
   `doc/verification.rst` still give the figures of run `signoff-4a`
 - the ECO stage's estimates do not foresee the routed result (+0.153 ns by its estimate,
