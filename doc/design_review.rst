@@ -82,19 +82,18 @@ commit b5666ab).
      - medium
      - The SRAM clock pins are balanced with the registers, and delay cells are
        budgeted at the macro inputs.
-     - ``scripts/check_clock_tree.py`` on the final database of run signoff-4a
-       (own check ``clock-tree`` of ``make signoff``) counts the SRAM clock pins
-       with the registers: every domain within 0.6 ns at three corners,
-       ``clk_core`` 0.450 ns at slow with its SRAM pins alone 0.253 ns.
-       ``scripts/check_hold_cells.py`` on the same database (``hold-cells``): 355
-       hold buffers, 0.49% of the standard-cell area against 8%. Hold into the SRAM
-       data pins still misses by 0.035 ns at fast (two endpoints into
-       ``u_tap_bank[1]``), a pending row of the sign-off. Neither check has run on
-       a layout of the RTL changed after the freeze, so for it both stay open until
-       the next ``make signoff``. Since commit f1dc7b5 each hold repair first places
-       delay cells right before the SRAM inputs that miss hold
-       (``flow/hold_guard.tcl``); at the end of run signoff-17's global routing stage
-       hold stands at -0.015 ns by the estimate, with no extraction yet.
+     - ``scripts/check_clock_tree.py`` on the final database of run signoff-19 (own
+       check ``clock-tree`` of ``make signoff``, with the ECO round) counts the SRAM
+       clock pins with the registers: every domain within 0.6 ns at three corners,
+       ``clk_core`` 0.578 ns at slow with its SRAM pins alone 0.225 ns, after the ECO
+       stage took the tree's last delay buffer out of three SRAM clocks whose read paths
+       were short of slack (run eco-4; 0.597 ns without the ECO round in run
+       signoff-17). ``scripts/check_hold_cells.py`` on the same database
+       (``hold-cells``): 450 hold buffers and 464 other delay cells, 1.22% of the
+       standard-cell area against 8%. Hold passes at every corner in both modes at that
+       run's sign-off (+0.042 ns); each hold repair first places delay cells right
+       before the SRAM inputs that miss hold (``flow/hold_guard.tcl``). That run is not
+       signed off (SIGNOFF FAIL, record ``runs/signoff-19.rst``).
    * - The die of 1.12 by 2.24 mm was smaller than the core that 52% needs.
      - low
      - The die is sized from the synthesized area at 52% plus a uniform margin, at

@@ -237,9 +237,9 @@ clock arrival at the block's registers, so the chip balances its own registers o
 those interfaces to the insertion delay that the timing views give. Inside the block
 each tree has at most 2.7 ns of insertion delay and 0.6 ns of skew.
 
-The trees as built, on the final database of run signoff-4a (the RTL as frozen, without
-the ECO round) with its extracted parasitics, measured by ``make clock-tree`` with
-nominal delays (ns):
+The trees as built, on the final database of run signoff-19 (``make signoff`` with the ECO
+round at commit 8f2d7c2; SIGNOFF FAIL, so the block is not signed off) with its extracted
+parasitics, measured by ``make clock-tree`` with nominal delays (ns):
 
 .. list-table::
    :header-rows: 1
@@ -252,41 +252,46 @@ nominal delays (ns):
      - insertion, fast
      - skew, fast
    * - ``clk_core``
-     - 2.290
-     - 0.450
-     - 1.539
-     - 0.339
-     - 1.105
-     - 0.279
+     - 2.297
+     - 0.578
+     - 1.592
+     - 0.470
+     - 1.177
+     - 0.403
    * - ``clk_smp``
-     - 1.442
-     - 0.383
-     - 0.966
-     - 0.271
-     - 0.699
-     - 0.211
+     - 1.224
+     - 0.194
+     - 0.828
+     - 0.158
+     - 0.594
+     - 0.128
    * - ``clk_mac``
-     - 0.531
-     - 0.023
-     - 0.359
-     - 0.027
-     - 0.260
-     - 0.031
+     - 0.358
+     - 0.020
+     - 0.236
+     - 0.021
+     - 0.166
+     - 0.022
    * - ``clk_ring``
-     - 0.679
-     - 0.028
-     - 0.452
-     - 0.030
-     - 0.317
+     - 0.625
      - 0.031
+     - 0.406
+     - 0.022
+     - 0.277
+     - 0.017
 
 Insertion is the latest arrival at a register or SRAM clock pin, and skew the spread
-between the earliest and the latest. These figures change with every layout and are
-replaced by those of the release run.
+between the earliest and the latest. The sign-off of the same run read the mean clock
+arrival at the port registers of ``clk_core`` as 1.967, 1.255 and 0.848 ns at slow,
+typical and fast, and found the clock slew over its 150 ps limit at typical at five
+clock pins of ``u_smp_read`` (170.7 ps), an open item. These figures change with every
+layout and are replaced by those of the release run.
 
-Hold buffers and delay cells take 0.49% of the standard-cell area on the same database
-(355 hold buffers, all ``sg13g2_dlygate4sd3_1``, among 73,141 standard cells), against a
-limit of 8%. ``make hold-cells`` measures the share on the final database.
+Hold buffers and delay cells take 1.22% of the standard-cell area on the same database
+(450 hold buffers and 464 other delay cells, 914 cells of ``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` and one ``sg13g2_buf_16``, among 76,437
+standard cells), against a limit of 8%. ``make hold-cells`` measures the share on the final
+database.
 
 In scan shift the tester drives all four clock ports from one 25 MHz source.
 
@@ -322,8 +327,8 @@ Each scan port's budget counts from the mean arrival, at its registers, of the c
 of the flop behind the port, at the 40 ns shift period. Most chains begin and end on
 ``clk_core``, but a chain can begin or end in another domain, and then the tester must
 strobe it against that domain's insertion delay (in the final database of run
-``signoff-4a``, ``scan_in[0]`` enters on ``clk_smp`` and ``scan_out[7]`` leaves from
-``clk_mac``). The eight chains are balanced and stitched by placement, and a chain that
+``signoff-19``, ``scan_in[0]`` enters on ``clk_smp`` and ``scan_out[7]`` leaves from
+``clk_mac``; chains of 963 and 964 flops). The eight chains are balanced and stitched by placement, and a chain that
 crosses domains does so through an ``sg13g2_dllrq_1`` lockup latch. The flow writes the
 chain list (``scan_chains.txt`` among its reports) with the flops of each chain in shift
 order, which the chip's pattern generator needs. The resets must be held inactive
