@@ -977,33 +977,29 @@ specification's Floorplan section.
 Results
 ~~~~~~~
 
-The final database of run signoff-4a (commit 7c9b203, ``make signoff FLOW_ECO=0``,
-no ECO round) was checked by ``make signoff`` with its extracted parasitics
-(``6_final.spef``):
+The final database of run signoff-19 (commit 8f2d7c2, ``make signoff`` with the ECO
+round; its sign-off ended SIGNOFF FAIL, record ``runs/signoff-19.rst``) was checked by
+``make signoff`` with its extracted parasitics (``6_final.spef``):
 
-.. list-table:: Final database of run signoff-4a
+.. list-table:: Final database of run signoff-19
    :header-rows: 1
 
    * - check
      - result
    * - ``check_clock_tree.py``
-     - PASS at every corner; figures below
+     - PASS at every corner (123 s); figures below
    * - ``check_hold_cells.py``
-     - PASS: 355 ``sg13g2_dlygate4sd3_1`` hold buffers, 5,797.0 um2, 0.49% of the
-       standard-cell area
+     - PASS (38 s): 450 hold buffers and 464 other delay cells, 14,785.6 um2, 1.22% of
+       the standard-cell area
    * - ``check_floorplan.py``
-     - PASS: outline as at the floorplan, core 58.40% filled without filler cells,
-       eight chains of 895 and 896 flops
+     - PASS (45 s): outline as at the floorplan, eight chains of 963 and 964 flops, every
+       scan flop in a chain
    * - ``scan_shift.py``
-     - PASS: all eight chains shift their pattern out after 895 or 896 cycles
+     - PASS (176 s): all eight chains shift their pattern out after 963 or 964 cycles
    * - four-state simulation
-     - PASS
+     - PASS (1 s)
 
-The own checks' summary line read OWN CHECKS FAIL in that run, only because
-``signoff/pending`` still listed the clock-tree check, which now passes; its row is
-removed.
-
-.. list-table:: Clock trees of the final database of run signoff-4a, insertion delay and skew in ns
+.. list-table:: Clock trees of the final database of run signoff-19, insertion delay and skew in ns
    :header-rows: 1
 
    * - domain
@@ -1012,25 +1008,29 @@ removed.
      - fast
      - SRAM pins alone, skew at slow
    * - ``clk_core``
-     - 2.290, 0.450
-     - 1.539, 0.339
-     - 1.105, 0.279
-     - 0.253
+     - 2.297, 0.578
+     - 1.592, 0.470
+     - 1.177, 0.403
+     - 0.225
    * - ``clk_smp``
-     - 1.442, 0.383
-     - 0.966, 0.271
-     - 0.699, 0.211
-     - 0.116
+     - 1.224, 0.194
+     - 0.828, 0.158
+     - 0.594, 0.128
+     - 0.047
    * - ``clk_mac``
-     - 0.531, 0.023
-     - 0.359, 0.027
-     - 0.260, 0.031
+     - 0.358, 0.020
+     - 0.236, 0.021
+     - 0.166, 0.022
      -
    * - ``clk_ring``
-     - 0.679, 0.028
-     - 0.452, 0.030
-     - 0.317, 0.031
+     - 0.625, 0.031
+     - 0.406, 0.022
+     - 0.277, 0.017
      -
+
+The final database of run signoff-4a (commit 7c9b203, ``make signoff FLOW_ECO=0``, the RTL
+as frozen) passed the same checks: ``clk_core`` 2.290 and 0.450 ns at slow, 355 hold
+buffers (0.49%), chains of 895 and 896 flops.
 
 In run signoff-2, before the clock gates were cloned by region, ``clk_core`` had
 4.634 ns of insertion and 2.594 ns of skew at slow on its routed database, behind
@@ -1038,8 +1038,8 @@ the clock gate ``u_smp_read.u_word_gate`` whose output wire ran round a macro pa
 
 The sign-off's equivalence check first saw a netlist with cloned clock gates on the
 clock-tree database of run cts-2 (``signoff run --only equiv,structure,crossings``,
-all three passed), and then on the final netlist of run signoff-4a (equiv, rtl and
-gatesim pass).
+all three passed), then on the final netlist of run signoff-4a, and on that of run
+signoff-19 (equiv, rtl and gatesim pass in both).
 
 Each check was also run once on an input that must fail:
 
