@@ -397,7 +397,9 @@ one corner a session. Every LEF pin must match the Liberty in name, direction an
 width, every signal pin must have an arc or a listed reason, and each clock port must
 be a clock pin. It does not compare arc values with the sign-off, the LEF with the
 GDS, or the netlist's ports with the LEF, and it loads neither SPEF nor SDC. The LEF
-carries no antenna data.
+carries no antenna data. Views written from the final database of run signoff-19, which is
+not signed off, passed it at all three corners (132 signal bits with arcs, 4 clocks, 17
+listed exceptions; run handoff-2).
 
 ``make handoff-views`` writes the views from the database that stands without running
 the flow. ``make handoff-views HANDOFF_STAGE=4_cts HANDOFF_GDS= HANDOFF_SPEF=`` gives an

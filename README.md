@@ -97,7 +97,9 @@ Closed:
   pass on the final database of run `signoff-19`; the own checks (four-state, floorplan,
   clock tree, hold cells, scan shift) pass on it
 - hand-off view targets (`make handoff`, `make handoff-check`), seen to fail on faulty
-  views (run `handoff-1`, on an earlier database)
+  views (run `handoff-1`); views of run `signoff-19`'s final database pass
+  `make handoff-check` at all three corners (run `handoff-2`), though that database is
+  not signed off
 - the limitations on the finger count and on latency after a delay fall, stated with
   their reasons (Limitations below)
 
@@ -107,8 +109,9 @@ Open:
   24b1cdb) have not been through a whole run to a verdict, and the clock slew miss has none
 - the ECO stage routes every signal net again (about 1 h 07 min); an incremental route on
   the stored wires did not work (run `signoff-20`)
-- release 1.0: waits for a SIGNOFF PASS; the hand-off views, `doc/integration.rst` and
-  `doc/verification.rst` still give the figures of run `signoff-4a`
+- release 1.0: waits for a SIGNOFF PASS; the hand-off views (run `handoff-2`),
+  `doc/integration.rst` and `doc/verification.rst` give the figures of run `signoff-19`,
+  which is not signed off
 - the ECO stage's estimates do not foresee the routed result (+0.153 ns by its estimate,
   -3.637 ns after the route in `signoff-19`); a run with the ECO round is judged only
   after its route
