@@ -78,3 +78,4 @@ signoff-18,"d168623 (12 threads; stages up to detailed routing from signoff-17)"
 signoff-19,"8f2d7c2 (12 threads; stages up to detailed routing from signoff-17)",ECO round; fill and GDS; own checks; full sign-off,4,60506,-3.637,-53.65,0.153,0.042,,"0 at the router after every route; sign-off: 19 Metal2 spacing and 17,807 minimum-area (patches dropped by the extraction before the write)",,53.37,"SIGNOFF FAIL: drc (68,861, minimum area, and 8 M2.b), clocks (clock slew 170.7 ps at typical); open: routing, antenna (1 net), slack (-3.637 ns, 40 endpoints; ECO buf_1 fanout and wire buffers on 0.3 to 0.5 pF), electrical (24 slew, 11 capacitance); LVS, IR, equiv, gatesim, mutants and the rest pass; own checks pass (clk_core skew 0.578 ns at slow, hold cells 1.22%)"
 signoff-20,"3022a85, 5af39ce, d966bee in a clone (12 threads; stages up to detailed routing from signoff-17)",ECO stage with an incremental route (three tries; stopped),4,60506,,,0.153,0.082,,"a: DRT-1010 at SRAM pins, 125 nets in three attempts; b: DRT-1010 at port nets; c: 988,679 after the first pass",,53.37,"ECO kept the wires of unchanged nets; the router could not take them back; whole-design route restored in 24b1cdb with the database written before the extraction and strong ECO buffers"
 handoff-2,"53f9169 on signoff-19's final database (2 threads)",make handoff-views and make handoff-check,4,,,,,,,,,,"GDS, LEF, netlist, SPEF slow and fast, SDC func and shift (standalone), Liberty at three corners (fast an estimate); handoff-check PASS at slow, typical and fast (132 signal bits with arcs, 4 clocks, 17 listed exceptions); the database is not signed off"
+eco-5,"a4e1eac with the clock nets' wires kept (uncommitted; 8 threads)",ECO stage to its detailed route (stopped),4,60506,,,0.153,0.082,,"DRT-1010 on stored clock wires at SRAM clock pins, one to three nets an attempt (5 nets in four attempts); no pass ended",,,"trial for signoff-19's clock slew miss; not committed"
