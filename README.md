@@ -41,7 +41,8 @@ driver. They have not been through a whole `make signoff` to a verdict. Run `sig
 tried to keep the wires of every net that the ECO repair does not change, which would also
 keep the clock leaves as routed; the router could not take the stored wires back (DRT-1010
 at SRAM and port pins, then 988,679 violations after its first pass), so the stage still
-routes every net again and the clock slew miss has no fix yet. The run records are in
+routes every net again and the clock slew miss has no fix yet (keeping only the clock
+nets' wires stopped the router on stored clock wires at SRAM clock pins, run `eco-5`). The run records are in
 `runs/` (table `runs/runs.csv`, the history up to run `signoff-17` in `runs/history.rst`).
 
 ## Targets and results
