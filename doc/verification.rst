@@ -943,9 +943,12 @@ Each corner is timed in its own OpenROAD session with these Liberty files:
 
 The PDK characterizes the SRAMs for the fast corner at -55 C only, so that file
 stands in for -40 C. The macros are found in the database by master name. With
-``--spef`` the parasitics come from that file, and the one extraction serves all
-three corners. Without it they are estimated from placement with the platform's
-layer resistance and capacitance.
+``--spef`` the parasitics come from that nominal extraction, read at each corner as
+the sign-off reads its own: slow with maximum RC (every capacitance times 1.12),
+fast with minimum RC (times 0.88) and typical as extracted. The script writes each
+corner's copy with its ``*C_UNIT`` line changed, and fails when the file has no
+``*C_UNIT 1 PF`` line to change. Without ``--spef`` the parasitics are estimated
+from placement with the platform's layer resistance and capacitance.
 
 A domain fails when it has no sinks, when any of its sinks is reached with no
 buffer between the clock port and the pin (no tree has been built there), or when
@@ -958,8 +961,11 @@ corners.
 Hold cells
 ~~~~~~~~~~
 
-The hold cells are the buffers that the flow's hold repair inserts, which it names
-``hold`` followed by a number, and every ``sg13g2_dlygate*`` cell under any name.
+The hold cells are every cell that a hold repair inserted, whatever its final
+master, and every ``sg13g2_dlygate*`` cell under any name. OpenROAD's hold repair
+names its cells ``hold`` followed by a number, and the delay cells before the SRAM
+inputs (``flow/hold_guard.tcl``) are named ``sram_hold_`` followed by a number. The
+setup repairs may size one of the latter down to a plain buffer, and it still counts.
 The standard-cell area counts every instance except the macros and the cells of
 LEF class CORE SPACER, CORE WELLTAP and ENDCAP, which are the filler and decap
 cells (the kit has no tap cells). Antenna diodes are counted. ``--limit`` sets

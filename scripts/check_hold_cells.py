@@ -9,7 +9,10 @@ import odb
 # filler, decap, tap and end cells carry no logic, so they are left out of the standard-cell area
 PHYSICAL = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
             "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
-HOLD_NAME = re.compile(r"(.*/)?hold\d+")
+# Every cell that a hold repair inserted counts, whatever its final master: repair_timing -hold
+# names its cells holdN, and flow/hold_guard.tcl names the delay cells before SRAM inputs
+# sram_hold_N, which the setup repairs may size down to plain buffers.
+HOLD_NAME = re.compile(r"(.*/)?(hold\d+|sram_hold_\d+)")
 DELAY_MASTER = "sg13g2_dlygate"
 
 
@@ -67,7 +70,7 @@ def main():
     print(f"database {arguments.odb}")
     print(f"standard cells          {cells['count']:7d}  {cells['area'] / square:12.1f} um2")
     print(f"filler, decap and tap   {physical['count']:7d}  {physical['area'] / square:12.1f} um2 (not counted)")
-    print(f"hold buffers (hold*)    {named['count']:7d}  {named['area'] / square:12.1f} um2")
+    print(f"hold repair cells       {named['count']:7d}  {named['area'] / square:12.1f} um2")
     print(f"other delay cells       {delay['count']:7d}  {delay['area'] / square:12.1f} um2")
     print("hold and delay cells by master: "
           + (", ".join(f"{name} {count}" for name, count in sorted(masters.items())) or "none"))
