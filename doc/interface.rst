@@ -188,9 +188,9 @@ Decision port
 -------------
 
 Each codeword is presented for exactly one ``clk_mac`` cycle with ``dec_valid`` high.
-Outside those cycles ``dec_data`` and ``dec_quality`` hold their last value. Codewords
-come in symbol order, at most one per 97 ``clk_core`` cycles on average and one per
-104 in the steady state.
+Outside those cycles ``dec_data`` and ``dec_quality`` hold their last value, which a
+MAC or core reset clears to 0. Codewords come in symbol order, at least 57 ``clk_core``
+cycles apart, one per 97 cycles while symbols wait and one per 104 in the steady state.
 
 .. list-table:: Decision fields
    :header-rows: 1
@@ -273,6 +273,8 @@ Conflicts and their outcome
      - ignored
    * - ``ring_shift`` and ``ring_update`` high together
      - the ring shifts and the update is ignored
+   * - ``ring_update`` while ``rst_core_n`` is low
+     - kept, and sent with the transfer at the reset's end
    * - finger-delay change that lowers the largest delay from ``D_old`` to ``D_new``
      - up to ``ceil((13 D - 16) / 6) + 1`` symbols exceed the latency bound while the
        backlog drains, for a fall of ``D`` chips, and no codeword is lost or repeated

@@ -576,7 +576,8 @@ applies a received configuration at the next symbol start.
 
 The ring sends one transfer when its own reset ends and one when it sees a core
 reset end, so the core always holds the ring's configuration before its first
-symbol. The core starts no symbol after its reset until that transfer has arrived.
+symbol. The core starts no symbol after its reset until that transfer has arrived,
+so ``clk_ring`` must run whenever a core reset can end.
 
 Resets
 ------
@@ -663,7 +664,8 @@ Resets together
 
 All four resets together, each at least its own minimum length, return the block to
 its power-on state. After the last one ends the core waits for the ring's transfer
-and a seed commit, and the first symbol is chip 0 of the new packet.
+and a seed commit, then starts at ``k = ceil(w / 8)`` as after a core reset, which is
+symbol 0 when the samples start after the commit.
 
 Special cases
 -------------
