@@ -176,6 +176,7 @@ class TapUpdate:
     delays: tuple
     delta_i: np.ndarray
     delta_q: np.ndarray
+    commits: int
 
 
 @dataclass
@@ -211,6 +212,7 @@ class Receiver:
         self.samples = samples
         self.banks = np.zeros((2, ANTENNAS, TAPS, 2), dtype=np.int64)
         self.active = 0
+        self.commits = 0
         self.history = {}
         self.pending = {}
         self.previous_q = 0
@@ -231,6 +233,7 @@ class Receiver:
         idle = 1 - self.active
         self.banks[idle] = taps
         self.active = idle
+        self.commits += 1
 
     def restart(self, symbol):
         self.history.clear()
@@ -260,7 +263,7 @@ class Receiver:
                 np.where(valid[None], imag, 0).sum(axis=3))
 
     def apply_update(self, update):
-        if update.half != self.active:
+        if update.commits != self.commits:
             return (update.symbol, update.half, False)
         for finger, delay in enumerate(update.delays):
             taps = self.banks[update.half, :, delay]
@@ -329,7 +332,7 @@ class Receiver:
         if first.candidate == second.candidate and second.quality > config.threshold:
             update = TapUpdate(k, half, config.delays,
                                (2 * e_i - taps_i) >> config.step,
-                               (2 * e_q - taps_q) >> config.step)
+                               (2 * e_q - taps_q) >> config.step, self.commits)
             self.pending[k] = update
 
         return SymbolResult(k, config, half, taps_i, taps_q, x_i, x_q, interference, cleaned,
@@ -435,7 +438,7 @@ def format_trace(result):
     if result.applied is not None:
         symbol, half, made = result.applied
         lines.append(f"  update of symbol {symbol} to half {half} "
-                     f"{'made' if made else 'dropped, half not active'}")
+                     f"{'made' if made else 'dropped, commit after its snapshot'}")
     for antenna in range(ANTENNAS):
         lines.append(f"  tap a{antenna} {pairs(result.taps_i[antenna], result.taps_q[antenna])}")
     for number in range(2):

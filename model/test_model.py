@@ -312,6 +312,22 @@ def test_commit_drops_updates_of_the_old_half():
     assert results[6].applied == (3, results[3].half, False)
 
 
+def test_commit_away_and_back_drops_updates():
+    packet, seed = single_path_packet(3.0)
+    seed_b = seed // 2
+    config = Config((0, 1, 2, 3), 0, 1, 0)
+    receiver = Receiver(packet.samples, seed)
+    results = receiver.run(config, 5)
+    receiver.commit_seed(seed // 3)
+    receiver.commit_seed(seed_b)
+    results += receiver.run(config, 3)
+    assert results[5].half == results[4].half
+    assert results[5].applied == (2, results[2].half, False)
+    for result in results[5:8]:
+        assert np.array_equal(result.taps_i, seed_b[:, :4, 0])
+        assert np.array_equal(result.taps_q, seed_b[:, :4, 1])
+
+
 def test_ring_word_and_bus_layout():
     config = Config((1, 2, 62, 63), 1, 9, 200)
     word = config.ring_word()

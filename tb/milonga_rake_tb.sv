@@ -159,6 +159,7 @@ module milonga_rake_tb;
   int delay_b;
   bit switch_family;
   bit restart_family;
+  bit second_seed;
 
   // expected streams and the candidates still alive
 
@@ -328,14 +329,14 @@ module milonga_rake_tb;
       if (candidates == candidates_a)
         fail("expected_b.hex holds no candidate");
     end
-    if (test_name == "seed_commit")
+    if (second_seed)
       $readmemh({case_dir, "/seed_b.hex"}, seed_b);
 
     // seed files write every tap once and commit on the last write
     for (int i = 0; i < 256; i++) begin
       if (seed_a[i][31] != (i == 255))
         fail($sformatf("seed.hex write %0d has a wrong commit bit", i));
-      if (test_name == "seed_commit" && seed_b[i][31] != (i == 255))
+      if (second_seed && seed_b[i][31] != (i == 255))
         fail($sformatf("seed_b.hex write %0d has a wrong commit bit", i));
     end
 
@@ -641,6 +642,39 @@ module milonga_rake_tb;
     seed_valid = 1'b0;
   endtask
 
+  // one seed write, left on the port for the caller to continue or end
+  task automatic seed_write(input logic [7:0] address, input logic [31:0] data);
+    seed_valid = 1'b1;
+    seed_addr = address;
+    seed_data = data;
+    @(posedge clk_core);
+    if (data[31] && rst_core_n) begin
+      seed_committed = 1'b1;
+      commit_delivered = delivered;
+      commit_chips = chips_sent;
+    end
+    #1;
+  endtask
+
+  // the 16 finger taps of seed_b antenna by antenna, so bank 0 is written before bank 1,
+  // inverted if asked, with the commit on the last
+  task automatic seed_fingers(input bit invert);
+    logic [39:0] word;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      for (int finger = 0; finger < FINGERS; finger++) begin
+        word = seed_b[64 * antenna + int'(config_words[0][6 * finger +: 6])];
+        seed_write(word[39:32], {antenna == 3 && finger == FINGERS - 1, 7'd0, invert ? ~word[23:0] : word[23:0]});
+      end
+    end
+  endtask
+
+  // a seed write in every cycle, bank 0 and bank 1 in turn, without commit
+  task automatic alternate_seed(input int cycles);
+    for (int i = 0; i < cycles; i++)
+      seed_write({1'(i), 7'($urandom)}, {1'b0, 31'($urandom)});
+    seed_valid = 1'b0;
+  endtask
+
   // the old contents leave on ring_out as the new word goes in, bit 0 first
   task automatic ring_load(input logic [RING_BITS-1:0] word, input logic [RING_BITS-1:0] old_word);
     for (int i = 0; i < RING_BITS; i++) begin
@@ -823,6 +857,77 @@ module milonga_rake_tb;
         write_seed(1'b1, 1, 255);
         $display("seed_b committed with %0d codewords out and %0d chips sent", commit_delivered, commit_chips);
         narrow(commit_delivered, first_unready(commit_chips, delay_a));
+      end
+    join
+  endtask
+
+  // the core idles after symbol 20 with the updates of symbols 19 and 20 waiting, while a
+  // commit to the other half and one back make the half of their snapshots active again
+  task automatic run_seed_return();
+    int gap;
+    gap = 0;
+    void'($value$plusargs("gap=%d", gap));
+    setup();
+    send_samples(1'b0, 2 * (8 * 21 + delay_a), 1'b0);
+    wait (delivered >= 21);
+    wait_edges(CORE, 400);
+    #1;
+    if (delivered != 21)
+      fail($sformatf("%0d codewords out while samples for 21 symbols were sent", delivered));
+    seed_write({2'd0, 6'd5}, {8'd0, seed_b[5][23:0]});
+    seed_write({2'd2, 6'd6}, {8'h80, seed_b[134][23:0]});
+    seed_valid = 1'b0;
+    if (gap > 0)
+      wait_edges(CORE, gap);
+    #1;
+    seed_fingers(1'b0);
+    seed_valid = 1'b0;
+    $display("two commits with %0d idle cycles between them, %0d codewords out", gap, delivered);
+    narrow(21, 21);
+    send_samples(1'b0, 2 * chips_a - next_word, 1'b0);
+  endtask
+
+  // two finger seedings back to back, the first (seed_b inverted) while a snapshot load has
+  // read its first fingers, so that the load must restart at each commit and use seed_b only
+  task automatic run_seed_twice();
+    int offset;
+    int caught;
+    offset = 1;
+    void'($value$plusargs("offset=%d", offset));
+    setup();
+    fork
+      send_samples(1'b0, 2 * chips_a, 1'b0);
+      begin
+        wait (delivered >= 20);
+        do begin
+          @(posedge clk_core);
+          #1;
+        end while (!dut.load_request);
+        caught = delivered;
+        wait_edges(CORE, offset);
+        #1;
+        seed_fingers(1'b1);
+        seed_fingers(1'b0);
+        seed_valid = 1'b0;
+        $display("seedings %0d cycles into a snapshot load, %0d codewords out", offset, caught);
+        narrow(caught, first_unready(commit_chips, delay_a));
+      end
+    join
+  endtask
+
+  task automatic run_seed_alternate();
+    int cycles;
+    setup();
+    fork
+      send_samples(1'b0, 2 * chips_a, 1'b0);
+      begin
+        wait (delivered >= 10);
+        wait_edges(CORE, 1);
+        #1;
+        cycles = $urandom_range(2500, 3500);
+        alternate_seed(cycles);
+        $display("%0d seed writes to the two banks in turn, %0d chips sent, %0d codewords out", cycles, chips_sent,
+                 delivered);
       end
     join
   endtask
@@ -1275,10 +1380,12 @@ module milonga_rake_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
-    switch_family = test_name == "seed_commit" || test_name == "ring_update" || test_name == "reset_ring";
+    second_seed = test_name == "seed_commit" || test_name == "seed_return" || test_name == "seed_twice";
+    switch_family = second_seed || test_name == "ring_update" || test_name == "reset_ring";
     restart_family = test_name == "reset_core" || test_name == "overrun";
     if (!(switch_family || restart_family || test_name == "workload" || test_name == "fingers" || test_name == "gaps"
-          || test_name == "reset_smp" || test_name == "reset_mac" || test_name == "reset_all"))
+          || test_name == "reset_smp" || test_name == "reset_mac" || test_name == "reset_all"
+          || test_name == "seed_alternate"))
       fail($sformatf("no run named '%s', give +test=<case>", test_name));
     else
       load_case();
@@ -1306,6 +1413,9 @@ module milonga_rake_tb;
         "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
         "reset_ring": run_reset_ring();
         "reset_all": run_reset_all();
+        "seed_return": run_seed_return();
+        "seed_twice": run_seed_twice();
+        "seed_alternate": run_seed_alternate();
         default: run_overrun();
       endcase
       finish_run();
