@@ -379,6 +379,7 @@ module milonga_rake #(
     .snapshot_done   (snapshot_done),
     .snapshot_half   (snapshot_half),
     .update_request  (update_request),
+    .update_slot     (release_slot),
     .update_half     (update_half),
     .update_delays   (update_delays),
     .delta_i         (delta_i),

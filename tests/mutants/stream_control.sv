@@ -229,6 +229,7 @@ module stream_control #(
     .snapshot_done   (snapshot_done),
     .snapshot_half   (snapshot_half),
     .update_request  (update_request),
+    .update_slot     (release_slot),
     .update_half     (update_half),
     .update_delays   (update_delays),
     .delta_i         (delta_i),
