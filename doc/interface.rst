@@ -256,7 +256,9 @@ Conflicts and their outcome
    * - case
      - outcome
    * - seed write and snapshot load or tracker access on one tap bank in one cycle
-     - the seed write is made, the other access waits for the next free cycle
+     - the seed write is made, the other access waits for the next free cycle of
+       that bank, and an access to the other bank goes ahead unless the write
+       commits
    * - seed write in every cycle
      - snapshot loads of the written bank wait, so symbols wait and may be skipped at
        an overrun, and no codeword is corrupted

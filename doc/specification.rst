@@ -406,8 +406,9 @@ finger tap of every antenna:
 for I and Q separately, where ``h_a[d_f]`` is the symbol's snapshot, ``mu`` its step
 size and ``h_bank`` the value in the bank when the update is made. The update is a
 read-modify-write of the word in the half that the symbol's snapshot came from,
-made in finger order, so two fingers at one delay both count. It is dropped if that
-half is no longer active.
+made in finger order, so two fingers at one delay both count. It is dropped if a
+seed commit came after the symbol's snapshot, even when a later commit has made
+that half active again.
 
 Updates are ordered against snapshots so that the result depends only on symbol
 numbers. Symbol ``k``'s update is made after symbol ``k+2``'s snapshot is loaded and
@@ -425,8 +426,12 @@ into the idle half. A write with the commit bit set makes the idle half active
 once its tap is written, so the write after it goes into the other half.
 
 Seed writes win the tap bank port. A snapshot load or a tracker access that meets a
-seed write on the same bank waits for a free cycle. The core starts no symbol after
-a core reset until the first commit has made a seeded half active.
+seed write on the same bank waits for a free cycle of that bank, while the other
+bank's access goes ahead. Each bank makes the load's read, or the tracker's read and
+write, of a finger in its own free cycles, and the next finger waits for both banks.
+A commit write holds the accesses of
+both banks for its cycle. The core starts no symbol after a core reset until the
+first commit has made a seeded half active.
 
 Frame and slot pattern
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -701,9 +706,11 @@ Seed traffic
 
 A seed write in every cycle to one bank stops that bank's snapshot loads and tracker
 accesses for as long as it lasts, so symbols wait and the latency bound does not
-apply. A commit in the middle of a snapshot load restarts the load from the new
-active half. Symbols whose snapshot was complete before the commit keep the old half,
-and their tracker updates are dropped when they come.
+apply. Writes that alternate between the banks leave each bank free every other
+cycle, so symbols wait only a few cycles. Every commit in the middle of a snapshot
+load restarts the load at finger 0 from the new active half, also when two commits
+follow each other without a free cycle. Symbols whose snapshot was complete before
+the commit keep the old half, and their tracker updates are dropped when they come.
 
 Limitations
 -----------

@@ -235,6 +235,26 @@ Runs
      - prefix, then one restart stream within its bounds
      - Gaps and overrun
      -
+   * - ``seed_return``, ``seed_return,gap=3``
+     - tracker on with threshold 0, samples stopped after symbol 20, then two tap
+       writes to the idle half with a commit, 0 or 3 free cycles, and the 16 finger
+       taps of ``seed_b.hex`` to the half made idle, with a commit
+     - codewords, switch at symbol 21
+     - Tap tracking, Seed traffic
+     -
+   * - ``seed_twice,offset=1`` to ``offset=3``
+     - tracker off, 1 to 3 cycles after a snapshot load starts, the 16 finger taps of
+       ``seed_b.hex`` inverted and at once the 16 of ``seed_b.hex``, each seeding
+       antenna by antenna with a commit on its last write
+     - codewords, switch symbol within its bounds
+     - Seed traffic
+     -
+   * - ``seed_alternate``
+     - tracker off, 91 symbols at the full sample rate with 2500 to 3500 seed
+       writes in every cycle to bank 0 and bank 1 in turn, without commit
+     - every codeword of the one stream
+     - Seeding, Seed traffic
+     -
 
 The overrun run holds bank 0 long enough for the core to fall more than 160 chips
 behind, about 185 chips, but short of the 225 chips after which the samples of the
@@ -242,9 +262,16 @@ symbol waiting for its snapshot would be overwritten.
 
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which
-must then wait without changing any codeword. The free cycle before the commit lets
-the snapshot load that the writes hold back read its first finger, so the commit
-always meets a load in progress, which must restart from the new half.
+must then wait without changing any codeword.
+
+In ``seed_return`` the updates of symbols 19 and 20 wait for the snapshots of
+symbols 21 and 22 while the two commits make the half of their snapshots active
+again, and both must be dropped. In ``seed_twice`` the snapshot load has read its
+first fingers when the first seeding starts. Each bank goes on reading while the
+other is written, and the load restarts at each commit, so the symbol uses the taps
+of ``seed_b.hex``. At offset 3 the load completes in the free
+cycles of the first seeding and the symbol keeps the old taps, as the model's
+candidates allow.
 
 The stall run is the one run that leaves the clock and ``test_mode`` settings of
 `Testbench`_. Its samples stop between blocks, so the chip count stands still
@@ -695,7 +722,7 @@ Coverage
 --------
 
 The sign-off's coverage check builds the bench with line and branch coverage and
-makes all twelve runs of ``design.json``. Their union is judged against 90% of the
+makes every run of ``design.json``. Their union is judged against 90% of the
 lines and 90% of the branches of the RTL, with each module counted once. The check
 is run as ``signoff run signoff/milonga_rake.toml --only coverage``, and its list of
 what was missed is ``coverage/uncovered.txt`` in the report folder.
@@ -721,9 +748,9 @@ write (``rake_tap_ctrl``). Before, no run made them, and copies of the RTL in wh
 either access goes ahead of the seed write passed every run. Both copies now fail
 ``seed_commit`` at codeword 27. The earlier runs reached the restart of a snapshot
 load at a commit only through where the commit happened to fall, and a copy of the
-RTL without the restart passed every run. The present ``seed_commit`` makes the
-restart with each of 12 random seeds tried (``+verilator+seed``) and fails that copy
-at codeword 46.
+RTL without the restart passed every run. Since loads read each bank in its own
+free cycles, the load that ``seed_commit`` holds back completes before its commit,
+and the restart is made by ``seed_twice`` at offsets 1 and 2, at both commits.
 
 There are no exclusions, because every branch that no run reaches can be reached.
 At commit 7c02e04 the one branch missed was the limit of ``dec_quality`` at 255

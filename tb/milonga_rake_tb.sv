@@ -848,9 +848,7 @@ module milonga_rake_tb;
         scatter_seed(SCATTER_CYCLES);
         hammer_seed(400, 1'b0);
 
-        // one free cycle before the commit lets the snapshot load held by these writes
-        // read one finger, so the commit meets a load in progress, which must restart
-        // from the new half
+        // one free cycle before the commit, which seed_twice leaves out
         write_seed(1'b1, 255);
         wait_edges(CORE, 1);
         #1;
