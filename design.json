@@ -33,13 +33,7 @@
       "+test=reset_mac +stall",
       "+test=reset_ring",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=overrun",
-      "+test=seed_return",
-      "+test=seed_return +gap=3",
-      "+test=seed_twice +offset=1",
-      "+test=seed_twice +offset=2",
-      "+test=seed_twice +offset=3",
-      "+test=seed_alternate"
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

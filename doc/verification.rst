@@ -170,8 +170,9 @@ Runs
    * - ``seed_commit``
      - during traffic with the tracker on, 2000 ``clk_core`` cycles with a seed write
        to a random tap in about one cycle of four, then 400 cycles with one in every
-       cycle, all without commit, then ``seed_b.hex`` with one free cycle before its
-       last write, which commits
+       cycle to bank 0, all without commit, then 196 free cycles and two seedings with
+       no free cycle between them, each of the 16 finger taps antenna by antenna with
+       a commit on its last write: those of ``seed_b.hex`` inverted, then as they are
      - codewords, switch symbol within its bounds
      - Seeding, Tap tracking, Seed traffic
      - tracker write over a new seed, commit rule
@@ -230,30 +231,11 @@ Runs
      - Resets together
      - resets of each domain
    * - ``overrun``
-     - seed writes to bank 0 in every cycle for 2200 ``clk_core`` cycles during
-       traffic, tracker off
+     - during traffic with the tracker off, 2500 to 3500 ``clk_core`` cycles with a
+       seed write in every cycle to bank 0 and bank 1 in turn, which must skip no
+       symbol, then seed writes to bank 0 in every cycle for 2200 cycles
      - prefix, then one restart stream within its bounds
      - Gaps and overrun
-     -
-   * - ``seed_return``, ``seed_return,gap=3``
-     - tracker on with threshold 0, samples stopped after symbol 20, then two tap
-       writes to the idle half with a commit, 0 or 3 free cycles, and the 16 finger
-       taps of ``seed_b.hex`` to the half made idle, with a commit
-     - codewords, switch at symbol 21
-     - Tap tracking, Seed traffic
-     -
-   * - ``seed_twice,offset=1`` to ``offset=3``
-     - tracker off, 1 to 3 cycles after a snapshot load starts, the 16 finger taps of
-       ``seed_b.hex`` inverted and at once the 16 of ``seed_b.hex``, each seeding
-       antenna by antenna with a commit on its last write
-     - codewords, switch symbol within its bounds
-     - Seed traffic
-     -
-   * - ``seed_alternate``
-     - tracker off, 91 symbols at the full sample rate with 2500 to 3500 seed
-       writes in every cycle to bank 0 and bank 1 in turn, without commit
-     - every codeword of the one stream
-     - Seeding, Seed traffic
      -
 
 The overrun run holds bank 0 long enough for the core to fall more than 160 chips
@@ -262,16 +244,15 @@ symbol waiting for its snapshot would be overwritten.
 
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which
-must then wait without changing any codeword.
-
-In ``seed_return`` the updates of symbols 19 and 20 wait for the snapshots of
-symbols 21 and 22 while the two commits make the half of their snapshots active
-again, and both must be dropped. In ``seed_twice`` the snapshot load has read its
-first fingers when the first seeding starts. Each bank goes on reading while the
-other is written, and the load restarts at each commit, so the symbol uses the taps
-of ``seed_b.hex``. At offset 3 the load completes in the free
-cycles of the first seeding and the symbol keeps the old taps, as the model's
-candidates allow.
+must then wait without changing any codeword. The tracker update that the bank 0
+writes hold back, and the symbol start after it, run in the 196 free cycles, so the
+snapshot load of that symbol has read its first finger when the seedings begin.
+The first commit makes the other half active and the second makes the old one
+active again. The load must restart at both, and the updates of the two symbols
+before it, whose snapshots came before the commits, must be dropped. The number of
+free cycles is set for the clock phases of this run. With 197 the load has read two
+fingers. With 198 it has read three and completes in the free bank cycles of the
+first seeding, so that symbol keeps the old taps, which the candidates allow.
 
 The stall run is the one run that leaves the clock and ``test_mode`` settings of
 `Testbench`_. Its samples stop between blocks, so the chip count stands still
@@ -748,9 +729,8 @@ write (``rake_tap_ctrl``). Before, no run made them, and copies of the RTL in wh
 either access goes ahead of the seed write passed every run. Both copies now fail
 ``seed_commit`` at codeword 27. The earlier runs reached the restart of a snapshot
 load at a commit only through where the commit happened to fall, and a copy of the
-RTL without the restart passed every run. Since loads read each bank in its own
-free cycles, the load that ``seed_commit`` holds back completes before its commit,
-and the restart is made by ``seed_twice`` at offsets 1 and 2, at both commits.
+RTL without the restart passed every run. The present ``seed_commit`` meets a load
+in progress at both commits of its two seedings.
 
 There are no exclusions, because every branch that no run reaches can be reached.
 At commit 7c02e04 the one branch missed was the limit of ``dec_quality`` at 255

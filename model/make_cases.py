@@ -309,33 +309,6 @@ def case_overrun(rng):
     return Case("overrun", packet, seed, [config], restart_family(packet, seed, config, False))
 
 
-def case_seed_return(rng):
-    config = Config((0, 4, 11, 23), 0, 2, 0)
-    channel, packet = standard_packet(rng, 60, config)
-    seed = make_seed(rng, channel, config.phase, 2)
-
-    # the finger taps of the half made active again, 20% weaker than the first seeding
-    seed_b = make_seed(rng, channel, config.phase, 3, 0.8)
-    streams = switch_family(packet, seed, config, lambda receiver: receiver.commit_seed(seed_b))
-    return Case("seed_return", packet, seed, [config], streams, seed_b=seed_b)
-
-
-def case_seed_twice(rng):
-    config = Config((0, 4, 11, 23), 0, 4, 255)
-    channel, packet = standard_packet(rng, 60, config)
-    seed = make_seed(rng, channel, config.phase, 2)
-    seed_b = make_seed(rng, channel, config.phase, 3, 0.8)
-    streams = switch_family(packet, seed, config, lambda receiver: receiver.commit_seed(seed_b))
-    return Case("seed_twice", packet, seed, [config], streams, seed_b=seed_b)
-
-
-def case_seed_alternate(rng):
-    config = Config((0, 4, 11, 23), 0, 4, 255)
-    channel, packet = standard_packet(rng, 91, config)
-    seed = make_seed(rng, channel, config.phase, 2)
-    return Case("seed_alternate", packet, seed, [config], single(packet, seed, config))
-
-
 CASES = {
     "workload": (case_workload, 11),
     "fingers": (case_fingers, 16),
@@ -348,9 +321,6 @@ CASES = {
     "reset_ring": (case_reset_ring, 19),
     "reset_all": (case_reset_all, 22),
     "overrun": (case_overrun, 21),
-    "seed_return": (case_seed_return, 23),
-    "seed_twice": (case_seed_twice, 24),
-    "seed_alternate": (case_seed_alternate, 25),
 }
 
 

@@ -29,6 +29,7 @@ module milonga_rake_tb;
   localparam int STEADY_FROM = 8;
   localparam int OVERRUN_CYCLES = 2200;
   localparam int SCATTER_CYCLES = 2000;
+  localparam int SEED_GAP = 196;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -159,7 +160,6 @@ module milonga_rake_tb;
   int delay_b;
   bit switch_family;
   bit restart_family;
-  bit second_seed;
 
   // expected streams and the candidates still alive
 
@@ -329,14 +329,14 @@ module milonga_rake_tb;
       if (candidates == candidates_a)
         fail("expected_b.hex holds no candidate");
     end
-    if (second_seed)
+    if (test_name == "seed_commit")
       $readmemh({case_dir, "/seed_b.hex"}, seed_b);
 
     // seed files write every tap once and commit on the last write
     for (int i = 0; i < 256; i++) begin
       if (seed_a[i][31] != (i == 255))
         fail($sformatf("seed.hex write %0d has a wrong commit bit", i));
-      if (second_seed && seed_b[i][31] != (i == 255))
+      if (test_name == "seed_commit" && seed_b[i][31] != (i == 255))
         fail($sformatf("seed_b.hex write %0d has a wrong commit bit", i));
     end
 
@@ -835,6 +835,9 @@ module milonga_rake_tb;
   endtask
 
   task automatic run_seed_commit();
+    int gap;
+    gap = SEED_GAP;
+    void'($value$plusargs("gap=%d", gap));
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
@@ -848,84 +851,20 @@ module milonga_rake_tb;
         scatter_seed(SCATTER_CYCLES);
         hammer_seed(400, 1'b0);
 
-        // one free cycle before the commit, which seed_twice leaves out
-        write_seed(1'b1, 255);
-        wait_edges(CORE, 1);
-        #1;
-        write_seed(1'b1, 1, 255);
-        $display("seed_b committed with %0d codewords out and %0d chips sent", commit_delivered, commit_chips);
-        narrow(commit_delivered, first_unready(commit_chips, delay_a));
-      end
-    join
-  endtask
-
-  // the core idles after symbol 20 with the updates of symbols 19 and 20 waiting, while a
-  // commit to the other half and one back make the half of their snapshots active again
-  task automatic run_seed_return();
-    int gap;
-    gap = 0;
-    void'($value$plusargs("gap=%d", gap));
-    setup();
-    send_samples(1'b0, 2 * (8 * 21 + delay_a), 1'b0);
-    wait (delivered >= 21);
-    wait_edges(CORE, 400);
-    #1;
-    if (delivered != 21)
-      fail($sformatf("%0d codewords out while samples for 21 symbols were sent", delivered));
-    seed_write({2'd0, 6'd5}, {8'd0, seed_b[5][23:0]});
-    seed_write({2'd2, 6'd6}, {8'h80, seed_b[134][23:0]});
-    seed_valid = 1'b0;
-    if (gap > 0)
-      wait_edges(CORE, gap);
-    #1;
-    seed_fingers(1'b0);
-    seed_valid = 1'b0;
-    $display("two commits with %0d idle cycles between them, %0d codewords out", gap, delivered);
-    narrow(21, 21);
-    send_samples(1'b0, 2 * chips_a - next_word, 1'b0);
-  endtask
-
-  // two finger seedings back to back, the first (seed_b inverted) while a snapshot load has
-  // read its first fingers, so that the load must restart at each commit and use seed_b only
-  task automatic run_seed_twice();
-    int offset;
-    int caught;
-    offset = 1;
-    void'($value$plusargs("offset=%d", offset));
-    setup();
-    fork
-      send_samples(1'b0, 2 * chips_a, 1'b0);
-      begin
-        wait (delivered >= 20);
-        do begin
-          @(posedge clk_core);
-          #1;
-        end while (!dut.load_request);
-        caught = delivered;
-        wait_edges(CORE, offset);
+        // the held tracker update and the next symbol start run in the free cycles, so that
+        // the snapshot load has read its first finger when two seedings with no free cycle
+        // between them follow, the finger taps of seed_b inverted and then as they are.
+        // The load must restart at both commits, and the tracker updates waiting for it must
+        // be dropped although the second commit makes the half of their snapshots active again.
+        if (gap > 0)
+          wait_edges(CORE, gap);
         #1;
         seed_fingers(1'b1);
         seed_fingers(1'b0);
         seed_valid = 1'b0;
-        $display("seedings %0d cycles into a snapshot load, %0d codewords out", offset, caught);
-        narrow(caught, first_unready(commit_chips, delay_a));
-      end
-    join
-  endtask
-
-  task automatic run_seed_alternate();
-    int cycles;
-    setup();
-    fork
-      send_samples(1'b0, 2 * chips_a, 1'b0);
-      begin
-        wait (delivered >= 10);
-        wait_edges(CORE, 1);
-        #1;
-        cycles = $urandom_range(2500, 3500);
-        alternate_seed(cycles);
-        $display("%0d seed writes to the two banks in turn, %0d chips sent, %0d codewords out", cycles, chips_sent,
-                 delivered);
+        $display("seed_b committed %0d cycles after the writes, with %0d codewords out and %0d chips sent", gap,
+                 commit_delivered, commit_chips);
+        narrow(commit_delivered, first_unready(commit_chips, delay_a));
       end
     join
   endtask
@@ -1264,11 +1203,22 @@ module milonga_rake_tb;
   endtask
 
   task automatic run_overrun();
+    int cycles;
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
       begin
-        wait (delivered >= 30);
+        // writes to the two banks in turn leave each bank free every other cycle, so no
+        // symbol may be skipped
+        wait (delivered >= 5);
+        wait_edges(CORE, 1);
+        #1;
+        cycles = $urandom_range(2500, 3500);
+        alternate_seed(cycles);
+        $display("%0d seed writes to the two banks in turn, %0d chips sent, %0d codewords out", cycles, chips_sent,
+                 delivered);
+
+        wait (delivered >= 40);
         restart_open = 1'b1;
         need_restart = 1'b1;
         wait_edges(CORE, 1);
@@ -1378,12 +1328,10 @@ module milonga_rake_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
-    second_seed = test_name == "seed_commit" || test_name == "seed_return" || test_name == "seed_twice";
-    switch_family = second_seed || test_name == "ring_update" || test_name == "reset_ring";
+    switch_family = test_name == "seed_commit" || test_name == "ring_update" || test_name == "reset_ring";
     restart_family = test_name == "reset_core" || test_name == "overrun";
     if (!(switch_family || restart_family || test_name == "workload" || test_name == "fingers" || test_name == "gaps"
-          || test_name == "reset_smp" || test_name == "reset_mac" || test_name == "reset_all"
-          || test_name == "seed_alternate"))
+          || test_name == "reset_smp" || test_name == "reset_mac" || test_name == "reset_all"))
       fail($sformatf("no run named '%s', give +test=<case>", test_name));
     else
       load_case();
@@ -1411,9 +1359,6 @@ module milonga_rake_tb;
         "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
         "reset_ring": run_reset_ring();
         "reset_all": run_reset_all();
-        "seed_return": run_seed_return();
-        "seed_twice": run_seed_twice();
-        "seed_alternate": run_seed_alternate();
         default: run_overrun();
       endcase
       finish_run();
