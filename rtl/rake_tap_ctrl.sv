@@ -35,10 +35,11 @@ module rake_tap_ctrl #(
   input  logic [1:0][63:0]              bank_read_data
 );
 
+  // bit 1 is set while a bank holds a word between its read and its write
   localparam logic [1:0] UPDATE_READ = 2'd0;
-  localparam logic [1:0] UPDATE_CAPTURE = 2'd1;
-  localparam logic [1:0] UPDATE_WRITE = 2'd2;
-  localparam logic [1:0] UPDATE_FINISHED = 2'd3;
+  localparam logic [1:0] UPDATE_FINISHED = 2'd1;
+  localparam logic [1:0] UPDATE_CAPTURE = 2'd2;
+  localparam logic [1:0] UPDATE_WRITE = 2'd3;
 
   function automatic logic [11:0] saturate_12(input logic signed [14:0] value);
     if (value > 15'sd2047) begin
@@ -199,8 +200,7 @@ module rake_tap_ctrl #(
 
   // tracker read-modify-write, one finger after the other, each bank on its own
   assign update_drop = update_busy & slot_stale[update_slot];
-  assign update_holding = update_busy & ((update_state[0] == UPDATE_CAPTURE) | (update_state[0] == UPDATE_WRITE)
-                                       | (update_state[1] == UPDATE_CAPTURE) | (update_state[1] == UPDATE_WRITE));
+  assign update_holding = update_busy & (update_state[0][1] | update_state[1][1]);
 
   for (genvar bank = 0; bank < 2; bank++) begin : u_update
     assign update_read[bank] = update_busy & ~update_drop & ~load_busy & bank_free[bank]
