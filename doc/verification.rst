@@ -170,8 +170,9 @@ Runs
    * - ``seed_commit``
      - during traffic with the tracker on, 2000 ``clk_core`` cycles with a seed write
        to a random tap in about one cycle of four, then 400 cycles with one in every
-       cycle, all without commit, then ``seed_b.hex`` with one free cycle before its
-       last write, which commits
+       cycle to bank 0, all without commit, then 196 free cycles and two seedings with
+       no free cycle between them, each of the 16 finger taps antenna by antenna with
+       a commit on its last write: those of ``seed_b.hex`` inverted, then as they are
      - codewords, switch symbol within its bounds
      - Seeding, Tap tracking, Seed traffic
      - tracker write over a new seed, commit rule
@@ -230,8 +231,9 @@ Runs
      - Resets together
      - resets of each domain
    * - ``overrun``
-     - seed writes to bank 0 in every cycle for 2200 ``clk_core`` cycles during
-       traffic, tracker off
+     - during traffic with the tracker off, 2500 to 3500 ``clk_core`` cycles with a
+       seed write in every cycle to bank 0 and bank 1 in turn, which must skip no
+       symbol, then seed writes to bank 0 in every cycle for 2200 cycles
      - prefix, then one restart stream within its bounds
      - Gaps and overrun
      -
@@ -242,9 +244,15 @@ symbol waiting for its snapshot would be overwritten.
 
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which
-must then wait without changing any codeword. The free cycle before the commit lets
-the snapshot load that the writes hold back read its first finger, so the commit
-always meets a load in progress, which must restart from the new half.
+must then wait without changing any codeword. The tracker update that the bank 0
+writes hold back, and the symbol start after it, run in the 196 free cycles, so the
+snapshot load of that symbol has read its first finger when the seedings begin.
+The first commit makes the other half active and the second makes the old one
+active again. The load must restart at both, and the updates of the two symbols
+before it, whose snapshots came before the commits, must be dropped. The number of
+free cycles is set for the clock phases of this run. With 197 the load has read two
+fingers. With 198 it has read three and completes in the free bank cycles of the
+first seeding, so that symbol keeps the old taps, which the candidates allow.
 
 The stall run is the one run that leaves the clock and ``test_mode`` settings of
 `Testbench`_. Its samples stop between blocks, so the chip count stands still
@@ -695,7 +703,7 @@ Coverage
 --------
 
 The sign-off's coverage check builds the bench with line and branch coverage and
-makes all twelve runs of ``design.json``. Their union is judged against 90% of the
+makes every run of ``design.json``. Their union is judged against 90% of the
 lines and 90% of the branches of the RTL, with each module counted once. The check
 is run as ``signoff run signoff/milonga_rake.toml --only coverage``, and its list of
 what was missed is ``coverage/uncovered.txt`` in the report folder.
@@ -721,9 +729,8 @@ write (``rake_tap_ctrl``). Before, no run made them, and copies of the RTL in wh
 either access goes ahead of the seed write passed every run. Both copies now fail
 ``seed_commit`` at codeword 27. The earlier runs reached the restart of a snapshot
 load at a commit only through where the commit happened to fall, and a copy of the
-RTL without the restart passed every run. The present ``seed_commit`` makes the
-restart with each of 12 random seeds tried (``+verilator+seed``) and fails that copy
-at codeword 46.
+RTL without the restart passed every run. The present ``seed_commit`` meets a load
+in progress at both commits of its two seedings.
 
 There are no exclusions, because every branch that no run reaches can be reached.
 At commit 7c02e04 the one branch missed was the limit of ``dec_quality`` at 255

@@ -29,6 +29,7 @@ module milonga_rake_tb;
   localparam int STEADY_FROM = 8;
   localparam int OVERRUN_CYCLES = 2200;
   localparam int SCATTER_CYCLES = 2000;
+  localparam int SEED_GAP = 196;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -641,6 +642,39 @@ module milonga_rake_tb;
     seed_valid = 1'b0;
   endtask
 
+  // one seed write, left on the port for the caller to continue or end
+  task automatic seed_write(input logic [7:0] address, input logic [31:0] data);
+    seed_valid = 1'b1;
+    seed_addr = address;
+    seed_data = data;
+    @(posedge clk_core);
+    if (data[31] && rst_core_n) begin
+      seed_committed = 1'b1;
+      commit_delivered = delivered;
+      commit_chips = chips_sent;
+    end
+    #1;
+  endtask
+
+  // the 16 finger taps of seed_b antenna by antenna, so bank 0 is written before bank 1,
+  // inverted if asked, with the commit on the last
+  task automatic seed_fingers(input bit invert);
+    logic [39:0] word;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      for (int finger = 0; finger < FINGERS; finger++) begin
+        word = seed_b[64 * antenna + int'(config_words[0][6 * finger +: 6])];
+        seed_write(word[39:32], {antenna == 3 && finger == FINGERS - 1, 7'd0, invert ? ~word[23:0] : word[23:0]});
+      end
+    end
+  endtask
+
+  // a seed write in every cycle, bank 0 and bank 1 in turn, without commit
+  task automatic alternate_seed(input int cycles);
+    for (int i = 0; i < cycles; i++)
+      seed_write({1'(i), 7'($urandom)}, {1'b0, 31'($urandom)});
+    seed_valid = 1'b0;
+  endtask
+
   // the old contents leave on ring_out as the new word goes in, bit 0 first
   task automatic ring_load(input logic [RING_BITS-1:0] word, input logic [RING_BITS-1:0] old_word);
     for (int i = 0; i < RING_BITS; i++) begin
@@ -801,6 +835,9 @@ module milonga_rake_tb;
   endtask
 
   task automatic run_seed_commit();
+    int gap;
+    gap = SEED_GAP;
+    void'($value$plusargs("gap=%d", gap));
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
@@ -814,14 +851,19 @@ module milonga_rake_tb;
         scatter_seed(SCATTER_CYCLES);
         hammer_seed(400, 1'b0);
 
-        // one free cycle before the commit lets the snapshot load held by these writes
-        // read one finger, so the commit meets a load in progress, which must restart
-        // from the new half
-        write_seed(1'b1, 255);
-        wait_edges(CORE, 1);
+        // the held tracker update and the next symbol start run in the free cycles, so that
+        // the snapshot load has read its first finger when two seedings with no free cycle
+        // between them follow, the finger taps of seed_b inverted and then as they are.
+        // The load must restart at both commits, and the tracker updates waiting for it must
+        // be dropped although the second commit makes the half of their snapshots active again.
+        if (gap > 0)
+          wait_edges(CORE, gap);
         #1;
-        write_seed(1'b1, 1, 255);
-        $display("seed_b committed with %0d codewords out and %0d chips sent", commit_delivered, commit_chips);
+        seed_fingers(1'b1);
+        seed_fingers(1'b0);
+        seed_valid = 1'b0;
+        $display("seed_b committed %0d cycles after the writes, with %0d codewords out and %0d chips sent", gap,
+                 commit_delivered, commit_chips);
         narrow(commit_delivered, first_unready(commit_chips, delay_a));
       end
     join
@@ -1161,11 +1203,22 @@ module milonga_rake_tb;
   endtask
 
   task automatic run_overrun();
+    int cycles;
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
       begin
-        wait (delivered >= 30);
+        // writes to the two banks in turn leave each bank free every other cycle, so no
+        // symbol may be skipped
+        wait (delivered >= 5);
+        wait_edges(CORE, 1);
+        #1;
+        cycles = $urandom_range(2500, 3500);
+        alternate_seed(cycles);
+        $display("%0d seed writes to the two banks in turn, %0d chips sent, %0d codewords out", cycles, chips_sent,
+                 delivered);
+
+        wait (delivered >= 40);
         restart_open = 1'b1;
         need_restart = 1'b1;
         wait_edges(CORE, 1);
