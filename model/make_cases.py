@@ -158,6 +158,30 @@ def restart_family(packet, seed, config, fresh_seed):
     return streams
 
 
+def skip_family(packet, seed, config, delivered, events):
+    """The full stream, then fresh runs from j in events for each count p in delivered.
+
+    A run from j after p codewords holds the tracker updates of symbols up to p-3 in
+    its taps. Those of p-2 and p-1 wait for the snapshots of p and p+1, which the
+    overrun drops.
+    """
+    symbols = len(packet.data)
+    receiver = Receiver(packet.samples, seed)
+    states = []
+    results = []
+    for _ in range(symbols):
+        states.append(receiver.copy())
+        results.append(receiver.step(config))
+    streams = [Stream(None, results, receiver.applied_updates)]
+
+    for count in delivered:
+        for event in events:
+            branch = states[count + 1].copy()
+            branch.restart(event)
+            streams.append(Stream(event, branch.run(config, symbols - event), branch.applied_updates))
+    return streams
+
+
 # cases
 
 @dataclass
@@ -309,6 +333,24 @@ def case_overrun(rng):
     return Case("overrun", packet, seed, [config], restart_family(packet, seed, config, False))
 
 
+def case_long_overrun(rng):
+    config = Config((0, 4, 11, 23), 0, 4, 255)
+    channel, packet = standard_packet(rng, 110, config)
+    seed = make_seed(rng, channel, config.phase, 2)
+    return Case("long_overrun", packet, seed, [config], restart_family(packet, seed, config, False))
+
+
+# the testbench floods bank 0 once 8 codewords are out, so 7 to 12 come out before the
+# skip, and a flood of 6,300 to 7,000 cycles ends with a restart at symbol 50 to 88
+def case_long_overrun_tracker(rng):
+    config = Config((0, 4, 11, 23), 0, 3, 0)
+    channel, packet = standard_packet(rng, 110, config)
+    seed = make_seed(rng, channel, config.phase, 2)
+    streams = skip_family(packet, seed, config, range(7, 13), range(50, 89))
+    assert streams[0].updates > 50, "long_overrun_tracker: too few tracker updates"
+    return Case("long_overrun_tracker", packet, seed, [config], streams)
+
+
 CASES = {
     "workload": (case_workload, 11),
     "fingers": (case_fingers, 16),
@@ -321,6 +363,8 @@ CASES = {
     "reset_ring": (case_reset_ring, 19),
     "reset_all": (case_reset_all, 22),
     "overrun": (case_overrun, 21),
+    "long_overrun": (case_long_overrun, 23),
+    "long_overrun_tracker": (case_long_overrun_tracker, 24),
 }
 
 

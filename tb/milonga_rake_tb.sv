@@ -29,6 +29,7 @@ module milonga_rake_tb;
   localparam int STEADY_FROM = 8;
   localparam int OVERRUN_CYCLES = 2200;
   localparam int SCATTER_CYCLES = 2000;
+  localparam int FLOOD_AFTER = 8;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -1183,6 +1184,37 @@ module milonga_rake_tb;
     join
   endtask
 
+  // a flood of bank 0 long enough for the lag of the waiting symbol to pass 504 chips,
+  // where a 9-bit distance wraps, from +offset cycles after the eighth codeword
+  task automatic run_long_overrun();
+    int flood;
+    int offset;
+    int start_chips;
+    flood = 6500;
+    offset = 0;
+    void'($value$plusargs("flood=%d", flood));
+    void'($value$plusargs("offset=%d", offset));
+    setup();
+    fork
+      send_samples(1'b0, 2 * chips_a, 1'b0);
+      begin
+        wait (delivered >= FLOOD_AFTER);
+        restart_open = 1'b1;
+        need_restart = 1'b1;
+        wait_edges(CORE, 1 + offset);
+        #1;
+        start_chips = chips_sent;
+        hammer_seed(flood, 1'b1);
+        $display("bank 0 held for %0d cycles from %0d to %0d chips sent, %0d codewords out", flood, start_chips,
+                 chips_sent, delivered);
+
+        pending_low = ceil_div8(chips_sent - 163);
+        #2000;
+        narrow(pending_low, ceil_div8(chips_sent));
+      end
+    join
+  endtask
+
   // verdict
 
   function automatic real latency_of(input int symbol, input int max_delay);
@@ -1276,7 +1308,8 @@ module milonga_rake_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
     switch_family = test_name == "seed_commit" || test_name == "ring_update" || test_name == "reset_ring";
-    restart_family = test_name == "reset_core" || test_name == "overrun";
+    restart_family = test_name == "reset_core" || test_name == "overrun" || test_name == "long_overrun"
+                     || test_name == "long_overrun_tracker";
     if (!(switch_family || restart_family || test_name == "workload" || test_name == "fingers" || test_name == "gaps"
           || test_name == "reset_smp" || test_name == "reset_mac" || test_name == "reset_all"))
       fail($sformatf("no run named '%s', give +test=<case>", test_name));
@@ -1306,6 +1339,7 @@ module milonga_rake_tb;
         "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
         "reset_ring": run_reset_ring();
         "reset_all": run_reset_all();
+        "long_overrun", "long_overrun_tracker": run_long_overrun();
         default: run_overrun();
       endcase
       finish_run();
