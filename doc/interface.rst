@@ -283,7 +283,8 @@ Conflicts and their outcome
        interference, as both are the wanted path
    * - gaps in ``smp_valid``
      - delay the symbols, with no other effect
-   * - core behind by more than 160 chips at a symbol start (overrun)
+   * - core more than 160 chips behind a symbol that has not begun pass 2, or behind
+       the next symbol to start (overrun)
      - the core skips to the first symbol boundary at or beyond the chip count and
        restarts its history and DQPSK reference, and the skipped symbols give no
        codeword

@@ -689,12 +689,14 @@ delay costs many late codewords. None is lost or repeated.
 Gaps and overrun
 ~~~~~~~~~~~~~~~~
 
-Gaps in ``smp_valid`` delay the chip count and nothing else. If, when the core is
-about to start symbol ``k`` or to start one of its passes, the chip count is more than
-160 chips ahead of chip ``8k``, samples of the symbols still to come may be
-overwritten before they are read. The core then skips forward as after a core reset: it moves to
-``k = ceil(w / 8)``, and clears the history and the DQPSK reference. Skipped symbols
-give no codeword.
+Gaps in ``smp_valid`` delay the chip count and nothing else. The core tests, in every
+cycle, the next symbol to start and every symbol that has not yet begun pass 2. If
+the chip count is more than 160 chips ahead of chip ``8k`` of such a symbol ``k``,
+samples of the symbols still to come may be overwritten before they are read. The
+core then skips forward as after a core reset: it moves to ``k = ceil(w / 8)``, and
+clears the history and the DQPSK reference. Skipped symbols give no codeword. The
+test runs while a symbol waits, and not only when it may go on, because the distance
+is taken modulo 512, where a lag of 504 chips or more reads as a small one.
 
 Seed traffic
 ~~~~~~~~~~~~

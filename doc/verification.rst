@@ -92,7 +92,10 @@ case holds one stream for each possible symbol. The bench keeps the set of
 (stream, position) pairs that still match the codewords so far and fails when the
 set becomes empty. A restart family allows the full stream to end after any
 number of codewords and go on with the restart stream of a symbol no lower than
-that number. After a sample reset or a reset of all domains, the packet B stream
+that number. With the tracker on, the taps at an overrun depend on the number ``p``
+of codewords that came before it, as they hold the updates of symbols up to
+``p - 3``. The ``long_overrun_tracker`` case therefore holds a restart stream for
+each ``p`` from 7 to 12 and each restart symbol from 50 to 88. After a sample reset or a reset of all domains, the packet B stream
 follows a prefix of packet A. After a ``rst_mac_n`` pulse the next codeword may skip up
 to eight codewords forward, never back. In the stall run the number of dropped
 codewords is known, and the next codeword must be the one right after them.
@@ -124,7 +127,7 @@ most two chips, and the bounds allow three.
      - ``ceil((c - 3) / 8)`` for ``c`` chips sent at the last release
      - ``ceil(c / 8)`` for ``c`` chips sent 1 us after the commit
    * - overrun
-     - ``ceil((c - 3) / 8)`` for ``c`` chips sent when the seed writes stop
+     - ``ceil((c - 163) / 8)`` for ``c`` chips sent when the seed writes stop
      - ``ceil(c / 8)`` for ``c`` chips sent 2 us later
 
 Latency and throughput
@@ -235,10 +238,28 @@ Runs
      - prefix, then one restart stream within its bounds
      - Gaps and overrun
      -
+   * - ``long_overrun,flood=F,offset=N``
+     - seed writes to bank 0 in every cycle for ``F`` cycles (6400 to 6700), from
+       ``N`` cycles (0 to 80) after the eighth codeword, tracker off
+     - prefix, then one restart stream within its bounds
+     - Gaps and overrun
+     -
+   * - ``long_overrun_tracker,flood=F,offset=N``
+     - as ``long_overrun``, with the tracker on at threshold 0
+     - prefix, then the restart stream of the taps after that prefix, within its
+       bounds
+     - Gaps and overrun, Tap tracking
+     -
 
 The overrun run holds bank 0 long enough for the core to fall more than 160 chips
 behind, about 185 chips, but short of the 225 chips after which the samples of the
-symbol waiting for its snapshot would be overwritten.
+symbol waiting for its snapshot would be overwritten. The core skips inside the
+flood, as soon as the waiting symbol is more than 160 chips behind, and the symbol
+that it restarts with waits for the rest of the flood. The long runs hold bank 0
+long enough for a waiting symbol to fall more than 504 chips behind, where the
+modulo-512 distance reads small, so the lag must be tested while it waits. The
+core then skips several times within one flood. With the tracker on, offset 10 keeps a symbol waiting for pass 2 behind an
+update that the flood holds, and offsets 0 and 80 keep it waiting for its snapshot.
 
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which

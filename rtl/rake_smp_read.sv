@@ -127,6 +127,8 @@ module rake_smp_read #(
   logic                          symbol_behind;
   logic                          first_behind;
   logic                          second_behind;
+  logic [2:0]                    slot_waiting;
+  logic [2:0]                    slot_behind;
   logic [2:0][3:0]               stage;
   logic [2:0][5:0]               context_symbol;
   logic [2:0][7:0]               context_threshold;
@@ -240,6 +242,23 @@ module rake_smp_read #(
       symbol_behind <= behind(distance);
       first_behind <= behind(chip_count - {context_symbol[first_pointer], 3'b000});
       second_behind <= behind(chip_count - {context_symbol[second_pointer], 3'b000});
+    end
+  end
+
+  // lag of every symbol that has still to begin pass 2, in every cycle
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_waiting[slot] = (stage[slot] != FREE) & (stage[slot] < SECOND_PASS);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_behind <= '0;
+    end else begin
+      for (int slot = 0; slot < 3; slot++) begin
+        slot_behind[slot] <= slot_waiting[slot] & behind(chip_count - {context_symbol[slot], 3'b000});
+      end
     end
   end
 
@@ -473,8 +492,11 @@ module rake_smp_read #(
     end
   end
 
-  // overrun: a symbol more than 160 chips behind the write count is dropped with all symbols in flight
-  assign overrun = (start_allowed & symbol_behind) | (first_allowed & first_behind) | (second_allowed & second_behind);
+  // overrun: a symbol more than 160 chips behind the write count is dropped with all symbols in flight.
+  // the lag is tested in every cycle of a wait, not only when the symbol may go on, because the 9-bit
+  // distance reads a lag of 504 chips or more as a small one. slot_behind is a cycle old, so it counts
+  // only while its slot still waits.
+  assign overrun = ~flush & ((running & (settle == '0) & symbol_behind) | |(slot_behind & slot_waiting));
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -1176,7 +1176,10 @@ module milonga_rake_tb;
         // than 160 chips behind, short of the 256 chips that would overwrite
         // the samples of the symbol kept waiting
         hammer_seed(OVERRUN_CYCLES, 1'b1);
-        pending_low = ceil_div8(chips_sent - 3);
+
+        // the core can skip inside the flood, and its last restart leaves a symbol at most
+        // 160 chips behind a count that trails the chips sent by up to 3
+        pending_low = ceil_div8(chips_sent - 163);
         $display("bank 0 held for %0d cycles, %0d chips sent, %0d codewords out", OVERRUN_CYCLES, chips_sent, delivered);
         #2000;
         narrow(pending_low, ceil_div8(chips_sent));
