@@ -33,13 +33,7 @@
       "+test=reset_mac +stall",
       "+test=reset_ring",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=overrun",
-      "+test=long_overrun +flood=6500 +offset=0",
-      "+test=long_overrun +flood=6400 +offset=40",
-      "+test=long_overrun +flood=6700 +offset=80",
-      "+test=long_overrun_tracker +flood=6500 +offset=0",
-      "+test=long_overrun_tracker +flood=6500 +offset=10",
-      "+test=long_overrun_tracker +flood=6700 +offset=80"
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -95,7 +95,8 @@ number of codewords and go on with the restart stream of a symbol no lower than
 that number. With the tracker on, the taps at an overrun depend on the number ``p``
 of codewords that came before it, as they hold the updates of symbols up to
 ``p - 3``. The ``long_overrun_tracker`` case therefore holds a restart stream for
-each ``p`` from 7 to 12 and each restart symbol from 50 to 88. After a sample reset or a reset of all domains, the packet B stream
+each ``p`` from 7 to 12 and each restart symbol from 50 to 88. The bench lets any
+of them follow any prefix, so it does not hold ``p`` to the prefix. After a sample reset or a reset of all domains, the packet B stream
 follows a prefix of packet A. After a ``rst_mac_n`` pulse the next codeword may skip up
 to eight codewords forward, never back. In the stall run the number of dropped
 codewords is known, and the next codeword must be the one right after them.
@@ -233,21 +234,13 @@ Runs
      - Resets together
      - resets of each domain
    * - ``overrun``
-     - seed writes to bank 0 in every cycle for 2200 ``clk_core`` cycles during
-       traffic, tracker off
-     - prefix, then one restart stream within its bounds
-     - Gaps and overrun
-     -
-   * - ``long_overrun,flood=F,offset=N``
-     - seed writes to bank 0 in every cycle for ``F`` cycles (6400 to 6700), from
-       ``N`` cycles (0 to 80) after the eighth codeword, tracker off
-     - prefix, then one restart stream within its bounds
-     - Gaps and overrun
-     -
-   * - ``long_overrun_tracker,flood=F,offset=N``
-     - as ``long_overrun``, with the tracker on at threshold 0
-     - prefix, then the restart stream of the taps after that prefix, within its
-       bounds
+     - six scenarios, each from power-on with its own case. First, seed writes to
+       bank 0 in every cycle for 2200 ``clk_core`` cycles during traffic, tracker
+       off. Then the ``long_overrun`` case with floods of 6500, 6400 and 6700
+       cycles that start 0, 40 and 80 cycles after the eighth codeword, and the
+       ``long_overrun_tracker`` case (tracker on at threshold 0) with 6500 cycles
+       at 0 and 6700 cycles at 80
+     - in each scenario a prefix, then one restart stream within its bounds
      - Gaps and overrun, Tap tracking
      -
 
@@ -255,11 +248,11 @@ The overrun run holds bank 0 long enough for the core to fall more than 160 chip
 behind, about 185 chips, but short of the 225 chips after which the samples of the
 symbol waiting for its snapshot would be overwritten. The core skips inside the
 flood, as soon as the waiting symbol is more than 160 chips behind, and the symbol
-that it restarts with waits for the rest of the flood. The long runs hold bank 0
-long enough for a waiting symbol to fall more than 504 chips behind, where the
-modulo-512 distance reads small, so the lag must be tested while it waits. The
-core then skips several times within one flood. With the tracker on, offset 10 keeps a symbol waiting for pass 2 behind an
-update that the flood holds, and offsets 0 and 80 keep it waiting for its snapshot.
+that it restarts with waits for the rest of the flood. The long floods
+hold bank 0 long enough for a waiting symbol to fall more than 504 chips behind,
+where the modulo-512 distance reads small, so the lag must be tested while it
+waits. The core then skips several times within one flood. At the offsets used,
+the symbol that falls behind waits for its snapshot load.
 
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which

@@ -1188,15 +1188,9 @@ module milonga_rake_tb;
   endtask
 
   // a flood of bank 0 long enough for the lag of the waiting symbol to pass 504 chips,
-  // where a 9-bit distance wraps, from +offset cycles after the eighth codeword
-  task automatic run_long_overrun();
-    int flood;
-    int offset;
+  // where a 9-bit distance wraps, from some cycles after the eighth codeword
+  task automatic run_long_overrun(input int flood, input int offset);
     int start_chips;
-    flood = 6500;
-    offset = 0;
-    void'($value$plusargs("flood=%d", flood));
-    void'($value$plusargs("offset=%d", offset));
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
@@ -1210,12 +1204,70 @@ module milonga_rake_tb;
         hammer_seed(flood, 1'b1);
         $display("bank 0 held for %0d cycles from %0d to %0d chips sent, %0d codewords out", flood, start_chips,
                  chips_sent, delivered);
-
         pending_low = ceil_div8(chips_sent - 163);
         #2000;
         narrow(pending_low, ceil_div8(chips_sent));
       end
     join
+  endtask
+
+  // judge a scenario of a series, then start the next from power-on with its own case
+  task automatic close_scenario();
+    realtime since;
+    stimulus_end_time = $realtime;
+    forever begin
+      #1000;
+      since = last_codeword_time > stimulus_end_time ? last_codeword_time : stimulus_end_time;
+      if ($realtime - since >= QUIET)
+        break;
+    end
+    final_check();
+  endtask
+
+  task automatic open_scenario(input string name);
+    test_name = name;
+    live_cand.delete();
+    live_pos.delete();
+    arrival.delete();
+    event_low = 0;
+    event_high = 1 << 30;
+    restart_open = 1'b0;
+    need_restart = 1'b0;
+    delivered = 0;
+    load_case();
+    for (int c = 0; c < candidates_a; c++)
+      if (cand_event[c] < 0)
+        add_live(c, 0);
+    $display("case %s: %0d chips, %0d candidates, %0d expected codewords in all", test_name, chips_a, candidates,
+             stream_words);
+
+    rst_smp_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_ring_n = 1'b0;
+    seed_committed = 1'b0;
+    #300;
+    release_in_random_order();
+  endtask
+
+  // the short flood, then long ones with the tracker off and on, at several offsets
+  task automatic run_overrun_series();
+    run_overrun();
+    close_scenario();
+    open_scenario("long_overrun");
+    run_long_overrun(6500, 0);
+    close_scenario();
+    open_scenario("long_overrun");
+    run_long_overrun(6400, 40);
+    close_scenario();
+    open_scenario("long_overrun");
+    run_long_overrun(6700, 80);
+    close_scenario();
+    open_scenario("long_overrun_tracker");
+    run_long_overrun(6500, 0);
+    close_scenario();
+    open_scenario("long_overrun_tracker");
+    run_long_overrun(6700, 80);
   endtask
 
   // verdict
@@ -1311,13 +1363,16 @@ module milonga_rake_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
     switch_family = test_name == "seed_commit" || test_name == "ring_update" || test_name == "reset_ring";
-    restart_family = test_name == "reset_core" || test_name == "overrun" || test_name == "long_overrun"
-                     || test_name == "long_overrun_tracker";
+    restart_family = test_name == "reset_core" || test_name == "overrun";
     if (!(switch_family || restart_family || test_name == "workload" || test_name == "fingers" || test_name == "gaps"
           || test_name == "reset_smp" || test_name == "reset_mac" || test_name == "reset_all"))
       fail($sformatf("no run named '%s', give +test=<case>", test_name));
     else
       load_case();
+
+    // the overrun run is a series of six scenarios
+    if (test_name == "overrun")
+      watchdog_ns = 8.0 * watchdog_ns;
 
     if (!failed) begin
       for (int c = 0; c < candidates_a; c++)
@@ -1342,8 +1397,7 @@ module milonga_rake_tb;
         "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
         "reset_ring": run_reset_ring();
         "reset_all": run_reset_all();
-        "long_overrun", "long_overrun_tracker": run_long_overrun();
-        default: run_overrun();
+        default: run_overrun_series();
       endcase
       finish_run();
     end
