@@ -696,7 +696,10 @@ samples of the symbols still to come may be overwritten before they are read. Th
 core then skips forward as after a core reset: it moves to ``k = ceil(w / 8)``, and
 clears the history and the DQPSK reference. Skipped symbols give no codeword. The
 test runs while a symbol waits, and not only when it may go on, because the distance
-is taken modulo 512, where a lag of 504 chips or more reads as a small one.
+is taken modulo 512, where a lag of 504 chips or more reads as a small one. A symbol
+found behind stays marked until the skip. If a tracker update is being made, the
+skip waits until its last finger is written, and no symbol starts or begins a pass
+meanwhile.
 
 Seed traffic
 ~~~~~~~~~~~~

@@ -234,12 +234,12 @@ Runs
      - Resets together
      - resets of each domain
    * - ``overrun``
-     - six scenarios, each from power-on with its own case. First, seed writes to
-       bank 0 in every cycle for 2200 ``clk_core`` cycles during traffic, tracker
-       off. Then the ``long_overrun`` case with floods of 6500, 6400 and 6700
-       cycles that start 0, 40 and 80 cycles after the eighth codeword, and the
-       ``long_overrun_tracker`` case (tracker on at threshold 0) with 6500 cycles
-       at 0 and 6700 cycles at 80
+     - seven scenarios, each from power-on with its own case. First, seed writes
+       to bank 0 in every cycle for 2200 ``clk_core`` cycles during traffic,
+       tracker off. Then the ``long_overrun`` case with floods of 6500, 6400 and
+       6700 cycles that start 0, 40 and 80 cycles after the eighth codeword, and
+       the ``long_overrun_tracker`` case (tracker on at threshold 0) with 6500
+       cycles at 0, 6700 at 80 and 6500 at 12
      - in each scenario a prefix, then one restart stream within its bounds
      - Gaps and overrun, Tap tracking
      -
@@ -251,8 +251,10 @@ flood, as soon as the waiting symbol is more than 160 chips behind, and the symb
 that it restarts with waits for the rest of the flood. The long floods
 hold bank 0 long enough for a waiting symbol to fall more than 504 chips behind,
 where the modulo-512 distance reads small, so the lag must be tested while it
-waits. The core then skips several times within one flood. At the offsets used,
-the symbol that falls behind waits for its snapshot load.
+waits. The core then skips several times within one flood. With the tracker on, offset 12
+finds a symbol waiting for pass 2 behind an update that the flood holds part way
+through its fingers, and the skip must wait for that update to end. At the other
+offsets the symbol that falls behind waits for its snapshot load.
 
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which

@@ -65,6 +65,7 @@ module rake_smp_read #(
   output logic                               second_waiting,
   input  logic                               release_valid,
   input  logic [1:0]                         release_slot,
+  input  logic                               update_busy,
   output logic                               codeword_valid,
   output logic [15:0]                        codeword,
   input  logic                               codeword_ready,
@@ -129,6 +130,8 @@ module rake_smp_read #(
   logic                          second_behind;
   logic [2:0]                    slot_waiting;
   logic [2:0]                    slot_behind;
+  logic                          symbol_late;
+  logic                          late;
   logic [2:0][3:0]               stage;
   logic [2:0][5:0]               context_symbol;
   logic [2:0][7:0]               context_threshold;
@@ -245,7 +248,9 @@ module rake_smp_read #(
     end
   end
 
-  // lag of every symbol that has still to begin pass 2, in every cycle
+  // lag of the next symbol and of every symbol that has still to begin pass 2, in every cycle.
+  // the flags hold until the overrun, because the 9-bit distance reads a lag of 504 chips or more
+  // as a small one.
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
       slot_waiting[slot] = (stage[slot] != FREE) & (stage[slot] < SECOND_PASS);
@@ -255,12 +260,17 @@ module rake_smp_read #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_behind <= '0;
+      symbol_late <= 1'b0;
     end else begin
       for (int slot = 0; slot < 3; slot++) begin
-        slot_behind[slot] <= slot_waiting[slot] & behind(chip_count - {context_symbol[slot], 3'b000});
+        slot_behind[slot] <= slot_waiting[slot] & (slot_behind[slot] | behind(chip_count - {context_symbol[slot], 3'b000}));
       end
+      symbol_late <= ~flush & ~start & (symbol_late | (running & (settle == '0) & symbol_behind));
     end
   end
+
+  // slot_behind is a cycle old, so it counts only while its slot still waits
+  assign late = symbol_late | |(slot_behind & slot_waiting);
 
   // symbol start
   always_comb begin
@@ -274,7 +284,7 @@ module rake_smp_read #(
 
   assign start_allowed = running & (settle == '0) & ~config_valid & ~flush & (stage[start_pointer] == FREE) & ~awaiting_first
                        & ~first_active & ~first_delay_valid & ~first_read & symbol_ready;
-  assign start = start_allowed & ~symbol_behind;
+  assign start = start_allowed & ~symbol_behind & ~late;
   assign restart = ~running & ~flush & (settle == '0) & config_received & seed_committed;
 
   assign load_request = start;
@@ -377,7 +387,7 @@ module rake_smp_read #(
 
   // pass 1, streamed by the regenerator two cycles ahead of its reads
   assign first_allowed = (stage[first_pointer] == LOADED) & ~first_active & stream_allowed & first_idle & ~flush;
-  assign first_begin = first_allowed & ~first_behind;
+  assign first_begin = first_allowed & ~first_behind & ~late;
 
   assign stream_valid = first_active;
   assign stream_chip = first_chip;
@@ -438,7 +448,7 @@ module rake_smp_read #(
   // pass 2, in read cycles that pass 1 and the bank writes leave free
   assign second_allowed = ((stage[second_pointer] == WRITTEN) | (written_valid & (written_slot == second_pointer))) & ~second_active & second_idle
                         & ~error_busy[context_parity[second_pointer]] & ~flush;
-  assign second_begin = second_allowed & ~second_behind;
+  assign second_begin = second_allowed & ~second_behind & ~late;
   assign second_read = second_active & ~first_read & ~bank_write_now & ~flush;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -493,10 +503,9 @@ module rake_smp_read #(
   end
 
   // overrun: a symbol more than 160 chips behind the write count is dropped with all symbols in flight.
-  // the lag is tested in every cycle of a wait, not only when the symbol may go on, because the 9-bit
-  // distance reads a lag of 504 chips or more as a small one. slot_behind is a cycle old, so it counts
-  // only while its slot still waits.
-  assign overrun = ~flush & ((running & (settle == '0) & symbol_behind) | |(slot_behind & slot_waiting));
+  // it waits for a tracker update in progress, because the flush would end the update half made, and
+  // no symbol starts or begins a pass meanwhile.
+  assign overrun = ~flush & ~update_busy & late;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

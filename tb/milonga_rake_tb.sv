@@ -1268,6 +1268,9 @@ module milonga_rake_tb;
     close_scenario();
     open_scenario("long_overrun_tracker");
     run_long_overrun(6700, 80);
+    close_scenario();
+    open_scenario("long_overrun_tracker");
+    run_long_overrun(6500, 12);
   endtask
 
   // verdict
@@ -1370,7 +1373,7 @@ module milonga_rake_tb;
     else
       load_case();
 
-    // the overrun run is a series of six scenarios
+    // the overrun run is a series of seven scenarios
     if (test_name == "overrun")
       watchdog_ns = 8.0 * watchdog_ns;
 

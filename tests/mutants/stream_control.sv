@@ -192,6 +192,7 @@ module stream_control #(
     .second_waiting      (second_waiting),
     .release_valid       (release_valid),
     .release_slot        (release_slot),
+    .update_busy         (update_request),
     .codeword_valid      (codeword_valid),
     .codeword            (codeword),
     .codeword_ready      (codeword_ready),
