@@ -92,7 +92,11 @@ case holds one stream for each possible symbol. The bench keeps the set of
 (stream, position) pairs that still match the codewords so far and fails when the
 set becomes empty. A restart family allows the full stream to end after any
 number of codewords and go on with the restart stream of a symbol no lower than
-that number. After a sample reset or a reset of all domains, the packet B stream
+that number. With the tracker on, the taps at an overrun depend on the number ``p``
+of codewords that came before it, as they hold the updates of symbols up to
+``p - 3``. The ``long_overrun_tracker`` case therefore holds a restart stream for
+each ``p`` from 7 to 12 and each restart symbol from 50 to 88. The bench lets any
+of them follow any prefix, so it does not hold ``p`` to the prefix. After a sample reset or a reset of all domains, the packet B stream
 follows a prefix of packet A. After a ``rst_mac_n`` pulse the next codeword may skip up
 to eight codewords forward, never back. In the stall run the number of dropped
 codewords is known, and the next codeword must be the one right after them.
@@ -124,7 +128,7 @@ most two chips, and the bounds allow three.
      - ``ceil((c - 3) / 8)`` for ``c`` chips sent at the last release
      - ``ceil(c / 8)`` for ``c`` chips sent 1 us after the commit
    * - overrun
-     - ``ceil((c - 3) / 8)`` for ``c`` chips sent when the seed writes stop
+     - ``ceil((c - 163) / 8)`` for ``c`` chips sent when the seed writes stop
      - ``ceil(c / 8)`` for ``c`` chips sent 2 us later
 
 Latency and throughput
@@ -231,16 +235,28 @@ Runs
      - Resets together
      - resets of each domain
    * - ``overrun``
-     - during traffic with the tracker off, 2500 to 3500 ``clk_core`` cycles with a
-       seed write in every cycle to bank 0 and bank 1 in turn, which must skip no
-       symbol, then seed writes to bank 0 in every cycle for 2200 cycles
-     - prefix, then one restart stream within its bounds
-     - Gaps and overrun
+     - seven scenarios, each from power-on with its own case. First, during traffic
+       with the tracker off, 2500 to 3500 ``clk_core`` cycles with a seed write in
+       every cycle to bank 0 and bank 1 in turn, which must skip no symbol, then seed
+       writes to bank 0 in every cycle for 2200 cycles. Then the ``long_overrun``
+       case with floods of 6500, 6400 and 6700 cycles that start 0, 40 and 80
+       cycles after the eighth codeword, and the ``long_overrun_tracker`` case
+       (tracker on at threshold 0) with 6500 cycles at 0, 6700 at 80 and 6500 at 12
+     - in each scenario a prefix, then one restart stream within its bounds
+     - Gaps and overrun, Tap tracking
      -
 
 The overrun run holds bank 0 long enough for the core to fall more than 160 chips
 behind, about 185 chips, but short of the 225 chips after which the samples of the
-symbol waiting for its snapshot would be overwritten.
+symbol waiting for its snapshot would be overwritten. The core skips inside the
+flood, as soon as the waiting symbol is more than 160 chips behind, and the symbol
+that it restarts with waits for the rest of the flood. The long floods
+hold bank 0 long enough for a waiting symbol to fall more than 504 chips behind,
+where the modulo-512 distance reads small, so the lag must be tested while it
+waits. The core then skips several times within one flood. With the tracker on, offset 12
+finds a symbol waiting for pass 2 behind an update that the flood holds part way
+through its fingers, and the skip must wait for that update to end. At the other
+offsets the symbol that falls behind waits for its snapshot load.
 
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which

@@ -30,6 +30,7 @@ module milonga_rake_tb;
   localparam int OVERRUN_CYCLES = 2200;
   localparam int SCATTER_CYCLES = 2000;
   localparam int SEED_GAP = 196;
+  localparam int FLOOD_AFTER = 8;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -1228,12 +1229,101 @@ module milonga_rake_tb;
         // than 160 chips behind, short of the 256 chips that would overwrite
         // the samples of the symbol kept waiting
         hammer_seed(OVERRUN_CYCLES, 1'b1);
-        pending_low = ceil_div8(chips_sent - 3);
+
+        // the core can skip inside the flood, and its last restart leaves a symbol at most
+        // 160 chips behind a count that trails the chips sent by up to 3
+        pending_low = ceil_div8(chips_sent - 163);
         $display("bank 0 held for %0d cycles, %0d chips sent, %0d codewords out", OVERRUN_CYCLES, chips_sent, delivered);
         #2000;
         narrow(pending_low, ceil_div8(chips_sent));
       end
     join
+  endtask
+
+  // a flood of bank 0 long enough for the lag of the waiting symbol to pass 504 chips,
+  // where a 9-bit distance wraps, from some cycles after the eighth codeword
+  task automatic run_long_overrun(input int flood, input int offset);
+    int start_chips;
+    setup();
+    fork
+      send_samples(1'b0, 2 * chips_a, 1'b0);
+      begin
+        wait (delivered >= FLOOD_AFTER);
+        restart_open = 1'b1;
+        need_restart = 1'b1;
+        wait_edges(CORE, 1 + offset);
+        #1;
+        start_chips = chips_sent;
+        hammer_seed(flood, 1'b1);
+        $display("bank 0 held for %0d cycles from %0d to %0d chips sent, %0d codewords out", flood, start_chips,
+                 chips_sent, delivered);
+        pending_low = ceil_div8(chips_sent - 163);
+        #2000;
+        narrow(pending_low, ceil_div8(chips_sent));
+      end
+    join
+  endtask
+
+  // judge a scenario of a series, then start the next from power-on with its own case
+  task automatic close_scenario();
+    realtime since;
+    stimulus_end_time = $realtime;
+    forever begin
+      #1000;
+      since = last_codeword_time > stimulus_end_time ? last_codeword_time : stimulus_end_time;
+      if ($realtime - since >= QUIET)
+        break;
+    end
+    final_check();
+  endtask
+
+  task automatic open_scenario(input string name);
+    test_name = name;
+    live_cand.delete();
+    live_pos.delete();
+    arrival.delete();
+    event_low = 0;
+    event_high = 1 << 30;
+    restart_open = 1'b0;
+    need_restart = 1'b0;
+    delivered = 0;
+    load_case();
+    for (int c = 0; c < candidates_a; c++)
+      if (cand_event[c] < 0)
+        add_live(c, 0);
+    $display("case %s: %0d chips, %0d candidates, %0d expected codewords in all", test_name, chips_a, candidates,
+             stream_words);
+
+    rst_smp_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_ring_n = 1'b0;
+    seed_committed = 1'b0;
+    #300;
+    release_in_random_order();
+  endtask
+
+  // the short flood, then long ones with the tracker off and on, at several offsets
+  task automatic run_overrun_series();
+    run_overrun();
+    close_scenario();
+    open_scenario("long_overrun");
+    run_long_overrun(6500, 0);
+    close_scenario();
+    open_scenario("long_overrun");
+    run_long_overrun(6400, 40);
+    close_scenario();
+    open_scenario("long_overrun");
+    run_long_overrun(6700, 80);
+    close_scenario();
+    open_scenario("long_overrun_tracker");
+    run_long_overrun(6500, 0);
+    close_scenario();
+    open_scenario("long_overrun_tracker");
+    run_long_overrun(6700, 80);
+    close_scenario();
+    open_scenario("long_overrun_tracker");
+    run_long_overrun(6500, 12);
   endtask
 
   // verdict
@@ -1336,6 +1426,10 @@ module milonga_rake_tb;
     else
       load_case();
 
+    // the overrun run is a series of seven scenarios
+    if (test_name == "overrun")
+      watchdog_ns = 8.0 * watchdog_ns;
+
     if (!failed) begin
       for (int c = 0; c < candidates_a; c++)
         if (switch_family ? cand_event[c] >= 0 : cand_event[c] < 0)
@@ -1359,7 +1453,7 @@ module milonga_rake_tb;
         "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
         "reset_ring": run_reset_ring();
         "reset_all": run_reset_all();
-        default: run_overrun();
+        default: run_overrun_series();
       endcase
       finish_run();
     end
