@@ -1,4 +1,6 @@
-module rake_reset_sync (
+module rake_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clock,
   input  logic reset_n_async,
   input  logic test_mode,
@@ -8,12 +10,20 @@ module rake_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clock or negedge reset_n_async) begin
-    if (!reset_n_async) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
+  if (ASYNC_ASSERT) begin : async_assert
+    always_ff @(posedge clock or negedge reset_n_async) begin
+      if (!reset_n_async) begin
+        first_stage <= 1'b0;
+        second_stage <= 1'b0;
+      end else begin
+        first_stage <= 1'b1;
+        second_stage <= first_stage;
+      end
+    end
+  end else begin : sync_assert
+    // both edges pass the two stages, so the registers behind clear only just after a clock edge
+    always_ff @(posedge clock) begin
+      first_stage <= reset_n_async;
       second_stage <= first_stage;
     end
   end

@@ -29,6 +29,7 @@ module milonga_rake_tb;
   localparam int STEADY_FROM = 8;
   localparam int OVERRUN_CYCLES = 2200;
   localparam int SCATTER_CYCLES = 2000;
+  localparam int ASSERT_EDGES = 2;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -982,8 +983,10 @@ module milonga_rake_tb;
       fail($sformatf("%0d codewords left with clk_mac stopped", delivered - stalled_at));
   endtask
 
-  // the codeword at the FIFO input leaves at the first clk_core edge of the reset,
-  // and the waiting decision then reaches the FIFO a measured number of cycles later
+  // the codeword at the FIFO input leaves at the first clk_core edge after the core sees
+  // the reset, and the waiting decision then reaches the FIFO a measured number of cycles
+  // later. The core sees the reset two edges after the pin falls, or at once with the
+  // synchronizers bypassed.
   task automatic mac_reset_against_decision(input int edges_before, input int dropped, input bit bypass);
     if ((edges_before + 1) * core_period < MAC_RESET_LENGTH)
       fail($sformatf("a rst_mac_n pulse of %0d clk_core cycles is below the minimum length", edges_before + 1));
@@ -1020,13 +1023,13 @@ module milonga_rake_tb;
     // release just before the second clk_core edge ahead of that codeword, which
     // the core must still drop
     fill_stalled(stalled_at);
-    mac_reset_against_decision(decision_cycles - 2, 6, 1'b0);
+    mac_reset_against_decision(decision_cycles - 2 + ASSERT_EDGES, 6, 1'b0);
     start_mac_clock(MAC_PERIOD);
     wait_quiet();
 
     // release before the fourth edge ahead of it, which the core must take
     fill_stalled(stalled_at);
-    mac_reset_against_decision(decision_cycles - 4, 5, 1'b0);
+    mac_reset_against_decision(decision_cycles - 4 + ASSERT_EDGES, 5, 1'b0);
     pointer_base = stalled_at;
     start_mac_clock(MAC_PERIOD);
     wait_quiet();
