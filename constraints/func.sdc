@@ -56,9 +56,9 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports ring_out]
 
 # resets
 set reset_inputs [get_ports {rst_smp_n rst_core_n rst_mac_n rst_ring_n}]
-# resets assert asynchronously and every release passes a two-stage synchronizer in the domains it reaches, so the path is bounded by the fastest period instead of a clock edge
+# every reset pin enters a two-stage synchronizer in each domain it reaches, at the first stage's data input where assertion is synchronized too and at the asynchronous clears elsewhere, so the path is bounded by the fastest period instead of a clock edge
 set_max_delay 6.993 -ignore_clock_latency -from $reset_inputs
-# no hold check on an asynchronous reset, since the synchronizer absorbs its release at any time
+# no hold check on an asynchronous reset, since the synchronizer absorbs its edges at any time
 set_false_path -hold -from $reset_inputs
 
 # scan inputs

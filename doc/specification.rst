@@ -46,25 +46,56 @@ clock pins from one 25 MHz source, so they are timed together and scan chains ma
 cross domains through lockup latches.
 
 Each domain has an asynchronous active-low reset pin: ``rst_core_n``, ``rst_smp_n``,
-``rst_mac_n`` and ``rst_ring_n``. Assertion acts at once. Release passes a two-stage
-synchronizer in the domain's own clock. A reset is also synchronized into each
-domain that receives a crossing from it or sends one to it, where it clears that
-side of the crossing. ``test_mode`` bypasses every reset synchronizer, so that scan
-controls every flip-flop.
+``rst_mac_n`` and ``rst_ring_n``. Each pin reaches a domain through a two-stage
+synchronizer on that domain's clock, and release always passes both stages. A reset
+is also synchronized into each domain that receives a crossing from it or sends one
+to it, where it clears that side of the crossing. ``test_mode`` bypasses every reset
+synchronizer, so that scan controls every flip-flop.
+
+A copy whose logic feeds flip-flops or SRAM pins that the same reset does not clear
+also asserts through both stages, so that logic clears just after a clock edge of
+its domain and never inside an edge's setup and hold window. Its domain must be
+clocked for the reset to take effect, which it always is in functional use. The
+other copies assert at once, because the logic they clear feeds only state that the
+same reset clears. ``clk_mac`` may stop during ``rst_mac_n``.
 
 .. list-table:: Reset copies
    :header-rows: 1
 
    * - reset pin
-     - domains that see it
+     - domain
+     - assertion
    * - ``rst_smp_n``
-     - ``clk_smp``, ``clk_core``
+     - ``clk_smp``
+     - at once
+   * - ``rst_smp_n``
+     - ``clk_core``
+     - second edge
    * - ``rst_core_n``
-     - ``clk_core``, ``clk_mac``, ``clk_ring``
+     - ``clk_core``
+     - second edge
+   * - ``rst_core_n``
+     - ``clk_mac``
+     - at once
    * - ``rst_mac_n``
-     - ``clk_mac``, ``clk_core``
+     - ``clk_mac``
+     - at once
+   * - ``rst_mac_n``
+     - ``clk_core``
+     - second edge
    * - ``rst_ring_n``
-     - ``clk_ring``, ``clk_core``
+     - ``clk_ring``
+     - second edge
+   * - ``rst_ring_n``
+     - ``clk_core``
+     - second edge
+
+Both ``clk_mac`` copies clear the output FIFO read side at once, so it is empty
+before the core clears the write side and its Gray pointer at the core's second
+edge. A push that the read side's cleared pointer lets through in between is
+dropped with the write side. The sample side also clears at once. Its chip count
+reaches the core through a synchronizer, and no symbol that the core starts in the
+cycles before it sees the reset can finish.
 
 The sample domain does not see ``rst_core_n``, because its write pointer and sample
 pairing must run through a core reset (see `Reset of clk_core alone`_).
@@ -72,7 +103,8 @@ pairing must run through a core reset (see `Reset of clk_core alone`_).
 A reset ends at the fourth rising edge of its domain's clock after the pin rises.
 The synchronizer releases the logic after the second edge, or after the third when
 the first edge is missed, so a port can take a transfer from the fourth edge on and
-must be given none before it. Special cases of each reset are in `Resets`_.
+must be given none before it. Assertion through the synchronizer takes effect after
+the same edges following the fall. Special cases of each reset are in `Resets`_.
 
 Data formats
 ------------
@@ -574,9 +606,18 @@ acknowledge toggle back. The shadow register holds still until the acknowledge
 returns. An update that comes while a transfer is in flight is ignored. The core
 applies a received configuration at the next symbol start.
 
-The ring sends one transfer when its own reset ends and one when it sees a core
-reset end, so the core always holds the ring's configuration before its first
-symbol. The core starts no symbol after its reset until that transfer has arrived.
+The ring sends one transfer when its own reset ends, so the core holds the ring's
+configuration before its first symbol. A core reset leaves both sides of the
+handshake and the received word alone, so transfers, and updates, go on through
+it, and the core announces the word it holds in its first cycle out of reset. The
+received word returns to the ring reset values only while the core and the ring
+are both in reset. The core starts no symbol after its reset until that word has
+been announced.
+
+The shadow register has no reset. A ring reset stops the request toggle and clears
+the shift register, and in the cycle that starts the transfer at the reset's end the
+shadow register takes the reset values from the shift register, so no reset changes
+it while the core may be copying it.
 
 Resets
 ------
@@ -597,12 +638,11 @@ Resets
      - unchanged
      - 3 periods of ``clk_smp`` (136.4 ns)
    * - ``rst_core_n``
-     - every core register: symbols in flight, contexts, history, tracker,
-       active half (half 0), configuration (ring reset values), output FIFO write
-       side
-     - the MAC side empties the FIFO. The ring clears its handshake and sends one
-       transfer when the reset ends. The sample side is not reset.
-     - the ring's configuration, from the transfer
+     - every core register except the configuration handshake and the received
+       word: symbols in flight, contexts, history, tracker, active half (half 0),
+       output FIFO write side
+     - the MAC side empties the FIFO. The ring and the sample side are not reset.
+     - the ring's configuration, held through the reset
      - 3 periods of ``clk_ring`` (120 ns)
    * - ``rst_mac_n``
      - output FIFO read side and output register
@@ -611,14 +651,14 @@ Resets
      - unchanged
      - 3 periods of ``clk_mac`` (75 ns)
    * - ``rst_ring_n``
-     - shift register, shadow register (reset values), handshake
+     - shift register (reset values), handshake
      - the core clears its handshake side. The ring sends its reset values when
        its reset ends.
      - ring reset values from the next symbol start after the transfer
      - 3 periods of ``clk_ring`` (120 ns)
 
-Each length is three periods of the slowest clock that the reset must clear, which
-covers both synchronizer stages and a missed edge.
+Each length is at least three periods of the slowest clock that the reset must
+clear, which covers both synchronizer stages and a missed edge.
 
 Every clock gate is enabled while the reset of the registers behind it is asserted.
 The gated registers are then cleared by clock edges as well as by the asynchronous

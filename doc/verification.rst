@@ -181,6 +181,14 @@ Runs
      - codewords, ``ring_out`` read-back of line 0, symbols over the latency bound
      - Configuration ring, Finger delay changes
      - fixed frame after a delay change, delays in the symbol context
+   * - ``ring_update,after_core_reset=N,ring_phase=P`` (N from 0 to 8, P 1 and 39)
+     - configuration line 1 shifted in without an update, a ``rst_core_n`` pulse of
+       120 ns falling and rising P ns after a ``clk_ring`` edge, an update at the
+       N-th ``clk_ring`` edge after the rise (N = 0: while the pin is low), then
+       ``seed.hex`` and the packet
+     - codewords of line 1 from symbol 0
+     - Configuration ring, Resets
+     -
    * - ``reset_smp,verilator+rand+reset+2,verilator+seed+36``
      - ``rst_smp_n`` pulses of 136.4 ns with valid samples while low, the first in
        mid-traffic and seven more on short partial packets at different points of
@@ -188,10 +196,17 @@ Runs
      - prefix of packet A, then all of packet B
      - Reset of clk_smp alone, Resets
      - sample reset across the Gray pointer, packet start, first access
+   * - ``reset_smp,race``
+     - ``rst_smp_n`` falling exactly at the ``clk_core`` edge of an output FIFO push
+       with an odd write pointer, then packet B. Where the core's copy clears at that
+       edge, the bench gives the FIFO write side the mix that such a clear can leave
+       (binary pointer bits from both values, Gray pointer kept)
+     - prefix of packet A, then all of packet B
+     - Resets, Reset of clk_smp alone
+     -
    * - ``reset_core,verilator+rand+reset+2,verilator+seed+32``
      - a ``rst_core_n`` pulse of 120 ns in mid-traffic with seed writes while low,
-       six more during the ring transfer that follows, then ``seed.hex`` from the
-       fourth edge
+       six more shortly after, then ``seed.hex`` from the fourth edge
      - prefix, then one restart stream within its bounds, no codeword before the
        commit
      - Reset of clk_core alone, Resets
@@ -229,6 +244,15 @@ Runs
      - prefix of packet A, then all of packet B, reset values on ``ring_out``
      - Resets together
      - resets of each domain
+   * - ``reset_all,race``
+     - ``rst_smp_n`` falling exactly at the ``clk_core`` edge of a tracker write of
+       fingers 1 to 3, then the other resets, setup and packet B. Where the core's
+       copy clears at that edge, the bench lets the tap macro take the old data at
+       the cleared address
+     - no tap word changed at the sample reset other than by the pending write,
+       then all of packet B
+     - Resets, Tap tracking
+     -
    * - ``overrun``
      - seed writes to bank 0 in every cycle for 2200 ``clk_core`` cycles during
        traffic, tracker off
