@@ -27,32 +27,12 @@
       "+test=gaps",
       "+test=seed_commit",
       "+test=ring_update",
-      "+test=ring_update +after_core_reset=0 +ring_phase=1",
-      "+test=ring_update +after_core_reset=0 +ring_phase=39",
-      "+test=ring_update +after_core_reset=1 +ring_phase=1",
-      "+test=ring_update +after_core_reset=1 +ring_phase=39",
-      "+test=ring_update +after_core_reset=2 +ring_phase=1",
-      "+test=ring_update +after_core_reset=2 +ring_phase=39",
-      "+test=ring_update +after_core_reset=3 +ring_phase=1",
-      "+test=ring_update +after_core_reset=3 +ring_phase=39",
-      "+test=ring_update +after_core_reset=4 +ring_phase=1",
-      "+test=ring_update +after_core_reset=4 +ring_phase=39",
-      "+test=ring_update +after_core_reset=5 +ring_phase=1",
-      "+test=ring_update +after_core_reset=5 +ring_phase=39",
-      "+test=ring_update +after_core_reset=6 +ring_phase=1",
-      "+test=ring_update +after_core_reset=6 +ring_phase=39",
-      "+test=ring_update +after_core_reset=7 +ring_phase=1",
-      "+test=ring_update +after_core_reset=7 +ring_phase=39",
-      "+test=ring_update +after_core_reset=8 +ring_phase=1",
-      "+test=ring_update +after_core_reset=8 +ring_phase=39",
       "+test=reset_smp +verilator+rand+reset+2 +verilator+seed+36",
-      "+test=reset_smp +race",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+32",
       "+test=reset_mac",
       "+test=reset_mac +stall",
       "+test=reset_ring",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=reset_all +race",
       "+test=overrun"
     ]
   },

@@ -17,6 +17,7 @@ module rake_out (
   logic [2:0]       read_gray_sync;
   logic             full;
   logic             push;
+  logic             push_gray;
   logic [2:0]       read_pointer;
   logic [2:0]       read_gray;
   logic [2:0]       write_gray_sync;
@@ -43,12 +44,26 @@ module rake_out (
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       write_pointer <= '0;
-      write_gray <= '0;
       entry <= '0;
     end else if (push) begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       entry[write_pointer[1:0]] <= codeword;
+    end
+  end
+
+  // simulation only: the Gray pointer sees push 20 ps late, so that a push that changes
+  // inside a clk_core edge's window leaves the two pointers apart in the bench
+`ifdef VERILATOR
+  assign #0.02 push_gray = push;
+`else
+  assign push_gray = push;
+`endif
+
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      write_gray <= '0;
+    end else if (push_gray) begin
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
 

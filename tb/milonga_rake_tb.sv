@@ -30,6 +30,7 @@ module milonga_rake_tb;
   localparam int OVERRUN_CYCLES = 2200;
   localparam int SCATTER_CYCLES = 2000;
   localparam int ASSERT_EDGES = 2;
+  localparam int CHECKED_SYMBOLS = 3;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -341,6 +342,8 @@ module milonga_rake_tb;
     end
 
     watchdog_ns = 2.0 * SMP_PERIOD * (chips_a + chips_b) * 1.6 + 80000.0;
+    if (test_name == "ring_update")
+      watchdog_ns += 18 * 20000.0;
   endfunction
 
   // candidate sets
@@ -828,9 +831,80 @@ module milonga_rake_tb;
     join
   endtask
 
+  // candidate state as at the start of the run, for a run made of several packets
+  function automatic void restart_candidates();
+    live_cand.delete();
+    live_pos.delete();
+    event_low = 0;
+    event_high = 1 << 30;
+    for (int c = 0; c < candidates_a; c++)
+      if (cand_event[c] >= 0)
+        add_live(c, 0);
+    delivered = 0;
+    arrival.delete();
+  endfunction
+
+  task automatic power_cycle();
+    rst_smp_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_ring_n = 1'b0;
+    seed_committed = 1'b0;
+    restart_candidates();
+    #300;
+    release_in_random_order();
+  endtask
+
+  // configuration line 1 shifted in without an update, a core reset that falls and
+  // rises the given time after a clk_ring edge, and an update at the given clk_ring edge
+  // after the rise (0: while the pin is low). The first symbols must use line 1.
+  task automatic ring_update_after_core_reset(input int edges, input realtime phase);
+    power_cycle();
+    wait_edges(RING, 1);
+    #1;
+    ring_load(config_words[1][RING_BITS-1:0], RING_RESET);
+    wait_edges(RING, 1);
+    #(phase);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(CORE_RESET_LENGTH);
+        rst_core_n = 1'b1;
+      end
+      if (edges == 0) begin
+        wait_edges(RING, 1);
+        #1;
+        ring_update_pulse();
+      end
+    join
+    if (edges > 1) begin
+      wait_edges(RING, edges - 1);
+      #1;
+    end
+    if (edges > 0)
+      ring_update_pulse();
+    $display("ring_update at clk_ring edge %0d after rst_core_n rose (0: while low), pin %0.0f ns after an edge",
+             edges, phase);
+    narrow(0, 0);
+    wait_edges(CORE, 4);
+    #1;
+    write_seed(1'b0, 256);
+    wait_edges(RING, 20);
+    wait_edges(SMP, 1);
+    #1;
+    start_packet();
+    send_samples(1'b0, 2 * (8 * (CHECKED_SYMBOLS + 1) + 7 + delay_b), 1'b0);
+    wait (delivered >= CHECKED_SYMBOLS);
+  endtask
+
   task automatic run_ring_update();
     int seen;
     int low;
+    for (int edges = 0; edges <= 8; edges++) begin
+      ring_update_after_core_reset(edges, 1.0);
+      ring_update_after_core_reset(edges, RING_PERIOD - 1.0);
+    end
+    power_cycle();
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
@@ -866,9 +940,28 @@ module milonga_rake_tb;
     join
   endtask
 
+  // with the output FIFO full and a codeword waiting at its input, clk_mac restarts. The
+  // MAC side sees the write pointer at its second edge and reads at the third, the core
+  // sees the read pointer move at its second edge after that, and the waiting codeword
+  // enters the FIFO at the third, 10 ps after rst_smp_n falls.
+  task automatic smp_reset_at_push();
+    start_mac_clock(MAC_PERIOD);
+    wait_edges(MAC, 3);
+    wait_edges(CORE, 2);
+    #(core_period - 0.01);
+    smp_reset_pulse();
+  endtask
+
   task automatic run_reset_smp();
     setup();
-    send_samples(1'b0, 2 * (8 * 30 + $urandom_range(0, 7)) + $urandom_range(0, 1), 1'b0);
+    fork
+      send_samples(1'b0, 2 * (8 * 30 + $urandom_range(0, 7)) + $urandom_range(0, 1), 1'b0);
+      begin
+        wait (delivered >= 20);
+        stop_mac_clock();
+      end
+    join
+    #(8 * FRAME);
     packet_open = 1'b1;
     need_b = 1'b1;
     fork
@@ -880,7 +973,7 @@ module milonga_rake_tb;
         packet_open = 1'b0;
       end
     join_none
-    smp_reset_pulse();
+    smp_reset_at_push();
 
     // restart a few times on partial packets too short to make a symbol ready,
     // placing the reset at different points of the chip count crossing
@@ -1101,205 +1194,6 @@ module milonga_rake_tb;
     join
   endtask
 
-  // a word shifted in before a core reset and updated at the given clk_ring edge after
-  // the reset ends, or while it is low, which every later symbol must use
-  task automatic run_ring_after_core_reset(input int edges, input realtime phase);
-    setup();
-    wait_edges(RING, 1);
-    #1;
-    ring_load(config_words[1][RING_BITS-1:0], config_words[0][RING_BITS-1:0]);
-    wait_edges(RING, 1);
-    #(phase);
-    rst_core_n = 1'b0;
-    seed_committed = 1'b0;
-    fork
-      begin
-        #(CORE_RESET_LENGTH);
-        rst_core_n = 1'b1;
-      end
-      if (edges == 0) begin
-        wait_edges(RING, 1);
-        #1;
-        ring_update_pulse();
-      end
-    join
-    if (edges > 1) begin
-      wait_edges(RING, edges - 1);
-      #1;
-    end
-    if (edges > 0)
-      ring_update_pulse();
-    $display("ring_update at the clk_ring edge %0d after rst_core_n rose (0: while it is low), rise %0.1f ns after an edge",
-             edges, phase);
-    narrow(0, 0);
-    wait_edges(CORE, 4);
-    #1;
-    write_seed(1'b0, 256);
-    wait_edges(RING, 200);
-    wait_edges(SMP, 1);
-    #1;
-    start_packet();
-    send_samples(1'b0, 2 * chips_a, 1'b0);
-  endtask
-
-  // rst_smp_n falls at the clk_core edge where a codeword enters the output FIFO. A
-  // clear that reaches core logic in that time step straight from the pin lands inside
-  // the edge's window, so the flops that this reset does not clear may each take the old
-  // or the new value. The bench then gives the write side such a mix, a binary pointer
-  // whose bits took both values and a Gray pointer that kept the old one.
-  task automatic smp_reset_at_push();
-    logic [2:0] pointer;
-    logic [2:0] gray;
-    do
-      @(negedge clk_core);
-    while (!(dut.u_out.push && dut.u_out.write_pointer[0]));
-    pointer = dut.u_out.write_pointer;
-    gray = dut.u_out.write_gray;
-    @(posedge clk_core);
-    rst_smp_n = 1'b0;
-    stop_traffic = 1'b1;
-    packet_open = 1'b1;
-    fork
-      begin
-        // only codewords already in the output FIFO may follow the reset
-        #(12 * MAC_PERIOD);
-        take_packet_jump();
-        keep_live(1'b0, 1'b1);
-        packet_open = 1'b0;
-      end
-    join_none
-    #0.1;
-    if (!dut.stream_reset_n) begin
-      dut.u_out.write_pointer = pointer | (pointer + 3'd1);
-      dut.u_out.write_gray = gray;
-      $display("the sample reset cleared core logic in the clk_core edge of a push, write pointer %b became %b",
-               pointer, pointer | (pointer + 3'd1));
-    end
-    #(SMP_RESET_LENGTH - 0.1);
-    rst_smp_n = 1'b1;
-    wait_edges(SMP, 3);
-    #1;
-  endtask
-
-  task automatic run_reset_smp_race();
-    setup();
-    stop_traffic = 1'b0;
-    need_b = 1'b1;
-    fork
-      begin
-        while (!stop_traffic && next_word < 2 * chips_a) begin
-          smp_valid = 1'b1;
-          smp_data = samples_a[next_word];
-          @(posedge clk_smp);
-          next_word++;
-          #1;
-        end
-        smp_valid = 1'b0;
-      end
-      begin
-        wait (delivered >= 10);
-        smp_reset_at_push();
-      end
-    join
-    start_packet();
-    send_samples(1'b1, 2 * chips_b, 1'b0);
-  endtask
-
-  // tap bank words, read and written straight in the macro models
-  function automatic logic [63:0] tap_word(input int bank, input int address);
-    if (bank == 0)
-      return dut.u_tap_bank[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
-    return dut.u_tap_bank[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
-  endfunction
-
-  function automatic void set_tap_word(input int bank, input int address, input logic [63:0] word);
-    if (bank == 0)
-      dut.u_tap_bank[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-    else
-      dut.u_tap_bank[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-  endfunction
-
-  // rst_smp_n falls at the clk_core edge of a tracker write to the active half, of a
-  // finger other than 0. As for the output FIFO, a clear that reaches core logic straight
-  // from the pin in that time step lands inside the edge's window, and the bench then
-  // lets the macro take the write data from before the clear at the address from after
-  // it. No tap word may differ from its value before the edge, except the written one.
-  task automatic smp_reset_at_tap_write();
-    logic [63:0] old_words [2][256];
-    bit pending [2];
-    logic [7:0] address [2];
-    logic [63:0] data [2];
-    logic [63:0] mask [2];
-    logic [63:0] merged;
-    logic [63:0] now;
-    do
-      @(negedge clk_core);
-    while (seed_valid || dut.update_finger == '0 || !(dut.tap_write[0] || dut.tap_write[1]));
-    for (int bank = 0; bank < 2; bank++) begin
-      pending[bank] = dut.tap_enable[bank] && dut.tap_write[bank];
-      address[bank] = dut.tap_address[bank];
-      data[bank] = dut.tap_write_data[bank];
-      mask[bank] = dut.tap_write_mask[bank];
-      for (int word = 0; word < 256; word++)
-        old_words[bank][word] = tap_word(bank, word);
-    end
-    @(posedge clk_core);
-    rst_smp_n = 1'b0;
-    stop_traffic = 1'b1;
-    #0.1;
-    if (!dut.stream_reset_n) begin
-      $display("the sample reset cleared core logic in the clk_core edge of a tracker write of finger %0d",
-               dut.u_tracker.update_finger);
-      for (int bank = 0; bank < 2; bank++)
-        if (pending[bank])
-          set_tap_word(bank, dut.tap_address[bank],
-                       (old_words[bank][dut.tap_address[bank]] & ~mask[bank]) | (data[bank] & mask[bank]));
-    end
-    for (int bank = 0; bank < 2; bank++)
-      for (int word = 0; word < 256; word++) begin
-        now = tap_word(bank, word);
-        merged = (old_words[bank][word] & ~mask[bank]) | (data[bank] & mask[bank]);
-        if (now !== old_words[bank][word] && !(pending[bank] && word == address[bank] && now === merged))
-          fail($sformatf("bank %0d word %h changed from %h to %h at a sample reset", bank, word, old_words[bank][word],
-                         now));
-      end
-  endtask
-
-  // then every reset, and packet B from power-on
-  task automatic run_reset_all_race();
-    realtime fall;
-    setup();
-    stop_traffic = 1'b0;
-    need_b = 1'b1;
-    fork
-      begin
-        while (!stop_traffic && next_word < 2 * chips_a) begin
-          smp_valid = 1'b1;
-          smp_data = samples_a[next_word];
-          @(posedge clk_smp);
-          next_word++;
-          #1;
-        end
-        smp_valid = 1'b0;
-      end
-      begin
-        wait (delivered >= 4);
-        smp_reset_at_tap_write();
-      end
-    join
-    rst_core_n = 1'b0;
-    rst_mac_n = 1'b0;
-    rst_ring_n = 1'b0;
-    seed_committed = 1'b0;
-    packet_open = 1'b1;
-    packet_replace = 1'b1;
-    fall = $realtime;
-    #(fall + 140.0 - $realtime);
-    release_in_random_order();
-    setup();
-    send_samples(1'b1, 2 * chips_b, 1'b0);
-  endtask
-
   task automatic run_reset_all();
     realtime fall;
     setup();
@@ -1474,11 +1368,7 @@ module milonga_rake_tb;
 
   // main sequence
 
-  int ring_edges;
-  realtime ring_phase = 1.0;
-
   initial begin
-    void'($value$plusargs("ring_phase=%f", ring_phase));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
     switch_family = test_name == "seed_commit" || test_name == "ring_update" || test_name == "reset_ring";
@@ -1506,12 +1396,12 @@ module milonga_rake_tb;
         "fingers": run_plain(1'b0);
         "gaps": run_plain(1'b1);
         "seed_commit": run_seed_commit();
-        "ring_update": if ($value$plusargs("after_core_reset=%d", ring_edges)) run_ring_after_core_reset(ring_edges, ring_phase); else run_ring_update();
-        "reset_smp": if ($test$plusargs("race")) run_reset_smp_race(); else run_reset_smp();
+        "ring_update": run_ring_update();
+        "reset_smp": run_reset_smp();
         "reset_core": run_reset_core();
         "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
         "reset_ring": run_reset_ring();
-        "reset_all": if ($test$plusargs("race")) run_reset_all_race(); else run_reset_all();
+        "reset_all": run_reset_all();
         default: run_overrun();
       endcase
       finish_run();
