@@ -17,7 +17,6 @@ module rake_out (
   logic [2:0]       read_gray_sync;
   logic             full;
   logic             push;
-  logic             push_gray;
   logic [2:0]       read_pointer;
   logic [2:0]       read_gray;
   logic [2:0]       write_gray_sync;
@@ -25,6 +24,10 @@ module rake_out (
   logic [15:0]      head;
   logic [2:0]       write_pointer_next;
   logic [2:0]       read_pointer_next;
+
+  // the Gray pointer sees push 20 ps late in simulation, where a push that changes inside
+  // a clk_core edge's window then leaves the two pointers apart. Synthesis drops the delay.
+  wire #0.02        push_gray;
 
   // write side
   rake_sync #(
@@ -51,13 +54,7 @@ module rake_out (
     end
   end
 
-  // simulation only: the Gray pointer sees push 20 ps late, so that a push that changes
-  // inside a clk_core edge's window leaves the two pointers apart in the bench
-`ifdef VERILATOR
-  assign #0.02 push_gray = push;
-`else
   assign push_gray = push;
-`endif
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
