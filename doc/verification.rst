@@ -176,34 +176,26 @@ Runs
      - Seeding, Tap tracking, Seed traffic
      - tracker write over a new seed, commit rule
    * - ``ring_update``
-     - configuration line 1 shifted in, an update in mid-symbol, then a shift with
-       an update and an update in flight, both to be ignored
-     - codewords, ``ring_out`` read-back of line 0, symbols over the latency bound
+     - 18 short packets, each after a power-on reset: configuration line 1 shifted
+       in without an update, a ``rst_core_n`` pulse of 120 ns falling and rising 1 ns
+       or 39 ns after a ``clk_ring`` edge, and an update at the 0th to 8th ``clk_ring``
+       edge after the rise (0: while the pin is low). Then, after one more power-on
+       reset, line 1 shifted in, an update in mid-symbol, then a shift with an
+       update and an update in flight, both to be ignored
+     - the first three codewords of each short packet with line 1 from symbol 0,
+       then codewords, ``ring_out`` read-back of line 0, symbols over the latency
+       bound
      - Configuration ring, Finger delay changes
      - fixed frame after a delay change, delays in the symbol context
-   * - ``ring_update,after_core_reset=N,ring_phase=P`` (N from 0 to 8, P 1 and 39)
-     - configuration line 1 shifted in without an update, a ``rst_core_n`` pulse of
-       120 ns falling and rising P ns after a ``clk_ring`` edge, an update at the
-       N-th ``clk_ring`` edge after the rise (N = 0: while the pin is low), then
-       ``seed.hex`` and the packet
-     - codewords of line 1 from symbol 0
-     - Configuration ring, Resets
-     -
    * - ``reset_smp,verilator+rand+reset+2,verilator+seed+36``
-     - ``rst_smp_n`` pulses of 136.4 ns with valid samples while low, the first in
-       mid-traffic and seven more on short partial packets at different points of
-       the chip count crossing, then packet B from the fourth edge
+     - ``rst_smp_n`` pulses of 136.4 ns with valid samples while low, the first 10 ps
+       before the ``clk_core`` edge at which a codeword enters the output FIFO (held
+       full by a stopped ``clk_mac``, which then restarts), seven more on short partial
+       packets at different points of the chip count crossing, then packet B from the
+       fourth edge
      - prefix of packet A, then all of packet B
      - Reset of clk_smp alone, Resets
      - sample reset across the Gray pointer, packet start, first access
-   * - ``reset_smp,race``
-     - ``rst_smp_n`` falling exactly at the ``clk_core`` edge of an output FIFO push
-       with an odd write pointer, then packet B. Where the core's copy clears at that
-       edge, the bench gives the FIFO write side the mix that such a clear can leave
-       (binary pointer bits from both values, Gray pointer kept)
-     - prefix of packet A, then all of packet B
-     - Resets, Reset of clk_smp alone
-     -
    * - ``reset_core,verilator+rand+reset+2,verilator+seed+32``
      - a ``rst_core_n`` pulse of 120 ns in mid-traffic with seed writes while low,
        six more shortly after, then ``seed.hex`` from the fourth edge
@@ -244,21 +236,19 @@ Runs
      - prefix of packet A, then all of packet B, reset values on ``ring_out``
      - Resets together
      - resets of each domain
-   * - ``reset_all,race``
-     - ``rst_smp_n`` falling exactly at the ``clk_core`` edge of a tracker write of
-       fingers 1 to 3, then the other resets, setup and packet B. Where the core's
-       copy clears at that edge, the bench lets the tap macro take the old data at
-       the cleared address
-     - no tap word changed at the sample reset other than by the pending write,
-       then all of packet B
-     - Resets, Tap tracking
-     -
    * - ``overrun``
      - seed writes to bank 0 in every cycle for 2200 ``clk_core`` cycles during
        traffic, tracker off
      - prefix, then one restart stream within its bounds
      - Gaps and overrun
      -
+
+The output FIFO's Gray pointer sees ``push`` through a net delay of 20 ps, which
+synthesis drops. A clear that reaches ``push`` inside that window of a ``clk_core``
+edge then leaves the binary and Gray pointers apart, as unequal paths can in
+silicon, and the MAC side repeats an old entry. The first sample reset of
+``reset_smp`` falls in that window, where only a copy of ``rst_smp_n`` that asserts
+at once could clear ``codeword_valid``.
 
 The overrun run holds bank 0 long enough for the core to fall more than 160 chips
 behind, about 185 chips, but short of the 225 chips after which the samples of the
