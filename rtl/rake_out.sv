@@ -17,6 +17,7 @@ module rake_out (
   logic [2:0]       read_gray_sync;
   logic             full;
   logic             push;
+  wire              push_gray;
   logic [2:0]       read_pointer;
   logic [2:0]       read_gray;
   logic [2:0]       write_gray_sync;
@@ -24,10 +25,6 @@ module rake_out (
   logic [15:0]      head;
   logic [2:0]       write_pointer_next;
   logic [2:0]       read_pointer_next;
-
-  // the Gray pointer sees push 20 ps late in simulation, where a push that changes inside
-  // a clk_core edge's window then leaves the two pointers apart. Synthesis drops the delay.
-  wire #0.02        push_gray;
 
   // write side
   rake_sync #(
@@ -54,7 +51,9 @@ module rake_out (
     end
   end
 
-  assign push_gray = push;
+  // the Gray pointer sees push 20 ps late in simulation, where a push that changes inside
+  // a clk_core edge's window then leaves the two pointers apart. Synthesis drops the delay.
+  buf #0.02 (push_gray, push);
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
