@@ -39,9 +39,12 @@ module milonga_rake #(
   logic                               mac_own_reset_n;
   logic                               mac_core_seen_n;
   logic                               ring_reset_n;
+  logic                               ring_core_seen_n;
   logic                               stream_reset_n;
   logic                               fifo_write_reset_n;
+  logic                               core_handshake_reset_n;
   logic                               mac_reset_n;
+  logic                               ring_handshake_reset_n;
 
   logic                               buffer_write;
   logic [7:0]                         buffer_write_address;
@@ -228,10 +231,21 @@ module milonga_rake #(
     .reset_n       (ring_reset_n)
   );
 
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_ring_core_reset (
+    .clock         (clk_ring),
+    .reset_n_async (rst_core_n),
+    .test_mode     (test_mode),
+    .reset_n       (ring_core_seen_n)
+  );
+
   // the sample side stays out of a core reset, the symbol stream sees both
   assign stream_reset_n = core_reset_n & smp_seen_n;
   assign fifo_write_reset_n = core_reset_n & mac_seen_n;
+  assign core_handshake_reset_n = core_reset_n & ring_seen_n;
   assign mac_reset_n = mac_own_reset_n & mac_core_seen_n;
+  assign ring_handshake_reset_n = ring_reset_n & ring_core_seen_n;
 
   // sample capture and buffers
   rake_smp_write u_smp_write (
@@ -262,17 +276,18 @@ module milonga_rake #(
   rake_ring #(
     .FINGERS (FINGERS)
   ) u_ring (
-    .ring_clock        (clk_ring),
-    .ring_reset_n      (ring_reset_n),
-    .ring_in           (ring_in),
-    .ring_shift        (ring_shift),
-    .ring_update       (ring_update),
-    .ring_out          (ring_out),
-    .core_clock        (clk_core),
-    .core_reset_n      (core_reset_n),
-    .core_ring_reset_n (ring_seen_n),
-    .config_valid      (config_valid),
-    .config_word       (config_word)
+    .ring_clock             (clk_ring),
+    .ring_reset_n           (ring_reset_n),
+    .ring_handshake_reset_n (ring_handshake_reset_n),
+    .ring_in                (ring_in),
+    .ring_shift             (ring_shift),
+    .ring_update            (ring_update),
+    .ring_out               (ring_out),
+    .core_clock             (clk_core),
+    .core_reset_n           (core_reset_n),
+    .core_handshake_reset_n (core_handshake_reset_n),
+    .config_valid           (config_valid),
+    .config_word            (config_word)
   );
 
   // symbol start, contexts and read ports

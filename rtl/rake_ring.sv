@@ -3,13 +3,14 @@ module rake_ring #(
 ) (
   input  logic                  ring_clock,
   input  logic                  ring_reset_n,
+  input  logic                  ring_handshake_reset_n,
   input  logic                  ring_in,
   input  logic                  ring_shift,
   input  logic                  ring_update,
   output logic                  ring_out,
   input  logic                  core_clock,
   input  logic                  core_reset_n,
-  input  logic                  core_ring_reset_n,
+  input  logic                  core_handshake_reset_n,
   output logic                  config_valid,
   output logic [6*FINGERS+12:0] config_word
 );
@@ -32,16 +33,20 @@ module rake_ring #(
 
   logic [WIDTH-1:0] chain;
   logic [WIDTH-1:0] shadow;
+  logic [WIDTH-1:0] held_word;
+  logic             ring_started;
   logic             started;
   logic             request;
   logic             acknowledge_sync;
   logic             idle;
+  logic             update;
   logic             take_update;
-  logic             send;
+  logic             take_held;
+  logic             held;
+  logic             own_transfer;
   logic             request_sync;
   logic             acknowledge;
   logic             load;
-  logic             restarted;
 
   // shift register
   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
@@ -54,53 +59,85 @@ module rake_ring #(
 
   assign ring_out = chain[0];
 
-  // shadow register
-  // the shadow has no reset, so that a reset never changes it while the core may be copying it.
-  // It takes the reset values from the shift register in the cycle that starts the transfer at
-  // the end of a ring reset. The synchronized reset gates that load, as it asserts on clk_ring.
-  assign idle = request == acknowledge_sync;
-  assign take_update = ring_update & ~ring_shift & idle & started;
-  assign send = take_update | ~started;
-
-  always_ff @(posedge ring_clock) begin
-    if (send & ring_reset_n) begin
-      shadow <= chain;
+  always_ff @(posedge ring_clock or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      ring_started <= 1'b0;
+    end else begin
+      ring_started <= 1'b1;
     end
   end
 
-  // request toggle, flipped once more when the ring leaves reset
+  // shadow register
+  // The shadow has no reset and changes only where a transfer starts, so that no reset changes
+  // it while the core may be copying it. After a ring reset it takes the reset values from the
+  // shift register. The handshake reset holds both toggles equal, so an update during a core
+  // reset reaches the shadow and goes out with the transfer at the end of that reset.
+  assign idle = request == acknowledge_sync;
+  assign update = ring_update & ~ring_shift & ring_reset_n;
+  assign take_update = update & idle;
+  assign take_held = held & idle & ~update;
+
+  always_ff @(posedge ring_clock) begin
+    if (take_update | (~ring_started & ring_reset_n)) begin
+      shadow <= chain;
+    end else if (take_held) begin
+      shadow <= held_word;
+    end
+  end
+
+  // An update that meets the transfer sent at the end of a reset, or a held update's transfer,
+  // waits here for the handshake, since the ring master cannot see those transfers. One that
+  // meets the transfer of an update taken at once is ignored.
   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
+      held <= 1'b0;
+    end else if (idle) begin
+      held <= 1'b0;
+    end else if (update & own_transfer) begin
+      held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clock) begin
+    if (update & ~idle & own_transfer) begin
+      held_word <= chain;
+    end
+  end
+
+  // request toggle, flipped once more when the handshake leaves reset
+  always_ff @(posedge ring_clock or negedge ring_handshake_reset_n) begin
+    if (!ring_handshake_reset_n) begin
       started <= 1'b0;
       request <= 1'b0;
+      own_transfer <= 1'b0;
     end else begin
       started <= 1'b1;
-      if (send) begin
+      if (take_update | take_held | ~started) begin
         request <= ~request;
       end
+      own_transfer <= (~started | take_held) & ~take_update | own_transfer & ~idle;
     end
   end
 
   rake_sync u_acknowledge_sync (
     .clock      (ring_clock),
-    .reset_n    (ring_reset_n),
+    .reset_n    (ring_handshake_reset_n),
     .data_async (acknowledge),
     .data_sync  (acknowledge_sync)
   );
 
   // core side
-  // a core reset leaves the handshake and the received word alone, so transfers go on through it
   rake_sync u_request_sync (
     .clock      (core_clock),
-    .reset_n    (core_ring_reset_n),
+    .reset_n    (core_handshake_reset_n),
     .data_async (request),
     .data_sync  (request_sync)
   );
 
   assign load = request_sync != acknowledge;
 
-  always_ff @(posedge core_clock or negedge core_ring_reset_n) begin
-    if (!core_ring_reset_n) begin
+  always_ff @(posedge core_clock or negedge core_handshake_reset_n) begin
+    if (!core_handshake_reset_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;
@@ -108,24 +145,17 @@ module rake_ring #(
   end
 
   // received word
-  // it returns to the reset values only when the core and the ring are both in reset. A ring
-  // reset alone keeps it in use until the new transfer lands, and a core reset alone keeps it.
-  always_ff @(posedge core_clock) begin
-    if (!core_reset_n & !core_ring_reset_n) begin
-      config_word <= RESET_CONFIG;
-    end else if (load) begin
-      config_word <= shadow;
-    end
-  end
-
-  // the held word is announced again in the first cycle after a core reset
+  // a ring reset alone keeps this word in use until the new transfer lands. The valid flag
+  // shares that reset, so a ring reset that meets a load cannot hide it.
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      restarted <= 1'b0;
       config_valid <= 1'b0;
+      config_word <= RESET_CONFIG;
     end else begin
-      restarted <= 1'b1;
-      config_valid <= load | ~restarted;
+      config_valid <= load;
+      if (load) begin
+        config_word <= shadow;
+      end
     end
   end
 
