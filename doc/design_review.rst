@@ -68,9 +68,8 @@ commit b5666ab).
    * - After a core reset alone the configuration in use depended on the parity of
        the ring's toggle.
      - medium
-     - A core reset leaves the ring handshake and the received word alone, and the
-       core announces the held word in its first cycle out of reset and starts no
-       symbol before that.
+     - The ring sends one transfer after its own reset and one after a core reset,
+       and the core starts no symbol until it has arrived.
      - ``reset_core``, ``reset_ring``
    * - The size check's ceiling of 64,000 cells lets twice the planned size pass.
      - medium

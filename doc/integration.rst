@@ -300,7 +300,8 @@ Resets
 
 ``rst_smp_n``, ``rst_core_n``, ``rst_mac_n`` and ``rst_ring_n`` are active low. Each may
 be asserted at any time and released at any time, since the block synchronizes the
-release, and where needed the assertion, into every domain that needs it. The chip must hold each reset low for at least
+release, and where needed the assertion, into every domain that needs it. The chip must
+hold each reset low for at least
 its minimum length and give its port no transfer before the fourth rising edge after
 release, as in the interface description (First access after each reset). No reset
 order is required.

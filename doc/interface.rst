@@ -242,10 +242,13 @@ goes in.
      - 255
      - tracker threshold on the second-pass quality, 255 turns tracking off
 
-An update is ignored while the previous transfer is in flight. A transfer is in
-flight from the ``ring_update`` edge until its acknowledge has passed the ring's
-synchronizer, at most 7 ``clk_ring`` cycles, so updates 8 or more cycles apart are
-always taken. Shifting is not affected by a transfer in flight.
+An update is ignored while the transfer of the previous update is in flight. A
+transfer is in flight from the ``ring_update`` edge until its acknowledge has passed
+the ring's synchronizer, at most 7 ``clk_ring`` cycles, so updates 8 or more cycles
+apart are always taken. An update that meets the transfer that the ring sends by
+itself at the end of a reset is held and sent when that transfer ends, and so is
+one that meets a held update's transfer. Shifting is not affected by a transfer in
+flight.
 
 Conflicts and their outcome
 ---------------------------
@@ -269,8 +272,10 @@ Conflicts and their outcome
    * - ring update in the middle of a symbol
      - the symbols in flight keep their configuration, and the new one applies from
        the next symbol start after the transfer arrives
-   * - ring update while a transfer is in flight
+   * - ring update while an earlier update's transfer is in flight
      - ignored
+   * - ring update while the transfer at the end of a reset is in flight
+     - held, and sent when that transfer ends
    * - ``ring_shift`` and ``ring_update`` high together
      - the ring shifts and the update is ignored
    * - finger-delay change that lowers the largest delay from ``D_old`` to ``D_new``
@@ -324,4 +329,3 @@ While a reset is low its port ignores its inputs (``smp_valid``, ``seed_valid``,
 and ``dec_valid`` falls as soon as the pin falls. The seed and ring ports ignore
 their inputs from the third rising edge after the pin falls, or the fourth when the
 first edge is missed, because their resets assert through the synchronizer.
-``rst_core_n`` leaves the ring alone, so ``ring_update`` is taken while it is low.

@@ -77,6 +77,9 @@ same reset clears. ``clk_mac`` may stop during ``rst_mac_n``.
    * - ``rst_core_n``
      - ``clk_mac``
      - at once
+   * - ``rst_core_n``
+     - ``clk_ring``
+     - second edge
    * - ``rst_mac_n``
      - ``clk_mac``
      - at once
@@ -603,21 +606,21 @@ the interface description.
 A transfer is a toggle handshake with held data. The ring flips its request toggle,
 the core sees it through a synchronizer, copies the shadow register and flips its
 acknowledge toggle back. The shadow register holds still until the acknowledge
-returns. An update that comes while a transfer is in flight is ignored. The core
-applies a received configuration at the next symbol start.
+returns. An update that comes while the transfer of an earlier update is in flight
+is ignored. The core applies a received configuration at the next symbol start.
 
-The ring sends one transfer when its own reset ends, so the core holds the ring's
-configuration before its first symbol. A core reset leaves both sides of the
-handshake and the received word alone, so transfers, and updates, go on through
-it, and the core announces the word it holds in its first cycle out of reset. The
-received word returns to the ring reset values only while the core and the ring
-are both in reset. The core starts no symbol after its reset until that word has
-been announced.
+The ring sends one transfer when its own reset ends and one when it sees a core
+reset end, so the core always holds the ring's configuration before its first
+symbol. The core starts no symbol after its reset until that transfer has arrived,
+so ``clk_ring`` must run whenever a core reset can end. The ring master cannot see
+these two transfers, so an update that meets one of them is copied to a held word
+and sent as soon as the acknowledge returns, and an update that meets a held
+update's transfer is held in the same way.
 
-The shadow register has no reset. A ring reset stops the request toggle and clears
-the shift register, and in the cycle that starts the transfer at the reset's end the
-shadow register takes the reset values from the shift register, so no reset changes
-it while the core may be copying it.
+The shadow register has no reset and changes only where a transfer starts, so that
+no reset changes it while the core may be copying it. In the cycle that starts the
+transfer at the end of a ring reset it takes the reset values from the shift
+register.
 
 Resets
 ------
@@ -638,11 +641,12 @@ Resets
      - unchanged
      - 3 periods of ``clk_smp`` (136.4 ns)
    * - ``rst_core_n``
-     - every core register except the configuration handshake and the received
-       word: symbols in flight, contexts, history, tracker, active half (half 0),
-       output FIFO write side
-     - the MAC side empties the FIFO. The ring and the sample side are not reset.
-     - the ring's configuration, held through the reset
+     - every core register: symbols in flight, contexts, history, tracker,
+       active half (half 0), configuration (ring reset values), output FIFO write
+       side
+     - the MAC side empties the FIFO. The ring clears its handshake and sends one
+       transfer when the reset ends. The sample side is not reset.
+     - the ring's configuration, from the transfer
      - 3 periods of ``clk_ring`` (120 ns)
    * - ``rst_mac_n``
      - output FIFO read side and output register
@@ -657,8 +661,8 @@ Resets
      - ring reset values from the next symbol start after the transfer
      - 3 periods of ``clk_ring`` (120 ns)
 
-Each length is at least three periods of the slowest clock that the reset must
-clear, which covers both synchronizer stages and a missed edge.
+Each length is three periods of the slowest clock that the reset must clear, which
+covers both synchronizer stages and a missed edge.
 
 Every clock gate is enabled while the reset of the registers behind it is asserted.
 The gated registers are then cleared by clock edges as well as by the asynchronous

@@ -198,7 +198,8 @@ Runs
      - sample reset across the Gray pointer, packet start, first access
    * - ``reset_core,verilator+rand+reset+2,verilator+seed+32``
      - a ``rst_core_n`` pulse of 120 ns in mid-traffic with seed writes while low,
-       six more shortly after, then ``seed.hex`` from the fourth edge
+       six more during the ring transfer that follows, then ``seed.hex`` from the
+       fourth edge
      - prefix, then one restart stream within its bounds, no codeword before the
        commit
      - Reset of clk_core alone, Resets

@@ -1002,7 +1002,7 @@ module milonga_rake_tb;
         need_restart = 1'b1;
         core_reset_pulse();
 
-        // more resets shortly after a core reset
+        // more resets during the ring's transfer that follows a core reset
         for (int pulse = 0; pulse < 6; pulse++) begin
           write_seed(1'b0, 8 + 12 * pulse);
           core_reset_pulse();
