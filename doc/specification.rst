@@ -46,25 +46,59 @@ clock pins from one 25 MHz source, so they are timed together and scan chains ma
 cross domains through lockup latches.
 
 Each domain has an asynchronous active-low reset pin: ``rst_core_n``, ``rst_smp_n``,
-``rst_mac_n`` and ``rst_ring_n``. Assertion acts at once. Release passes a two-stage
-synchronizer in the domain's own clock. A reset is also synchronized into each
-domain that receives a crossing from it or sends one to it, where it clears that
-side of the crossing. ``test_mode`` bypasses every reset synchronizer, so that scan
-controls every flip-flop.
+``rst_mac_n`` and ``rst_ring_n``. Each pin reaches a domain through a two-stage
+synchronizer on that domain's clock, and release always passes both stages. A reset
+is also synchronized into each domain that receives a crossing from it or sends one
+to it, where it clears that side of the crossing. ``test_mode`` bypasses every reset
+synchronizer, so that scan controls every flip-flop.
+
+A copy whose logic feeds flip-flops or SRAM pins that the same reset does not clear
+also asserts through both stages, so that logic clears just after a clock edge of
+its domain and never inside an edge's setup and hold window. Its domain must be
+clocked for the reset to take effect, which it always is in functional use. The
+other copies assert at once, because the logic they clear feeds only state that the
+same reset clears. ``clk_mac`` may stop during ``rst_mac_n``.
 
 .. list-table:: Reset copies
    :header-rows: 1
 
    * - reset pin
-     - domains that see it
+     - domain
+     - assertion
    * - ``rst_smp_n``
-     - ``clk_smp``, ``clk_core``
+     - ``clk_smp``
+     - at once
+   * - ``rst_smp_n``
+     - ``clk_core``
+     - second edge
    * - ``rst_core_n``
-     - ``clk_core``, ``clk_mac``, ``clk_ring``
+     - ``clk_core``
+     - second edge
+   * - ``rst_core_n``
+     - ``clk_mac``
+     - at once
+   * - ``rst_core_n``
+     - ``clk_ring``
+     - second edge
    * - ``rst_mac_n``
-     - ``clk_mac``, ``clk_core``
+     - ``clk_mac``
+     - at once
+   * - ``rst_mac_n``
+     - ``clk_core``
+     - second edge
    * - ``rst_ring_n``
-     - ``clk_ring``, ``clk_core``
+     - ``clk_ring``
+     - second edge
+   * - ``rst_ring_n``
+     - ``clk_core``
+     - second edge
+
+Both ``clk_mac`` copies clear the output FIFO read side at once, so it is empty
+before the core clears the write side and its Gray pointer at the core's second
+edge. A push that the read side's cleared pointer lets through in between is
+dropped with the write side. The sample side also clears at once. Its chip count
+reaches the core through a synchronizer, and no symbol that the core starts in the
+cycles before it sees the reset can finish.
 
 The sample domain does not see ``rst_core_n``, because its write pointer and sample
 pairing must run through a core reset (see `Reset of clk_core alone`_).
@@ -72,7 +106,8 @@ pairing must run through a core reset (see `Reset of clk_core alone`_).
 A reset ends at the fourth rising edge of its domain's clock after the pin rises.
 The synchronizer releases the logic after the second edge, or after the third when
 the first edge is missed, so a port can take a transfer from the fourth edge on and
-must be given none before it. Special cases of each reset are in `Resets`_.
+must be given none before it. Assertion through the synchronizer takes effect after
+the same edges following the fall. Special cases of each reset are in `Resets`_.
 
 Data formats
 ------------
@@ -576,13 +611,21 @@ the interface description.
 A transfer is a toggle handshake with held data. The ring flips its request toggle,
 the core sees it through a synchronizer, copies the shadow register and flips its
 acknowledge toggle back. The shadow register holds still until the acknowledge
-returns. An update that comes while a transfer is in flight is ignored. The core
-applies a received configuration at the next symbol start.
+returns. An update that comes while the transfer of an earlier update is in flight
+is ignored. The core applies a received configuration at the next symbol start.
 
 The ring sends one transfer when its own reset ends and one when it sees a core
 reset end, so the core always holds the ring's configuration before its first
 symbol. The core starts no symbol after its reset until that transfer has arrived,
-so ``clk_ring`` must run whenever a core reset can end.
+so ``clk_ring`` must run whenever a core reset can end. The ring master cannot see
+these two transfers, so an update that meets one of them is copied to a held word
+and sent as soon as the acknowledge returns, and an update that meets a held
+update's transfer is held in the same way.
+
+The shadow register has no reset and changes only where a transfer starts, so that
+no reset changes it while the core may be copying it. In the cycle that starts the
+transfer at the end of a ring reset it takes the reset values from the shift
+register.
 
 Resets
 ------
@@ -617,7 +660,7 @@ Resets
      - unchanged
      - 3 periods of ``clk_mac`` (75 ns)
    * - ``rst_ring_n``
-     - shift register, shadow register (reset values), handshake
+     - shift register (reset values), handshake
      - the core clears its handshake side. The ring sends its reset values when
        its reset ends.
      - ring reset values from the next symbol start after the transfer

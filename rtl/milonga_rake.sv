@@ -163,6 +163,7 @@ module milonga_rake #(
   assign scan_out = '0;
 
   // reset synchronizers
+  // every copy that clears a source of state beyond its own reset asserts on its clock as well
   rake_reset_sync u_smp_reset (
     .clock         (clk_smp),
     .reset_n_async (rst_smp_n),
@@ -170,28 +171,36 @@ module milonga_rake #(
     .reset_n       (smp_reset_n)
   );
 
-  rake_reset_sync u_core_reset (
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset (
     .clock         (clk_core),
     .reset_n_async (rst_core_n),
     .test_mode     (test_mode),
     .reset_n       (core_reset_n)
   );
 
-  rake_reset_sync u_core_smp_reset (
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_smp_reset (
     .clock         (clk_core),
     .reset_n_async (rst_smp_n),
     .test_mode     (test_mode),
     .reset_n       (smp_seen_n)
   );
 
-  rake_reset_sync u_core_mac_reset (
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_mac_reset (
     .clock         (clk_core),
     .reset_n_async (rst_mac_n),
     .test_mode     (test_mode),
     .reset_n       (mac_seen_n)
   );
 
-  rake_reset_sync u_core_ring_reset (
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_ring_reset (
     .clock         (clk_core),
     .reset_n_async (rst_ring_n),
     .test_mode     (test_mode),
@@ -205,6 +214,7 @@ module milonga_rake #(
     .reset_n       (mac_own_reset_n)
   );
 
+  // the read side must clear no later than the write side that the core reset clears
   rake_reset_sync u_mac_core_reset (
     .clock         (clk_mac),
     .reset_n_async (rst_core_n),
@@ -212,14 +222,18 @@ module milonga_rake #(
     .reset_n       (mac_core_seen_n)
   );
 
-  rake_reset_sync u_ring_reset (
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_ring_reset (
     .clock         (clk_ring),
     .reset_n_async (rst_ring_n),
     .test_mode     (test_mode),
     .reset_n       (ring_reset_n)
   );
 
-  rake_reset_sync u_ring_core_reset (
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_ring_core_reset (
     .clock         (clk_ring),
     .reset_n_async (rst_core_n),
     .test_mode     (test_mode),

@@ -17,6 +17,7 @@ module rake_out (
   logic [2:0]       read_gray_sync;
   logic             full;
   logic             push;
+  wire              push_gray;
   logic [2:0]       read_pointer;
   logic [2:0]       read_gray;
   logic [2:0]       write_gray_sync;
@@ -43,12 +44,22 @@ module rake_out (
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       write_pointer <= '0;
-      write_gray <= '0;
       entry <= '0;
     end else if (push) begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       entry[write_pointer[1:0]] <= codeword;
+    end
+  end
+
+  // the Gray pointer sees push 20 ps late in simulation, where a push that changes inside
+  // a clk_core edge's window then leaves the two pointers apart. Synthesis drops the delay.
+  buf #0.02 (push_gray, push);
+
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      write_gray <= '0;
+    end else if (push_gray) begin
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
 

@@ -33,11 +33,17 @@ module rake_ring #(
 
   logic [WIDTH-1:0] chain;
   logic [WIDTH-1:0] shadow;
+  logic [WIDTH-1:0] held_word;
+  logic             ring_started;
   logic             started;
   logic             request;
   logic             acknowledge_sync;
   logic             idle;
+  logic             update;
   logic             take_update;
+  logic             take_held;
+  logic             held;
+  logic             own_transfer;
   logic             request_sync;
   logic             acknowledge;
   logic             load;
@@ -53,17 +59,48 @@ module rake_ring #(
 
   assign ring_out = chain[0];
 
-  // shadow register
-  // the handshake reset holds both toggles equal. An update during a core reset therefore still
-  // reaches the shadow and goes out with the transfer at the end of that reset.
-  assign idle = request == acknowledge_sync;
-  assign take_update = ring_update & ~ring_shift & idle;
-
   always_ff @(posedge ring_clock or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      shadow <= RESET_CONFIG;
-    end else if (take_update) begin
+      ring_started <= 1'b0;
+    end else begin
+      ring_started <= 1'b1;
+    end
+  end
+
+  // shadow register
+  // The shadow has no reset and changes only where a transfer starts, so that no reset changes
+  // it while the core may be copying it. After a ring reset it takes the reset values from the
+  // shift register. The handshake reset holds both toggles equal, so an update during a core
+  // reset reaches the shadow and goes out with the transfer at the end of that reset.
+  assign idle = request == acknowledge_sync;
+  assign update = ring_update & ~ring_shift & ring_reset_n;
+  assign take_update = update & idle;
+  assign take_held = held & idle & ~update;
+
+  always_ff @(posedge ring_clock) begin
+    if (take_update | (~ring_started & ring_reset_n)) begin
       shadow <= chain;
+    end else if (take_held) begin
+      shadow <= held_word;
+    end
+  end
+
+  // An update that meets the transfer sent at the end of a reset, or a held update's transfer,
+  // waits here for the handshake, since the ring master cannot see those transfers. One that
+  // meets the transfer of an update taken at once is ignored.
+  always_ff @(posedge ring_clock or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      held <= 1'b0;
+    end else if (idle) begin
+      held <= 1'b0;
+    end else if (update & own_transfer) begin
+      held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clock) begin
+    if (update & ~idle & own_transfer) begin
+      held_word <= chain;
     end
   end
 
@@ -72,11 +109,13 @@ module rake_ring #(
     if (!ring_handshake_reset_n) begin
       started <= 1'b0;
       request <= 1'b0;
+      own_transfer <= 1'b0;
     end else begin
       started <= 1'b1;
-      if (take_update | ~started) begin
+      if (take_update | take_held | ~started) begin
         request <= ~request;
       end
+      own_transfer <= (~started | take_held) & ~take_update | own_transfer & ~idle;
     end
   end
 

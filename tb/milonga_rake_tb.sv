@@ -31,6 +31,8 @@ module milonga_rake_tb;
   localparam int SCATTER_CYCLES = 2000;
   localparam int SEED_GAP = 196;
   localparam int FLOOD_AFTER = 8;
+  localparam int ASSERT_EDGES = 2;
+  localparam int CHECKED_SYMBOLS = 3;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -342,6 +344,8 @@ module milonga_rake_tb;
     end
 
     watchdog_ns = 2.0 * SMP_PERIOD * (chips_a + chips_b) * 1.6 + 80000.0;
+    if (test_name == "ring_update")
+      watchdog_ns += 18 * 20000.0;
   endfunction
 
   // candidate sets
@@ -870,9 +874,80 @@ module milonga_rake_tb;
     join
   endtask
 
+  // candidate state as at the start of the run, for a run made of several packets
+  function automatic void restart_candidates();
+    live_cand.delete();
+    live_pos.delete();
+    event_low = 0;
+    event_high = 1 << 30;
+    for (int c = 0; c < candidates_a; c++)
+      if (cand_event[c] >= 0)
+        add_live(c, 0);
+    delivered = 0;
+    arrival.delete();
+  endfunction
+
+  task automatic power_cycle();
+    rst_smp_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_ring_n = 1'b0;
+    seed_committed = 1'b0;
+    restart_candidates();
+    #300;
+    release_in_random_order();
+  endtask
+
+  // configuration line 1 shifted in without an update, a core reset that falls and
+  // rises the given time after a clk_ring edge, and an update at the given clk_ring edge
+  // after the rise (0: while the pin is low). The first symbols must use line 1.
+  task automatic ring_update_after_core_reset(input int edges, input realtime phase);
+    power_cycle();
+    wait_edges(RING, 1);
+    #1;
+    ring_load(config_words[1][RING_BITS-1:0], RING_RESET);
+    wait_edges(RING, 1);
+    #(phase);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(CORE_RESET_LENGTH);
+        rst_core_n = 1'b1;
+      end
+      if (edges == 0) begin
+        wait_edges(RING, 1);
+        #1;
+        ring_update_pulse();
+      end
+    join
+    if (edges > 1) begin
+      wait_edges(RING, edges - 1);
+      #1;
+    end
+    if (edges > 0)
+      ring_update_pulse();
+    $display("ring_update at clk_ring edge %0d after rst_core_n rose (0: while low), pin %0.0f ns after an edge",
+             edges, phase);
+    narrow(0, 0);
+    wait_edges(CORE, 4);
+    #1;
+    write_seed(1'b0, 256);
+    wait_edges(RING, 20);
+    wait_edges(SMP, 1);
+    #1;
+    start_packet();
+    send_samples(1'b0, 2 * (8 * (CHECKED_SYMBOLS + 1) + 7 + delay_b), 1'b0);
+    wait (delivered >= CHECKED_SYMBOLS);
+  endtask
+
   task automatic run_ring_update();
     int seen;
     int low;
+    for (int edges = 0; edges <= 8; edges++) begin
+      ring_update_after_core_reset(edges, 1.0);
+      ring_update_after_core_reset(edges, RING_PERIOD - 1.0);
+    end
+    power_cycle();
     setup();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
@@ -908,9 +983,28 @@ module milonga_rake_tb;
     join
   endtask
 
+  // with the output FIFO full and a codeword waiting at its input, clk_mac restarts. The
+  // MAC side sees the write pointer at its second edge and reads at the third, the core
+  // sees the read pointer move at its second edge after that, and the waiting codeword
+  // enters the FIFO at the third, 10 ps after rst_smp_n falls.
+  task automatic smp_reset_at_push();
+    start_mac_clock(MAC_PERIOD);
+    wait_edges(MAC, 3);
+    wait_edges(CORE, 2);
+    #(core_period - 0.01);
+    smp_reset_pulse();
+  endtask
+
   task automatic run_reset_smp();
     setup();
-    send_samples(1'b0, 2 * (8 * 30 + $urandom_range(0, 7)) + $urandom_range(0, 1), 1'b0);
+    fork
+      send_samples(1'b0, 2 * (8 * 30 + $urandom_range(0, 7)) + $urandom_range(0, 1), 1'b0);
+      begin
+        wait (delivered >= 20);
+        stop_mac_clock();
+      end
+    join
+    #(8 * FRAME);
     packet_open = 1'b1;
     need_b = 1'b1;
     fork
@@ -922,7 +1016,7 @@ module milonga_rake_tb;
         packet_open = 1'b0;
       end
     join_none
-    smp_reset_pulse();
+    smp_reset_at_push();
 
     // restart a few times on partial packets too short to make a symbol ready,
     // placing the reset at different points of the chip count crossing
@@ -1025,8 +1119,10 @@ module milonga_rake_tb;
       fail($sformatf("%0d codewords left with clk_mac stopped", delivered - stalled_at));
   endtask
 
-  // the codeword at the FIFO input leaves at the first clk_core edge of the reset,
-  // and the waiting decision then reaches the FIFO a measured number of cycles later
+  // the codeword at the FIFO input leaves at the first clk_core edge after the core sees
+  // the reset, and the waiting decision then reaches the FIFO a measured number of cycles
+  // later. The core sees the reset two edges after the pin falls, or at once with the
+  // synchronizers bypassed.
   task automatic mac_reset_against_decision(input int edges_before, input int dropped, input bit bypass);
     if ((edges_before + 1) * core_period < MAC_RESET_LENGTH)
       fail($sformatf("a rst_mac_n pulse of %0d clk_core cycles is below the minimum length", edges_before + 1));
@@ -1063,13 +1159,13 @@ module milonga_rake_tb;
     // release just before the second clk_core edge ahead of that codeword, which
     // the core must still drop
     fill_stalled(stalled_at);
-    mac_reset_against_decision(decision_cycles - 2, 6, 1'b0);
+    mac_reset_against_decision(decision_cycles - 2 + ASSERT_EDGES, 6, 1'b0);
     start_mac_clock(MAC_PERIOD);
     wait_quiet();
 
     // release before the fourth edge ahead of it, which the core must take
     fill_stalled(stalled_at);
-    mac_reset_against_decision(decision_cycles - 4, 5, 1'b0);
+    mac_reset_against_decision(decision_cycles - 4 + ASSERT_EDGES, 5, 1'b0);
     pointer_base = stalled_at;
     start_mac_clock(MAC_PERIOD);
     wait_quiet();
