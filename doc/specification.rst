@@ -464,9 +464,8 @@ Seed writes win the tap bank port. A snapshot load or a tracker access that meet
 seed write on the same bank waits for a free cycle of that bank, while the other
 bank's access goes ahead. Each bank makes the load's read, or the tracker's read and
 write, of a finger in its own free cycles, and the next finger waits for both banks.
-A commit write holds the accesses of
-both banks for its cycle. The core starts no symbol after a core reset until the
-first commit has made a seeded half active.
+A commit write holds the accesses of both banks for its cycle. The core starts no
+symbol after a core reset until the first commit has made a seeded half active.
 
 Frame and slot pattern
 ~~~~~~~~~~~~~~~~~~~~~~
