@@ -33,6 +33,7 @@ module milonga_rake_tb;
   localparam int FLOOD_AFTER = 8;
   localparam int ASSERT_EDGES = 2;
   localparam int CHECKED_SYMBOLS = 3;
+  localparam int RING_RESET_FRAMES = 12;
 
   localparam int SMP = 0;
   localparam int CORE = 1;
@@ -93,7 +94,9 @@ module milonga_rake_tb;
 
   // clocks
 
+  // clk_core stops low while core_running is clear
   realtime core_period = 6.993;
+  bit core_running = 1'b1;
 
   initial begin
     realtime high;
@@ -105,6 +108,7 @@ module milonga_rake_tb;
       #(high);
       clk_core = 1'b0;
       #(core_period - high);
+      wait (core_running);
     end
   end
 
@@ -346,6 +350,8 @@ module milonga_rake_tb;
     watchdog_ns = 2.0 * SMP_PERIOD * (chips_a + chips_b) * 1.6 + 80000.0;
     if (test_name == "ring_update")
       watchdog_ns += 18 * 20000.0;
+    if (test_name == "reset_ring")
+      watchdog_ns += 2 * 20000.0;
   endfunction
 
   // candidate sets
@@ -1237,6 +1243,64 @@ module milonga_rake_tb;
     join
   endtask
 
+  // With the request toggle high and acknowledged, a long ring reset holds the core side
+  // of the handshake in reset as well. The stream must go on at its full rate meanwhile.
+  task automatic ring_reset_in_stream();
+    int at_fall;
+    power_cycle();
+    setup();
+    fork
+      send_samples(1'b0, 2 * (8 * (RING_RESET_FRAMES + 12) + 7 + delay_a), 1'b0);
+      begin
+        wait (delivered >= 4);
+        wait_edges(RING, 1);
+        #1;
+        ring_update_pulse();
+        wait_edges(RING, 8);
+        #1;
+        at_fall = delivered;
+        rst_ring_n = 1'b0;
+        #(RING_RESET_FRAMES * FRAME);
+        $display("%0d codewords left during a ring reset of %0d frames", delivered - at_fall, RING_RESET_FRAMES);
+        if (delivered - at_fall < RING_RESET_FRAMES - 1)
+          fail($sformatf("%0d codewords during a ring reset of %0d frames", delivered - at_fall, RING_RESET_FRAMES));
+        rst_ring_n = 1'b1;
+      end
+    join
+    wait (delivered >= RING_RESET_FRAMES + 8);
+  endtask
+
+  // With test_mode high, a ring reset clears the core side of the handshake without a
+  // clk_core edge, so the core must still take the transfer of the reset values that
+  // follows. clk_core stands still from before the pin falls until the request toggle
+  // has risen again, because a running core side would see the toggle fall in any case.
+  task automatic ring_reset_in_test_mode();
+    power_cycle();
+    setup();
+    wait_edges(RING, 1);
+    #1;
+    ring_update_pulse();
+    wait_edges(RING, 10);
+    #1;
+    core_running = 1'b0;
+    #(2 * core_period);
+    test_mode = 1'b1;
+    ring_reset_pulse();
+    test_mode = 1'b0;
+    core_running = 1'b1;
+    $display("ring reset with test_mode high and clk_core stopped");
+    narrow(0, 0);
+    send_samples(1'b0, 2 * (8 * (CHECKED_SYMBOLS + 1) + 7 + delay_a), 1'b0);
+    wait (delivered >= CHECKED_SYMBOLS);
+  endtask
+
+  task automatic run_reset_ring_series();
+    ring_reset_in_stream();
+    ring_reset_in_test_mode();
+    power_cycle();
+    run_reset_ring();
+  endtask
+
   task automatic run_reset_all();
     realtime fall;
     setup();
@@ -1547,7 +1611,7 @@ module milonga_rake_tb;
         "reset_smp": run_reset_smp();
         "reset_core": run_reset_core();
         "reset_mac": if ($test$plusargs("stall")) run_mac_stall(); else run_reset_mac();
-        "reset_ring": run_reset_ring();
+        "reset_ring": run_reset_ring_series();
         "reset_all": run_reset_all();
         default: run_overrun_series();
       endcase
