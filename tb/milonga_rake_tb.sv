@@ -1243,10 +1243,13 @@ module milonga_rake_tb;
     join
   endtask
 
-  // With the request toggle high and acknowledged, a long ring reset holds the core side
-  // of the handshake in reset as well. The stream must go on at its full rate meanwhile.
+  // An update of the ring reset values is followed at once by a long ring reset. The core
+  // side of the handshake enters the reset two clk_core edges later, as the request reaches
+  // the second stage of its synchronizer, so the core never takes that transfer. It must keep
+  // line 0 at its full rate until the transfer that follows the release.
   task automatic ring_reset_in_stream();
     int at_fall;
+    int at_release;
     power_cycle();
     setup();
     fork
@@ -1255,16 +1258,21 @@ module milonga_rake_tb;
         wait (delivered >= 4);
         wait_edges(RING, 1);
         #1;
-        ring_update_pulse();
-        wait_edges(RING, 8);
-        #1;
-        at_fall = delivered;
+        ring_load(RING_RESET, config_words[0][RING_BITS-1:0]);
+        ring_update = 1'b1;
+        @(posedge clk_ring);
         rst_ring_n = 1'b0;
-        #(RING_RESET_FRAMES * FRAME);
+        at_fall = delivered;
+        #1;
+        ring_update = 1'b0;
+        #(RING_RESET_FRAMES * FRAME - 1.0);
         $display("%0d codewords left during a ring reset of %0d frames", delivered - at_fall, RING_RESET_FRAMES);
         if (delivered - at_fall < RING_RESET_FRAMES - 1)
           fail($sformatf("%0d codewords during a ring reset of %0d frames", delivered - at_fall, RING_RESET_FRAMES));
         rst_ring_n = 1'b1;
+        at_release = delivered;
+        #(16 * RING_PERIOD);
+        narrow(at_release, first_unready(chips_sent, delay_a));
       end
     join
     wait (delivered >= RING_RESET_FRAMES + 8);
