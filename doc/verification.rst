@@ -16,7 +16,9 @@ Testbench
 Every clock runs at its functional period with a random phase. ``clk_core`` takes
 its period from ``+period_ns``, which the sign-off appends to every run. ``scan_en``,
 ``test_mode`` and ``scan_in`` are held low, except in the stall run, which stops
-``clk_mac`` for a while and raises ``test_mode`` in one block (see Runs).
+``clk_mac`` for a while and raises ``test_mode`` in one block, and in one scenario of
+``reset_ring``, which stops ``clk_core`` and raises ``test_mode`` around a ring reset
+(see Runs).
 
 At the start all four reset pins fall 1 ns into the run, so that every
 asynchronous reset sees an edge, and stay low for 300 ns. Outputs are not judged
@@ -228,12 +230,19 @@ Runs
      - Reset of clk_mac alone, Output
      -
    * - ``reset_ring``
-     - an update, then a ``rst_ring_n`` pulse of 4 us once that transfer has
-       landed, then eight pulses of 120 ns, 0 to 7 cycles after an update, with
-       shifts and an update while low, each followed by a reload from the fourth
-       edge
-     - codewords, switch to the ring reset values within its bounds, reset values on
-       ``ring_out``
+     - three scenarios, each from power-on. First, in mid-traffic, the ring reset
+       values shifted in and an update, and a ``rst_ring_n`` pulse of 12 frames
+       that falls just after the ``clk_ring`` edge of the update. Second, before
+       any sample and with the request toggle high and acknowledged, a pulse of
+       120 ns with ``test_mode`` high and ``clk_core`` stopped from before the fall
+       until the third ``clk_ring`` edge after the rise. Third, an update, then a
+       pulse of 4 us once that transfer has landed, then eight pulses of 120 ns, 0
+       to 7 cycles after an update, with shifts and an update while low, each
+       followed by a reload from the fourth edge
+     - at least 11 codewords during the 12-frame pulse and the switch to the reset
+       values no earlier than its release, the first three codewords of the second
+       scenario with the reset values from symbol 0, then codewords, switch to the
+       ring reset values within its bounds, reset values on ``ring_out``
      - Reset of clk_ring alone
      - configuration after a reset
    * - ``reset_all,verilator+rand+reset+2,verilator+seed+10``
@@ -285,8 +294,17 @@ free cycles is set for the clock phases of this run. With 197 the load has read 
 fingers. With 198 it has read three and completes in the free bank cycles of the
 first seeding, so that symbol keeps the old taps, which the candidates allow.
 
-The stall run is the one run that leaves the clock and ``test_mode`` settings of
-`Testbench`_. Its samples stop between blocks, so the chip count stands still
+In the first scenario of ``reset_ring`` the core's copy of ``rst_ring_n`` asserts at
+the ``clk_core`` edge at which the request of the update reaches the second stage of
+its synchronizer. The core therefore never takes that transfer, and it must keep
+line 0 at its full rate until the transfer that follows the release. The second
+scenario starts with the request toggle high and acknowledged. With ``test_mode``
+high the pin clears the core side of the handshake at once. Only a stopped
+``clk_core`` can show this, because a running core side sees the request toggle fall
+during the reset and takes the transfer of the reset values that follows in any
+case.
+
+The samples of the stall run stop between blocks, so the chip count stands still
 while ``clk_mac`` is stopped and the core cannot overrun. With the FIFO full, four
 codewords sit in the FIFO, the next one waits at its input and the decision after
 that waits to start. A reset empties the FIFO at once and takes the codeword at
@@ -298,11 +316,14 @@ Surviving mutants
 -----------------
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic, and
-requires the runs to catch 26 and 14 of them. For the RTL of commit b5666ab the
-runs catch 27 of the 30 and 18 of the 20 (run ``mutants-1``,
-``signoff run signoff/milonga_rake.toml --only mutants`` at commit 328ca99, 1543 s).
-The five survivors are listed below with the number that the sign-off gives them.
-None of them can change an output, and all five are proved equivalent.
+requires the runs to catch 26 and 14 of them. For the RTL of commit c05b92d the runs
+catch 27 of the 30 and 18 of the 20 (``signoff run signoff/milonga_rake.toml --only
+mutants`` at commit a67aa1c, 154 s). One more mutant of the draw over all modules
+(number 24) is proved equivalent by the sign-off itself and is not counted. The five
+survivors are listed below with the number that the sign-off gives them. None of
+them can change an output, and all five are proved equivalent. The proof files keep
+the numbers of the draw for which they were written: ``f24.sby`` covers numbers 25
+and 98, ``f25.sby`` number 26, ``f29.sby`` number 30 and ``f93.sby`` number 95.
 
 .. list-table::
    :header-rows: 1
@@ -311,32 +332,32 @@ None of them can change an output, and all five are proved equivalent.
    * - number
      - mutant
      - result
-   * - 24
-     - ``u_regen`` shift term ``~recent_valid[0] | recent_has_second[0]`` stuck at 1
-     - proved equivalent (``f24.sby``, see `Mutants 24 and 96`_). No output
-       differed in 420 runs of the mutant.
    * - 25
+     - ``u_regen`` shift term ``~recent_valid[0] | recent_has_second[0]`` stuck at 1
+     - proved equivalent (``f24.sby``, see `Mutants 25 and 98`_). No output
+       differed in 420 runs of the mutant.
+   * - 26
      - ``u_tracker.u_accumulate[3].operand_i`` never reset
      - proved equivalent (``f25.sby``). The proof was written for the frozen RTL
        and passes unchanged on the RTL of commit b5666ab.
-   * - 29
+   * - 30
      - ``u_regen.index_slot`` never reset
-     - proved equivalent (``f29.sby``), as for number 25.
-   * - 93
+     - proved equivalent (``f29.sby``), as for number 26.
+   * - 95
      - ``u_smp_read.first_owned`` never reset
      - proved equivalent (``f93.sby``).
-   * - 96
+   * - 98
      - ``u_regen.recent_has_second`` set without ``second_valid``
-     - proved equivalent in the same proof as number 24, of which it is a weaker
+     - proved equivalent in the same proof as number 25, of which it is a weaker
        form. No output differed in 420 runs of the mutant.
 
-No new test was written, because no survivor was found to change an output. The
-same five mutants, with the same numbers, survived the sign-off's mutant check at
-commit c62096d, before commits 926acaf and b5666ab, and neither commit touches the
-logic that they change. The clock gates of commit b5666ab open while their
-registers are in reset, so a gated register that has lost its reset (numbers 25 and
-29) is now loaded during the reset from signals that are reset themselves. That
-hides those mutants further, and their proofs read the present ``rake_clock_gate``.
+The same five mutants, then numbered 24, 25, 29, 93 and 96, survived the sign-off's
+mutant check at commit c62096d, before commits 926acaf and b5666ab, and neither
+commit touches the logic that they change. The clock gates of commit b5666ab open
+while their registers are in reset, so a gated register that has lost its reset
+(numbers 26 and 30) is now loaded during the reset from signals that are reset
+themselves. That hides those mutants further, and their proofs read the present
+``rake_clock_gate``.
 
 Why no output can differ
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +368,7 @@ Why no output can differ
 
    * - number
      - reason
-   * - 25
+   * - 26
      - the register feeds only ``sum_i[3]``, which only the eight correlation
        registers of finger 3 take, and each of them is clocked only when its
        ``write`` bit is set. ``write`` is reset and is loaded at the same
@@ -355,7 +376,7 @@ Why no output can differ
        operand before it has been loaded after the reset. With ``scan_en`` high the
        correlation registers are clocked regardless of ``write`` and do take it,
        which the sign-off sets aside because ``scan_en`` is low in functional mode.
-   * - 29
+   * - 30
      - until the first ``pipe_clock`` edge after a reset, ``index_enable`` and
        ``index_valid`` are low, so the slot selects of the lookup stay zero. The
        unreset value then passes through ``code_slot``, ``pair_slot`` and
@@ -364,14 +385,14 @@ Why no output can differ
        low, and ``u_smp_read`` uses ``written_slot`` only together with
        ``written_valid``. The bank address takes ``sum_parity`` only while
        ``bank_write_now`` is high.
-   * - 93
+   * - 95
      - the flag is used only in ``first_decided = first_done & first_owned``.
        ``u_fwht1`` has the same reset (``stream_reset_n``), so after a reset it is
        neither busy nor done until ``first_start``, and that start sets the flag in
        the mutant as in the RTL. A flag left set by the reset is therefore never
        read.
-   * - 24 and 96
-     - see `Mutants 24 and 96`_.
+   * - 25 and 98
+     - see `Mutants 25 and 98`_.
 
 Proofs
 ~~~~~~
@@ -398,29 +419,29 @@ followed by an AND gate (``tests/mutants/slgcp_model.sv``).
      - asserted in every step
      - assumed
      - result
-   * - 25
+   * - 26
      - each correlation register of finger 3 equals its reference. Two lemmas
        close the induction. ``write[3]`` is zero until the first ``turn_clock``
        edge after the reset, and the two operands are equal after it.
      - ``scan_en`` low
      - proved, 8 steps
-   * - 29
+   * - 30
      - the slot selects and ``bank_address`` equal their references,
        ``sum_parity`` does while ``sum_valid`` is high and ``written_slot`` does
        while ``written_valid`` is high. Lemmas tie each stage's slot to its valid
        bit and keep valid slots below 3.
      - ``stream_slot`` is never 3, since ``u_smp_read`` counts it from 0 to 2
      - proved with ``scan_en`` free and with it low, 12 steps
-   * - 93
+   * - 95
      - ``first_decided`` equals ``first_done`` and the reference flag. The lemma
        that closes the induction is that the transform unit is neither busy nor
        done while the two flags differ.
      - ``first_done`` and ``first_busy`` are those of a ``rake_fwht`` started by
        ``first_start`` on the same reset
      - proved with ``scan_en`` free, 8 steps
-   * - 24 and 96
-     - the shift of mutant 24 equals the RTL's, and the flag of mutant 96 is set
-       wherever the RTL's is, with the lemmas of `Mutants 24 and 96`_
+   * - 25 and 98
+     - the shift of mutant 25 equals the RTL's, and the flag of mutant 98 is set
+       wherever the RTL's is, with the lemmas of `Mutants 25 and 98`_
      - ``scan_en`` low, releases as ``rake_tracker`` makes them
      - proved, 6 steps
 
@@ -434,29 +455,29 @@ mutant register does differ from its reference after a reset.
    * - number
      - negative task, which must fail
      - cover statements, which must be reached
-   * - 25
+   * - 26
      - ``free_scan``, ``scan_en`` left free, fails at step 3. ``write_unreset``,
        ``write`` of finger 3 without reset, fails in the base case at step 0.
      - operand differs before the first load (step 1). A correlation register is
        written with a nonzero operand (step 3).
-   * - 29
+   * - 30
      - ``enable_unreset``, ``index_enable`` without reset, fails in the base case
        at step 0
      - slot register differs after a reset (step 1). ``written_slot`` differs at
        the port of ``u_regen`` (step 7).
-   * - 93
+   * - 95
      - ``decision_unreset``, the transform unit of the proof without reset, fails
        in the base case at step 0
      - flag differs after a reset (step 1). Flag set by a decision and kept
        through a reset that clears the reference (step 6).
 
-Mutants 24 and 96
+Mutants 25 and 98
 ~~~~~~~~~~~~~~~~~
 
 The history line of ``u_regen`` shifts in symbol ``k`` once its first decision is
 in (``history_shift``). The term ``~recent_valid[0] | recent_has_second[0]`` holds
 that shift until the second decision of ``k-2`` is in, since ``k-2`` then moves to
-the second-pass part of the line. Mutant 24 drops the term, and mutant 96 sets
+the second-pass part of the line. Mutant 25 drops the term, and mutant 98 sets
 ``recent_has_second`` without waiting for ``second_valid``, so that the term can
 only be true earlier. ``recent_has_second`` feeds nothing but the term, so both
 mutants are equivalent if the term is true in every cycle in which the other terms
@@ -493,8 +514,8 @@ slot whose second decision is in, outside a flush, as ``rake_tracker`` does, and
 in every solver step, and the sample count, the symbol numbers, the configured
 delay and the seed port registers are cut to free values (``cutpoint``). The patch
 ``m24.patch`` adds the two assertions to ``u_regen``. The first is that the shift of
-mutant 24 equals the RTL's. The second is that the flag of mutant 96 is set wherever
-the RTL's is, and it gives the shift of mutant 96 from that of mutant 24, because
+mutant 25 equals the RTL's. The second is that the flag of mutant 98 is set wherever
+the RTL's is, and it gives the shift of mutant 98 from that of mutant 25, because
 its term can then only be true where the RTL's is.
 
 The model adds two counters that only observe, the cycles since the last shift and
@@ -553,11 +574,11 @@ entry after the reset. The task ``hold_removed`` drops the pass-2 term of
 only for the bank writes of ``k-1``, and checks the two assertions of the patch
 without the lemmas by bounded model checking from the reset, on the plain run below.
 The flag cover
-reaches a cycle in which the flag of mutant 96 is set and the RTL's is not, with a
+reaches a cycle in which the flag of mutant 98 is set and the RTL's is not, with a
 plain run (one configuration and one seed commit after the reset, no overrun, an
 output FIFO that never fills, every decided slot released at once). The full cover
 adds, on the same run, a cycle with the oldest entry open, in which the term of
-mutant 24 is false, and a shift with the oldest entry in place.
+mutant 25 is false, and a shift with the oldest entry in place.
 
 .. list-table::
    :header-rows: 1
@@ -575,14 +596,14 @@ mutant 24 is false, and a shift with the oldest entry in place.
        slot and stage
    * - ``hold_removed``, must fail
      - 150 s
-     - fails at step 505 (cycle 252) on the shift of mutant 24, which comes while
+     - fails at step 505 (cycle 252) on the shift of mutant 25, which comes while
        the RTL's is held for the second decision of ``k-2``
    * - ``flag_cover``
      - 75 s
-     - flag of mutant 96 ahead of the RTL's at step 161, after the first shift
+     - flag of mutant 98 ahead of the RTL's at step 161, after the first shift
    * - ``cover``, alone with ``--task f24.sby:cover --timeout 1800``
      - 806 s
-     - flag of mutant 96 ahead at step 161, oldest entry open at step 353, shift
+     - flag of mutant 98 ahead at step 161, oldest entry open at step 353, shift
        with the oldest entry in place at step 545
 
 All but the full cover are part of ``make mutant-proofs``, which took 292 s for its
@@ -604,12 +625,12 @@ full cover was not run again.
 
 The induction was also run by hand on a copy in which the hold of
 ``second_waiting`` ends at chip 2 instead of chip 7, with an earlier form of the
-lemmas. It then fails on the shift of mutant 24 and on the last lemma. That copy is
+lemmas. It then fails on the shift of mutant 25 and on the last lemma. That copy is
 not kept.
 
 Before the lemmas were written, ABC PDR was run on the same model for up to 30 min
-per run. It proved the flag of mutant 96 and the release assertions of both
-transform units but did not decide the shift of mutant 24, and k-induction without
+per run. It proved the flag of mutant 98 and the release assertions of both
+transform units but did not decide the shift of mutant 25, and k-induction without
 lemmas failed from states that no reset reaches (every slot free, both places of the
 history line valid).
 
@@ -625,7 +646,7 @@ passed.
 Runs
 ~~~~
 
-Mutants 24 and 96 were each applied by hand to a copy of the RTL under ``build/``,
+Mutants 25 and 98 were each applied by hand to a copy of the RTL under ``build/``,
 in the form that the sign-off gives it, and the bench was built with the flags of
 ``scripts/run_bench.py``. The runs of ``design.json`` were made from the start of
 all zeros (``+verilator+rand+reset+0``), from the start that the sign-off's mutant
@@ -642,22 +663,22 @@ the RTL passes.
      - runs
      - passed
      - remarks
-   * - probe copy of the RTL for mutants 24 and 96
+   * - probe copy of the RTL for mutants 25 and 98
      - 504
      - 420
      - no probe line. The 84 failures are every run from seeds 2, 18, 21, 25, 26,
        30 and 39, each at time 0 (see below).
-   * - mutant 24
+   * - mutant 25
      - 420
      - 420
      -
-   * - mutant 96
+   * - mutant 98
      - 420
      - 420
      -
 
 The sign-off's checks and ``make test`` were run again at commit 6999db7, with the
-proof of number 93 in place:
+proof of number 95 in place:
 
 .. list-table::
    :header-rows: 1
@@ -669,15 +690,15 @@ proof of number 93 in place:
        bench,mutants,coverage``
      - bench 12 of 12 runs pass (workload 103.82 cycles per codeword, latency 222
        cycles), coverage 989 of 989 lines and 338 of 338 branches, mutants 27 of
-       30 and 18 of 20 with survivors 24, 25, 29, 93 and 96 (SIGNOFF PARTIAL)
+       30 and 18 of 20 with survivors 25, 26, 30, 95 and 98 (SIGNOFF PARTIAL)
    * - ``make test``
      - model tests 13 passed, bench 12 passed (latency 221 cycles in this run),
        four-state simulation passed, mutant proofs 11 of 11 tasks as wanted
-       (before the proof of 24 and 96, which brought them to 15 of 15)
+       (before the proof of 25 and 98, which brought them to 15 of 15)
 
-The sign-off still counts numbers 25, 29 and 93 as survivors, because its own
-analysis does not finish on this design within its time. The copies of mutants 25,
-29 and 93 were not simulated again on the present RTL, and gate-level simulation
+The sign-off still counts numbers 26, 30 and 95 as survivors, because its own
+analysis does not finish on this design within its time. The copies of mutants 26,
+30 and 95 were not simulated again on the present RTL, and gate-level simulation
 and the rest of the sign-off were not run for this work.
 
 From seeds 2, 18, 21, 25, 26, 30 and 39 every run fails at time 0 on the release
@@ -697,8 +718,10 @@ Earlier draws
 ~~~~~~~~~~~~~
 
 In the first draw, six mutants passed the runs of that time. The stall run and the
-long ring reset were added for three of them. The other three, now numbers 24, 93
-and 96, were argued to be equivalent without a proof.
+long ring reset were added for three of them. The other three, now numbers 25, 95
+and 98, were argued to be equivalent without a proof. Numbers 12 and 102 passed the
+runs after the repairs of the ring and reset crossings in commit c05b92d, and the
+first two scenarios of ``reset_ring`` were added for them.
 
 .. list-table::
    :header-rows: 1
@@ -714,14 +737,44 @@ and 96, were argued to be equivalent without a proof.
        release of ``rst_mac_n`` takes two ``clk_mac`` edges, and the first of them
        reloads the stage, so at most a codeword leaves one ``clk_mac`` cycle
        earlier, which the specification allows.
-   * - ``u_ring.u_request_sync.data_sync`` never reset
-     - ``reset_ring``. With the request toggle high and acknowledged, the reset
-       clears the acknowledge but not the synchronized request, so the core loads
-       the shadow register, already at the reset values, as soon as the pin falls.
-       The long reset lets codewords of the new values leave before the release.
+   * - ``u_ring.u_request_sync.data_sync`` never reset (now number 102)
+     - ``reset_ring``, first scenario. The mutant register still follows the first
+       stage, so it clears one ``clk_core`` edge after the reset asserts. The core
+       then loads the update that the RTL loses and switches to the reset values
+       during the reset instead of after its release.
+   * - ``u_core_ring_reset`` ignores ``rst_ring_n`` in ``test_mode`` (number 12)
+     - ``reset_ring``, second scenario. With ``clk_core`` stopped the core side
+       keeps its toggles through the reset, takes the transfer of the reset values
+       for one already acknowledged and decodes on with line 0.
 
-The pipelining of commit 0042db9 added numbers 25 and 29, which were proved as
-above. On the frozen RTL the mutant copies of 25 and 29 and their probe copies each
+Numbers 12 and 102 were each applied by hand to a copy of the RTL under ``build/``,
+number 102 in the sign-off's form (``data_sync`` clocked without a reset), and
+``reset_ring`` was run with ``scripts/run_bench.py`` and then from 11 more starts
+(``+verilator+seed`` 1 and 3 to 12, ``+verilator+rand+reset`` 0, 1 or 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - build
+     - result of ``reset_ring``
+   * - mutant 12
+     - fails at the first codeword of the second scenario in every start:
+       ``codeword 0 is {quality, data} = 7494, expected 5794 (candidate with event
+       symbol 0, codeword 0)``
+   * - mutant 102
+     - fails 16 ``clk_ring`` cycles after the release in the first scenario in
+       every start: ``no candidate with its event symbol in 18 .. 21 matches the
+       codewords so far``
+   * - RTL of commit c05b92d
+     - passes in every start, with 12 codewords during the 12-frame reset
+
+``make test`` at commit a67aa1c passed (model tests 14 passed, bench 12 of 12 runs
+with 103.81 cycles per codeword and a latency of 222 cycles, four-state simulation
+passed, mutant proofs 15 of 15 tasks as wanted).
+
+The pipelining of commit 0042db9 added numbers 26 and 30, which were proved as
+above. On the frozen RTL the mutant copies of 26 and 30 and their probe copies each
 passed 504 runs (12 runs from 42 starts), and the probe copies, which print a line
 where a correlation register, a lookup select, ``written_slot`` while
 ``written_valid`` is high or the bank address while ``bank_write_now`` is high
@@ -820,7 +873,7 @@ the tracker's ``write`` bits and the transform units' ``busy`` and ``done``. Oth
 registers behind clock gates are checked only through the codewords. From seven
 of 40 further seeds the release assertions fire at time 0, before any reset (see
 `Surviving mutants`_), so those starts cannot be used until the assertions skip
-that edge. Mutants 24 and 96 of the sign-off's draw are proved equivalent on a
+that edge. Mutants 25 and 98 of the sign-off's draw are proved equivalent on a
 model of the core's stream control, not on the whole design (see `Surviving
 mutants`_).
 
