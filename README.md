@@ -152,12 +152,17 @@ pattern, and the specification's Limitations section gives their derivation.
 ## RTL freeze and outline
 
 The RTL is frozen at commit 18f0c08. From then on an RTL change needs a reason
-from a report, a review finding or a failing test. Three changes have been made since:
+from a report, a review finding or a failing test. These changes have been made since:
 the combiners' tap selects and finger multiplies for the setup miss of run
 `signoff-4a`, and clock gates that open during reset for the failing random-start
-reset test (commits 926acaf and b5666ab, run `rtl-1`), and a travel stage on the
+reset test (commits 926acaf and b5666ab, run `rtl-1`), a travel stage on the
 second combiner's operands for its setup miss at global routing (commit 56746be, run
-`rtl-2`). The outline below was fixed at the freeze.
+`rtl-2`), and the repairs of run `rtl-4` (merged at commit e53f62b), each with a
+bench run that failed before it: per-bank seed arbitration, a snapshot load restarted
+and a waiting tracker update dropped at every seed commit, the overrun lag tested in
+every cycle, a ring update that meets the ring's own transfer held and sent after it,
+and the cross-domain reset copies that feed uncleared state asserting on their clock.
+The outline below was fixed at the freeze.
 
 | item | value |
 |---|---|
