@@ -830,7 +830,9 @@ floorplan. With the cell area of synthesis (scan flip-flops and tie cells counte
 which the floorplan hook rounds to whole rows and sites. That gives a die of
 1300.32 by 2600.64 um with a core margin of 18.7 um, at 52.03%.
 From the RTL freeze on, the hook keeps that outline whatever the cell area, and the
-utilization follows the RTL (52.96% for the changes after the freeze). A column
+utilization follows the RTL (53.62% at commit e53f62b, whose cells fill 41.6% of the
+core outside the macros and their 5 um halos, under the placer's target density of
+65%). A column
 packed against the north edge with channels of 120 or 200 um shortened the wires
 but lost setup slack (run floorplan-1), so the column still fills the core height.
 

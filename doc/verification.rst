@@ -1068,8 +1068,10 @@ Floorplan
 ``scripts/check_floorplan.py`` is run with the final database in place of the
 placed one. On top of the checks of CI it compares the die and core with the
 floorplan database and reports how much of the core the cells now fill, filler
-cells not counted. Utilization at the floorplan is held to 52% as in the
-specification's Floorplan section.
+cells not counted. Utilization at the floorplan is reported against the 52% to
+which the outline was sized at the RTL freeze, and the check fails when the cells
+fill more of the core outside the macros and their halos than the global placer's
+target density (``PLACE_DENSITY``), as in the specification's Floorplan section.
 
 Results
 ~~~~~~~

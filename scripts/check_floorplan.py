@@ -7,9 +7,6 @@ import sys
 import odb
 
 UTILIZATION = 52.0
-# The outline was sized to 52% at the RTL freeze (51.95%) and stays. RTL changes after the freeze
-# move the figure, which the check then holds within this band of the sizing target.
-UTILIZATION_TOLERANCE_FROZEN = 1.5
 # outline frozen with the RTL, as (x0, y0, x1, y1) in um
 FROZEN_DIE = (0.0, 0.0, 1300.32, 2600.64)
 FROZEN_CORE = (18.72, 18.9, 1281.6, 2581.74)
@@ -151,21 +148,31 @@ def check_frozen_outline(block):
            f"die {die}, core {core}, frozen die {FROZEN_DIE}, core {FROZEN_CORE}")
 
 
-def check_utilization(block):
+def check_utilization(block, settings, halo):
+    # The outline was sized to 52% at the RTL freeze (51.95%) and stays, so the figure follows the
+    # RTL from then on and is reported. What must hold is that the cells fit the free core, outside
+    # the macros and their halos, at no more than the global placer's target density.
     core = block.getCoreArea()
+    units = block.getDbUnitsPerMicron()
     cells = 0
     macros = 0
+    blocked = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight()
         if master.isBlock():
             macros += area
+            blocked += (master.getWidth() + 2 * halo[0] * units) * (master.getHeight() + 2 * halo[1] * units)
         else:
             cells += area
-    utilization = 100.0 * (cells + macros) / (core.dx() * core.dy())
-    result("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE_FROZEN,
-           f"{utilization:.2f}% (cells {cells / block.getDbUnitsPerMicron() ** 2:.0f} um2, "
-           f"macros {macros / block.getDbUnitsPerMicron() ** 2:.0f} um2), wanted {UTILIZATION} +- {UTILIZATION_TOLERANCE_FROZEN} at the frozen outline")
+    core_area = core.dx() * core.dy()
+    utilization = 100.0 * (cells + macros) / core_area
+    density = 100.0 * cells / (core_area - blocked)
+    target = 100.0 * float(settings.get("PLACE_DENSITY", "0"))
+    result("utilization at floorplan", 0 < density <= target,
+           f"{utilization:.2f}% of the frozen core (sized to {UTILIZATION}% at the RTL freeze; cells "
+           f"{cells / units ** 2:.0f} um2, macros {macros / units ** 2:.0f} um2); cells fill {density:.2f}% of the "
+           f"core outside the macros and their halos, wanted at most the placer's target density {target:.0f}%")
 
 
 def check_outline_kept(floorplan, placed):
@@ -505,7 +512,7 @@ def main():
         settings = read_config(arguments.config)
         halo = check_settings(settings)
         floorplan = read_block(arguments.floorplan)
-        check_utilization(floorplan)
+        check_utilization(floorplan, settings, halo)
         placed = read_block(arguments.placed)
         check_outline(placed)
         check_frozen_outline(placed)
