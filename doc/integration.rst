@@ -237,9 +237,10 @@ clock arrival at the block's registers, so the chip balances its own registers o
 those interfaces to the insertion delay that the timing views give. Inside the block
 each tree has at most 2.7 ns of insertion delay and 0.6 ns of skew.
 
-The trees as built, on the final database of run signoff-19 (``make signoff`` with the ECO
-round at commit 8f2d7c2; SIGNOFF FAIL, so the block is not signed off) with its extracted
-parasitics, measured by ``make clock-tree`` with nominal delays (ns):
+The trees as built, on the final database of run signoff-21n (``make signoff FLOW_ECO=0``
+at commit e53f62b, without the ECO round; not signed off), measured by ``make clock-tree``
+on the flow's extraction read at the sign-off's RC corners (slow with maximum RC, fast with
+minimum RC), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -252,46 +253,45 @@ parasitics, measured by ``make clock-tree`` with nominal delays (ns):
      - insertion, fast
      - skew, fast
    * - ``clk_core``
-     - 2.297
-     - 0.578
-     - 1.592
-     - 0.470
-     - 1.177
-     - 0.403
+     - 2.349
+     - 0.524
+     - 1.501
+     - 0.351
+     - 1.034
+     - 0.250
    * - ``clk_smp``
-     - 1.224
-     - 0.194
-     - 0.828
-     - 0.158
-     - 0.594
-     - 0.128
+     - 1.427
+     - 0.419
+     - 0.941
+     - 0.306
+     - 0.658
+     - 0.232
    * - ``clk_mac``
-     - 0.358
-     - 0.020
-     - 0.236
-     - 0.021
-     - 0.166
-     - 0.022
+     - 0.389
+     - 0.018
+     - 0.244
+     - 0.015
+     - 0.163
+     - 0.014
    * - ``clk_ring``
-     - 0.625
-     - 0.031
-     - 0.406
-     - 0.022
-     - 0.277
-     - 0.017
+     - 0.610
+     - 0.013
+     - 0.383
+     - 0.010
+     - 0.252
+     - 0.009
 
 Insertion is the latest arrival at a register or SRAM clock pin, and skew the spread
-between the earliest and the latest. The sign-off of the same run read the mean clock
-arrival at the port registers of ``clk_core`` as 1.967, 1.255 and 0.848 ns at slow,
-typical and fast, and found the clock slew over its 150 ps limit at typical at five
-clock pins of ``u_smp_read`` (170.7 ps), an open item. These figures change with every
-layout and are replaced by those of the release run.
+between the earliest and the latest. The sign-off of the same run found every clock pin
+within its slew limit. These figures change with every layout and are replaced by those
+of the release run.
 
-Hold buffers and delay cells take 1.22% of the standard-cell area on the same database
-(450 hold buffers and 464 other delay cells, 914 cells of ``sg13g2_dlygate4sd3_1``,
-``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` and one ``sg13g2_buf_16``, among 76,437
-standard cells), against a limit of 8%. ``make hold-cells`` measures the share on the final
-database.
+Hold repair cells and delay cells take 0.97% of the standard-cell area on the same
+database (762 cells: 651 ``sg13g2_dlygate4sd3_1``, 65 ``sg13g2_dlygate4sd2_1``, 11
+``sg13g2_dlygate4sd1_1`` and 35 delay cells before SRAM inputs that the setup repairs sized
+down to ``sg13g2_buf_1``, among 77,648 standard cells), against a limit of 8%.
+``make hold-cells`` measures the share on the final database and counts every cell that
+a hold repair inserted, whatever its final master.
 
 In scan shift the tester drives all four clock ports from one 25 MHz source.
 
@@ -328,8 +328,9 @@ Each scan port's budget counts from the mean arrival, at its registers, of the c
 of the flop behind the port, at the 40 ns shift period. Most chains begin and end on
 ``clk_core``, but a chain can begin or end in another domain, and then the tester must
 strobe it against that domain's insertion delay (in the final database of run
-``signoff-19``, ``scan_in[0]`` enters on ``clk_smp`` and ``scan_out[7]`` leaves from
-``clk_mac``; chains of 963 and 964 flops). The eight chains are balanced and stitched by placement, and a chain that
+``signoff-21n``, ``scan_in[0]`` enters on ``clk_smp`` and ``scan_out[7]`` leaves from
+``clk_mac``; chains of 969 and 970 flops). The eight chains are balanced and stitched by
+placement, and a chain that
 crosses domains does so through an ``sg13g2_dllrq_1`` lockup latch. The flow writes the
 chain list (``scan_chains.txt`` among its reports) with the flops of each chain in shift
 order, which the chip's pattern generator needs. The resets must be held inactive

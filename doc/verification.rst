@@ -1076,56 +1076,66 @@ target density (``PLACE_DENSITY``), as in the specification's Floorplan section.
 Results
 ~~~~~~~
 
-The final database of run signoff-19 (commit 8f2d7c2, ``make signoff`` with the ECO
-round; its sign-off ended SIGNOFF FAIL, record ``runs/signoff-19.rst``) was checked by
-``make signoff`` with its extracted parasitics (``6_final.spef``):
+The final database of run signoff-21n (commit e53f62b, ``make signoff FLOW_ECO=0``,
+without the ECO round; its sign-off ended SIGNOFF FAIL, record ``runs/signoff-21.rst``)
+was checked by ``make signoff`` with its extracted parasitics (``6_final.spef``), the
+clock trees at the sign-off's RC corners:
 
-.. list-table:: Final database of run signoff-19
+.. list-table:: Final database of run signoff-21n
    :header-rows: 1
 
    * - check
      - result
    * - ``check_clock_tree.py``
-     - PASS at every corner (123 s); figures below
+     - PASS at every corner (215 s); figures below
    * - ``check_hold_cells.py``
-     - PASS (38 s): 450 hold buffers and 464 other delay cells, 14,785.6 um2, 1.22% of
-       the standard-cell area
+     - PASS (60 s): 762 hold repair and delay cells, 11,987.7 um2, 0.97% of the
+       standard-cell area, 35 of them delay cells before SRAM inputs sized down to
+       ``sg13g2_buf_1``
    * - ``check_floorplan.py``
-     - PASS (45 s): outline as at the floorplan, eight chains of 963 and 964 flops, every
-       scan flop in a chain
+     - FAIL (92 s) in that run on the former utilization band (53.62% against
+       52 +- 1.5%); the check of commit b3369d8, run by hand on the same databases,
+       passes: 41.61% of the free core against the placer's 65%, eight chains of 969
+       and 970 flops, every scan flop in a chain
    * - ``scan_shift.py``
-     - PASS (176 s): all eight chains shift their pattern out after 963 or 964 cycles
+     - PASS (393 s): all eight chains shift their pattern out after 969 or 970 cycles
    * - four-state simulation
-     - PASS (1 s)
+     - PASS (2 s)
 
-.. list-table:: Clock trees of the final database of run signoff-19, insertion delay and skew in ns
+.. list-table:: Clock trees of the final database of run signoff-21n, insertion delay and skew in ns
    :header-rows: 1
 
    * - domain
-     - slow
+     - slow, maximum RC
      - typical
-     - fast
+     - fast, minimum RC
      - SRAM pins alone, skew at slow
    * - ``clk_core``
-     - 2.297, 0.578
-     - 1.592, 0.470
-     - 1.177, 0.403
-     - 0.225
+     - 2.349, 0.524
+     - 1.501, 0.351
+     - 1.034, 0.250
+     - 0.143
    * - ``clk_smp``
-     - 1.224, 0.194
-     - 0.828, 0.158
-     - 0.594, 0.128
-     - 0.047
+     - 1.427, 0.419
+     - 0.941, 0.306
+     - 0.658, 0.232
+     - 0.058
    * - ``clk_mac``
-     - 0.358, 0.020
-     - 0.236, 0.021
-     - 0.166, 0.022
+     - 0.389, 0.018
+     - 0.244, 0.015
+     - 0.163, 0.014
      -
    * - ``clk_ring``
-     - 0.625, 0.031
-     - 0.406, 0.022
-     - 0.277, 0.017
+     - 0.610, 0.013
+     - 0.383, 0.010
+     - 0.252, 0.009
      -
+
+The final database of run signoff-19 (commit 8f2d7c2, with the ECO round) passed the
+same checks when the clock-tree check still read the nominal extraction at every corner
+and the hold-cell check counted only cells named ``holdN`` and delay cells:
+``clk_core`` 2.297 and 0.578 ns at slow, 1.22% of hold and delay cells. Neither figure
+was measured again with the present scripts, because that database was not kept.
 
 The final database of run signoff-4a (commit 7c9b203, ``make signoff FLOW_ECO=0``, the RTL
 as frozen) passed the same checks: ``clk_core`` 2.290 and 0.450 ns at slow, 355 hold
