@@ -140,16 +140,21 @@ def switch_family(packet, seed, config, change):
     return streams
 
 
-def restart_family(packet, seed, config, fresh_seed):
-    """The full stream, then fresh runs from j = 1 .. N-1."""
-    symbols = len(packet.data)
+def full_stream(packet, seed, config):
+    """The receiver's state before each symbol, and the full stream."""
     receiver = Receiver(packet.samples, seed)
     states = []
     results = []
-    for _ in range(symbols):
+    for _ in range(len(packet.data)):
         states.append(receiver.copy())
         results.append(receiver.step(config))
-    streams = [Stream(None, results, receiver.applied_updates)]
+    return states, [Stream(None, results, receiver.applied_updates)]
+
+
+def restart_family(packet, seed, config, fresh_seed):
+    """The full stream, then fresh runs from j = 1 .. N-1."""
+    symbols = len(packet.data)
+    states, streams = full_stream(packet, seed, config)
 
     for event in range(1, symbols):
         branch = Receiver(packet.samples, seed) if fresh_seed else states[event]
@@ -166,13 +171,7 @@ def skip_family(packet, seed, config, delivered, events):
     overrun drops.
     """
     symbols = len(packet.data)
-    receiver = Receiver(packet.samples, seed)
-    states = []
-    results = []
-    for _ in range(symbols):
-        states.append(receiver.copy())
-        results.append(receiver.step(config))
-    streams = [Stream(None, results, receiver.applied_updates)]
+    states, streams = full_stream(packet, seed, config)
 
     for count in delivered:
         for event in events:

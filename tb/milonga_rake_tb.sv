@@ -823,15 +823,7 @@ module milonga_rake_tb;
   endtask
 
   task automatic finish_run();
-    realtime since;
-    stimulus_end_time = $realtime;
-    forever begin
-      #1000;
-      since = last_codeword_time > stimulus_end_time ? last_codeword_time : stimulus_end_time;
-      if ($realtime - since >= QUIET)
-        break;
-    end
-    final_check();
+    close_scenario();
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
