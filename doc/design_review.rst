@@ -82,18 +82,16 @@ commit b5666ab).
      - medium
      - The SRAM clock pins are balanced with the registers, and delay cells are
        budgeted at the macro inputs.
-     - ``scripts/check_clock_tree.py`` on the final database of run signoff-19 (own
-       check ``clock-tree`` of ``make signoff``, with the ECO round) counts the SRAM
-       clock pins with the registers: every domain within 0.6 ns at three corners,
-       ``clk_core`` 0.578 ns at slow with its SRAM pins alone 0.225 ns, after the ECO
-       stage took the tree's last delay buffer out of three SRAM clocks whose read paths
-       were short of slack (run eco-4; 0.597 ns without the ECO round in run
-       signoff-17). ``scripts/check_hold_cells.py`` on the same database
-       (``hold-cells``): 450 hold buffers and 464 other delay cells, 1.22% of the
-       standard-cell area against 8%. Hold passes at every corner in both modes at that
-       run's sign-off (+0.042 ns); each hold repair first places delay cells right
-       before the SRAM inputs that miss hold (``flow/hold_guard.tcl``). That run is not
-       signed off (SIGNOFF FAIL, record ``runs/signoff-19.rst``).
+     - ``scripts/check_clock_tree.py`` on the final database of run signoff-21n (own
+       check ``clock-tree`` of ``make signoff FLOW_ECO=0``, at the sign-off's RC
+       corners) counts the SRAM clock pins with the registers: every domain within
+       0.6 ns at three corners, ``clk_core`` 0.524 ns at slow with maximum RC and its
+       SRAM pins alone 0.143 ns. ``scripts/check_hold_cells.py`` on the same database
+       (``hold-cells``), counting every cell that a hold repair inserted: 762 cells,
+       0.97% of the standard-cell area against 8%. Hold passes at every corner in both
+       modes at that run's sign-off (+0.006 ns); each hold repair first places delay
+       cells right before the SRAM inputs that miss hold (``flow/hold_guard.tcl``).
+       That run is not signed off (SIGNOFF FAIL, record ``runs/signoff-21.rst``).
    * - The die of 1.12 by 2.24 mm was smaller than the core that 52% needs.
      - low
      - The die is sized from the synthesized area at 52% plus a uniform margin, at

@@ -1147,8 +1147,8 @@ the clock gate ``u_smp_read.u_word_gate`` whose output wire ran round a macro pa
 
 The sign-off's equivalence check first saw a netlist with cloned clock gates on the
 clock-tree database of run cts-2 (``signoff run --only equiv,structure,crossings``,
-all three passed), then on the final netlist of run signoff-4a, and on that of run
-signoff-19 (equiv, rtl and gatesim pass in both).
+all three passed), then on the final netlist of run signoff-4a, and on those of runs
+signoff-19 and signoff-21n (equiv, rtl and gatesim pass in each).
 
 Each check was also run once on an input that must fail:
 
@@ -1165,6 +1165,15 @@ Each check was also run once on an input that must fail:
        ``CLOCK TREE FAIL (slow)``
    * - ``check_clock_tree.py`` on ``4_cts.odb``, fast corner, ``--skew 0.5``
      - ``FAIL clk_core skew 0.534 ns exceeds 0.500 ns``, ``CLOCK TREE FAIL (fast)``
+   * - ``check_clock_tree.py`` with ``--spef`` naming a file whose header has
+       ``*C_UNIT 1 FF``
+     - ``FAIL parasitics /tmp/bad.spef: no single '*C_UNIT 1 PF' line in its header``,
+       ``CLOCK TREE FAIL``
+   * - ``check_floorplan.py`` on the placed database of commit a00a373 with a copy of
+       ``flow/config.mk`` whose ``PLACE_DENSITY`` is 0.40
+     - ``FAIL utilization at floorplan: 53.62% of the frozen core ... cells fill
+       41.61% of the core outside the macros and their halos, wanted at most the
+       placer's target density 40%``, ``FLOORPLAN CHECK FAIL (1 failed)``
    * - ``check_hold_cells.py`` on ``4_cts.odb``, ``--limit 0.5``
      - ``FAIL hold and delay cells take 1.70%, over 0.50%``, ``HOLD CELLS FAIL``
    * - ``check_floorplan.py`` on a copy of ``4_cts.odb`` whose die is 3.78 um

@@ -1,5 +1,5 @@
 Run rtl-4: seed arbitration, commits, overrun test, ring update after a core reset, reset assertion
-==================================================================================================
+===================================================================================================
 
 Reason
 ------

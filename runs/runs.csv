@@ -79,3 +79,7 @@ signoff-19,"8f2d7c2 (12 threads; stages up to detailed routing from signoff-17)"
 signoff-20,"3022a85, 5af39ce, d966bee in a clone (12 threads; stages up to detailed routing from signoff-17)",ECO stage with an incremental route (three tries; stopped),4,60506,,,0.153,0.082,,"a: DRT-1010 at SRAM pins, 125 nets in three attempts; b: DRT-1010 at port nets; c: 988,679 after the first pass",,53.37,"ECO kept the wires of unchanged nets; the router could not take them back; whole-design route restored in 24b1cdb with the database written before the extraction and strong ECO buffers"
 handoff-2,"53f9169 on signoff-19's final database (2 threads)",make handoff-views and make handoff-check,4,,,,,,,,,,"GDS, LEF, netlist, SPEF slow and fast, SDC func and shift (standalone), Liberty at three corners (fast an estimate); handoff-check PASS at slow, typical and fast (132 signal bits with arcs, 4 clocks, 17 listed exceptions); the database is not signed off"
 eco-5,"a4e1eac with the clock nets' wires kept (uncommitted; 8 threads)",ECO stage to its detailed route (stopped),4,60506,,,0.153,0.082,,"DRT-1010 on stored clock wires at SRAM clock pins, one to three nets an attempt (5 nets in four attempts); no pass ended",,,"trial for signoff-19's clock slew miss; not committed"
+rtl-4,"3b5363b to e53f62b (bench and scratch copies, 4 threads)",bench runs on the repaired RTL and on copies with one repair taken back,4,,,,,,,not run,,,"seed_commit, overrun, ring_update and reset_smp fail on the RTL before each repair (codeword 50 5284 for 5884; codeword 6 6f4e for 6ec0; long_overrun codeword 9 702d for 7954; ring_update codeword 0 4103 for 2b03; reset_smp codeword 24 4079 for 36e9) and pass after; make test passes (103.81 cycles a codeword, 222 cycles)"
+signoff-21,"e53f62b in a clean clone (12 threads)",synthesis to detailed routing; ECO round in its detailed route at the landing,4,61033,-2.156,-31.91,-1.542,0.006,0 at every global route,"44 after 14 passes (48,870 after the first); ECO route 70 after its 12th pass of up to 40",1238341,53.62,"tree stage -0.907 ns; global routing stage -1.327 ns, TNS -17.45 ns; worst u_regen.code_select to pair_q through sg13g2_a221oi_1 on 113 fF; ECO before -2.156 ns (45 endpoints) as the sign-off, repaired -1.542 ns estimated (17 endpoints), 477 nets changed, 77,212 nets routed again"
+signoff-21n,"e53f62b, a copy of signoff-21's routed stages (12 threads)",fill and GDS without the ECO round; own checks; full sign-off,4,61033,-2.156,-31.91,,0.006,,"router 44; sign-off: 8 Metal2 spacing, 33 Metal2 shorts, 7 shorts; DRC 4 M2.b",1238341,53.62,"SIGNOFF FAIL: lvs (5 shorts), clocks (stale pending row only); open: routing, antenna (67 nets), drc (4 M2.b), slack (-2.156 ns, 45 endpoints), electrical (13 slew, 3 capacitance); 21 pass; own checks pass (clk_core 2.349/0.524 ns at slow max RC, hold cells 0.97%, chains 969/970)"
+eco-6,"e53f62b with the clock nets' wires kept in the ECO route (uncommitted; 12 threads at low priority)",ECO stage on signoff-21's routed stages (in its detailed route at the landing),4,61033,-2.156,-31.91,-1.542,0.006,,"96,444 after the first pass of the ECO route (68,167 after the second), against 48,779 with every net routed again",,,"trial for signoff-19's clock slew miss: 2,273 clock nets kept their wires, 74,939 nets routed again; clock nets on SRAM pins and delay chains routed again to avoid DRT-1010"

@@ -10,7 +10,7 @@ side clocks and a scan-shift mode.
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run `signoff-19` (commit 8f2d7c2), drawn by
+The picture is the final GDS of run `signoff-21n` (commit e53f62b), drawn by
 `scripts/gds_picture.py` (`make picture-final`).
 
 ## Status
@@ -18,114 +18,137 @@ The picture is the final GDS of run `signoff-19` (commit 8f2d7c2), drawn by
 **Not signed off; release 1.0 is not marked.** The project's sign-off is the machine's
 `signoff` command, and only its SIGNOFF PASS signs the block off.
 
-The latest `make signoff` to a verdict is run `signoff-19` (commit 8f2d7c2, the first with
-the ECO round on the routed database, record `runs/signoff-19.rst`): **SIGNOFF FAIL**.
-23 checks pass, among them LVS, static IR drop, equivalence, gate-level simulation,
-the bench, coverage, mutants, crossings, constraints and power, and the project's own
-checks all pass. DRC and the clocks fail, and routing, antennas, slack and electrical
-limits are open, each with its row in `signoff/pending`:
+The RTL repairs of run `rtl-4` (merged at commit e53f62b) were laid out anew from
+synthesis in a clean build (run record `runs/signoff-21.rst`). Their sign-off without the
+ECO round, run `signoff-21n` (`make signoff FLOW_ECO=0`), ended **SIGNOFF FAIL**. LVS fails
+on 5 shorts that the detailed router left (44 violations after its 14 passes), and DRC (4
+Metal2 spacing errors at the same places), routing, setup (-2.156 ns at slow, 45
+endpoints), slew and capacitance (13 and 3 misses) and 67 antenna nets are open, each with
+its row in `signoff/pending`. The clocks check failed only because its pending row, the
+clock slew of run `signoff-19`, found nothing to fail; every clock item passed and the row
+is gone. The other 21 checks pass, among them the bench, coverage, mutants, equivalence,
+gate-level simulation, crossings, static IR drop and power. The own checks pass on its
+final database. In the run the floorplan check failed on its former utilization band
+(53.62% against 52 +- 1.5%); its present form (commit b3369d8), run by hand on the same
+databases, passes.
 
-- DRC and routing: 68,861 minimum-area errors on Metal2 to Metal4 (and 8 Metal2 spacing),
-  because the ECO stage extracted its database before writing it and the extraction
-  drops the router's patch shapes; the router itself ended with no violation;
-- setup -3.637 ns at slow (40 endpoints), 24 slew and 11 capacitance misses: the ECO's
-  repair_design sized its new buffers without wires (`sg13g2_buf_1` on up to 0.49 pF),
-  and its reroute of every net moved long nets;
-- clock slew 170.7 ps against 150 ps at typical at five clock pins, from the same
-  whole-design reroute; one antenna net.
+`make signoff` with the ECO round (run `signoff-21`, from the same routed stages) had
+not reached its verdict when these figures were written: its ECO stage extracted the same
+setup figure as the sign-off above (-2.156 ns), estimated -1.542 ns after its repairs, and
+its route of every net stood at 70 violations after 12 of its up to 40 passes (48,779
+after the first).
 
-The fixes for the first two are committed (commit 24b1cdb): the ECO stage writes its
-database before extracting it, makes the buffers that its repair_design adds
-`sg13g2_buf_8`, and puts a strong buffer at every flagged net's single- or double-strength
-driver. They have not been through a whole `make signoff` to a verdict. Run `signoff-20`
-tried to keep the wires of every net that the ECO repair does not change, which would also
-keep the clock leaves as routed; the router could not take the stored wires back (DRT-1010
-at SRAM and port pins, then 988,679 violations after its first pass), so the stage still
-routes every net again and the clock slew miss has no fix yet (keeping only the clock
-nets' wires stopped the router on stored clock wires at SRAM clock pins, run `eco-5`). The run records are in
-`runs/` (table `runs/runs.csv`, the history up to run `signoff-17` in `runs/history.rst`).
+The layout lost setup against run `signoff-17` (the frozen RTL's last routed layout:
+-0.133 ns at the end of global routing, now -1.327 ns), though its worst paths lie in
+units that the repairs did not change. The worst, in `u_regen`, runs through a
+single-strength `sg13g2_a221oi_1` (the kit's only size) that drives 113 fF with 1.80 ns
+of delay. No layout was made to test a fix. The run records are in `runs/` (table
+`runs/runs.csv`, the history up to run `signoff-17` in `runs/history.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-19` (commit 8f2d7c2, `make signoff` with the ECO round: own
-checks and the full sign-off on its final database, `runs/signoff.csv`), unless another
-run is named.
+Figures from run `signoff-21n` (commit e53f62b, `make signoff FLOW_ECO=0`: own checks and
+the full sign-off on its final database, `runs/signoff.csv`), unless another run is
+named. Bench, coverage and mutant figures of the landing commit's testbench come from
+`make signoff-ci` at commit b2b8d7c (RTL as at e53f62b).
 
 | target | specification | result | source |
 |---|---|---|---|
-| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-19` |
-| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-19` |
-| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-19` |
-| coverage | 90% of lines and branches | 100% of lines (1,011), 100% of branches (342) | sign-off coverage, `signoff-19` |
-| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%) | sign-off mutants, `signoff-19` |
-| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-19` |
-| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 60,484 logic cells, buffers and ties aside; 7,708 registers | sign-off size check, `signoff-19` |
-| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2 | frozen at 18f0c08; sign-off goals, `signoff-19` |
-| setup, slow corner | met | **-3.637 ns**, 40 of 16,150 endpoints, in func; -0.980 ns without the ECO round (`signoff-17`) | sign-off slack, `signoff-19` |
-| hold, slow and fast corners | clean | met in both modes at every corner, worst +0.042 ns | sign-off slack, `signoff-19` |
-| slew, capacitance, fanout | within the library's limits | **24 slew and 11 capacitance misses** at slow; fanout met | sign-off electrical, `signoff-19` |
-| clock insertion, per domain | at most 2.7 ns | clk_core 2.297, 1.592, 1.177 ns at slow, typical, fast; every domain passes | own check `clock-tree`, `signoff-19` |
-| clock skew, per domain | at most 0.6 ns | clk_core 0.578, 0.470, 0.403 ns; every domain passes | own check `clock-tree`, `signoff-19` |
-| clock slew at sign-off | at most 150 ps | **170.7 ps** at typical at five clock pins of `u_smp_read`; 97.5 ps without the ECO round (`signoff-17`) | sign-off clocks, `signoff-19` |
-| hold cells | at most 8% of cell area | 1.22% (450 hold buffers and 464 other delay cells) | own check `hold-cells` (`make hold-cells`), `signoff-19` |
-| static IR drop | at most 3% per rail | 0.115% VDD, 0.108% VSS at 69.39 mW (workload activity, typical corner) | sign-off ir and power, `signoff-19` |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, `signoff-19` |
-| DRC | clean | **68,861 errors**: minimum area on Metal2 to Metal4 and 8 Metal2 spacing | sign-off drc, `signoff-19` |
-| antennas | none | **1 net** (ratio 656 against 200) | sign-off antenna, `signoff-19` |
-| scan | every chain shifts | 8 chains of 963 and 964 flops shift their patterns out | own check `scan-shift`, `signoff-19` |
+| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-21n` |
+| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-21n` |
+| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-21n` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off coverage, `signoff-21n` and b2b8d7c |
+| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%); 26 and 17 with the testbench of e53f62b | sign-off mutants, `make signoff-ci` at b2b8d7c; `signoff-21n` |
+| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-21n` |
+| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,033 logic cells, buffers and ties aside; 7,758 registers | sign-off size check, `signoff-21n` |
+| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 53.62% filled at the floorplan | frozen at 18f0c08; sign-off goals, `signoff-21n` |
+| setup, slow corner | met | **-2.156 ns**, 45 of 16,319 endpoints, in func | sign-off slack, `signoff-21n` |
+| hold, slow and fast corners | clean | met in both modes at every corner, worst +0.006 ns | sign-off slack, `signoff-21n` |
+| slew, capacitance, fanout | within the library's limits | **13 slew and 3 capacitance misses** at slow; fanout met | sign-off electrical, `signoff-21n` |
+| clock insertion, per domain | at most 2.7 ns | clk_core 2.349, 1.501, 1.034 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes | own check `clock-tree`, `signoff-21n` |
+| clock skew, per domain | at most 0.6 ns | clk_core 0.524, 0.351, 0.250 ns; every domain passes | own check `clock-tree`, `signoff-21n` |
+| clock slew at sign-off | at most 150 ps | 134.2 ps worst, at typical | sign-off clocks, `signoff-21n` |
+| hold cells | at most 8% of cell area | 0.97% (762 hold repair and delay cells, 35 of them sized down to `sg13g2_buf_1`) | own check `hold-cells` (`make hold-cells`), `signoff-21n` |
+| static IR drop | at most 3% per rail | 0.133% VDD, 0.096% VSS at 72.40 mW (workload activity, typical corner) | sign-off ir and power, `signoff-21n` |
+| LVS | clean | **5 shorts** from the router's violations (SRAMs as black boxes) | sign-off lvs, `signoff-21n` |
+| DRC | clean | **4 Metal2 spacing errors** (M2.b) at two of the router's violation places | sign-off drc, `signoff-21n` |
+| antennas | none | **67 nets** (worst ratio 881 against 200); the detailed routing stage repairs none | sign-off antenna, `signoff-21n` |
+| scan | every chain shifts | 8 chains of 969 and 970 flops shift their patterns out | own check `scan-shift`, `signoff-21n` |
 
 ## Closed and open
 
 Closed:
 - specification, interface, integration notes and review table; bit-exact reference
   model and case generator
-- RTL at `FINGERS = 4`, frozen at 18f0c08 with three changes since, each with its reason
-  (see RTL freeze below); all twelve bench runs, full line and branch coverage, the
-  mutant bars, and every surviving mutant proved equivalent (`doc/verification.rst`)
+- RTL at `FINGERS = 4`, frozen at 18f0c08 with the changes listed under RTL freeze, each
+  with its reason; all twelve bench runs, full line and branch coverage, the mutant bars,
+  and every surviving mutant proved equivalent (`doc/verification.rst`)
+- the repairs of run `rtl-4`, each with a bench scenario that fails on the RTL before it
+  (`runs/rtl-4.rst`): a seed write holds only its own tap bank; every seed commit restarts
+  a snapshot load and drops the tracker update of every symbol whose snapshot came
+  before it; the overrun lag is tested in every cycle, so a long seed flood skips instead
+  of decoding overwritten samples; a ring update that meets the ring's own transfer after
+  a reset is held and sent after it; the cross-domain reset copies that feed state their
+  reset does not clear assert on their clock
+- the specification's closest codeword spacing (57 `clk_core` cycles), the first symbol
+  after all four resets, a ring update during a core reset, the ring clock across a core
+  reset, and the decision outputs across a reset
+- the clock-tree check reads the extraction at the sign-off's RC corners, and the
+  hold-cell check counts every cell that a hold repair inserted, whatever its master
+- the floorplan check holds the cells under the placer's target density at the frozen
+  outline and reports the utilization against the 52% of the sizing (53.62% now)
 - the four-state simulation in `make test`; CI (`.ci/run`) on a clean clone with an empty
   HOME
 - constraints for `func` and `shift`, crossings, inserted scan ports and lockup latches
 - the flow from synthesis to GDS with the project's floorplan, pin, grid, scan, clock
   gate, repair and ECO scripts, each stage run again only when its inputs' content changes
 - the floorplan: macro column with the tap banks at the south end, pins where they were
-  frozen, global routes without overflow (runs `floorplan-2`, `signoff-17`)
+  frozen, global routes without overflow (runs `floorplan-2`, `signoff-17`, `signoff-21`)
 - hold repairs off the near-critical setup paths and delay cells before the SRAM inputs
   (run `hold-1`)
-- an ECO stage that reaches GDS (run `signoff-19`): its detailed route ended clean, its
-  antenna rounds took 80 nets to 1, and taking delay buffers out of three SRAM clocks
-  brought clk_core's skew from 0.597 to 0.578 ns at slow
-- LVS, static IR drop, equivalence, gate-level simulation and 19 more sign-off checks
-  pass on the final database of run `signoff-19`; the own checks (four-state, floorplan,
-  clock tree, hold cells, scan shift) pass on it
+- an ECO stage that reaches GDS (run `signoff-19`): its detailed route ended clean and its
+  antenna rounds took 80 nets to 1
+- on the final database of run `signoff-21n`: the bench, coverage, mutants, equivalence,
+  gate-level simulation, crossings, clocks' slew and port skew, static IR drop, power and
+  13 more sign-off checks pass, and so do the own checks (four-state, floorplan, clock
+  tree, hold cells, scan shift)
 - hand-off view targets (`make handoff`, `make handoff-check`), seen to fail on faulty
-  views (run `handoff-1`); views of run `signoff-19`'s final database pass
-  `make handoff-check` at all three corners (run `handoff-2`), though that database is
-  not signed off
+  views (run `handoff-1`); views of run `signoff-19`'s final database passed
+  `make handoff-check` at all three corners (run `handoff-2`); no views were written from
+  run `signoff-21n`
 - the limitations on the finger count and on latency after a delay fall, stated with
   their reasons (Limitations below)
 
 Open:
-- sign-off (run `signoff-19`, SIGNOFF FAIL): DRC, routing, setup, slew and capacitance,
-  clock slew and one antenna net, with the causes above; the committed fixes (commit
-  24b1cdb) have not been through a whole run to a verdict, and the clock slew miss has none
+- sign-off of the present RTL (run `signoff-21n`, SIGNOFF FAIL): DRC and LVS fail, and
+  setup, slew and capacitance, antennas and routing are open, with the causes above; the
+  layout lost 1.2 ns of setup at global routing against run `signoff-17`, and the worst
+  path's weak driver has no larger size in the kit
+- the ECO round on this layout (run `signoff-21`) had not reached its verdict at the
+  landing, so the ECO fixes of commit 24b1cdb (database written before the extraction,
+  strong ECO buffers) have still not been through a sign-off; a trial of the ECO route
+  that keeps the clock nets' wires (run `eco-6`, for the clock slew miss of run
+  `signoff-19`) had not ended either
 - the ECO stage routes every signal net again (about 1 h 07 min); an incremental route on
   the stored wires did not work (run `signoff-20`)
-- release 1.0: waits for a SIGNOFF PASS; the hand-off views (run `handoff-2`),
-  `doc/integration.rst` and `doc/verification.rst` give the figures of run `signoff-19`,
-  which is not signed off
+- release 1.0: waits for a SIGNOFF PASS
 - the ECO stage's estimates do not foresee the routed result (+0.153 ns by its estimate,
   -3.637 ns after the route in `signoff-19`); a run with the ECO round is judged only
   after its route
-- run time: a `make signoff` that starts at the ECO stage took 2 h 07 min to its verdict
-  (`signoff-19`: ECO stage 1 h 30 min with a route of every net, sign-off 28 min); from
-  synthesis add about 1 h 25 min (run `signoff-17`), so each stage's database is carried over in the build
-  cache
+- run time: run `signoff-21` took 2 h 31 min from synthesis to the end of detailed routing
+  (1 h 54 min of it in the router, against 56 min in `signoff-17`), and the sign-off of
+  `signoff-21n` 27 min after its own checks; the ECO stage adds about 1 h 30 min
 - the two limitations below, against the requirements' range of finger counts and their
   latency bound after a fall of the largest finger delay
-- size: 60,484 logic cells against the planned 32,000, because each complex multiplier
-  and the symbol contexts are about twice the plan's estimate
+- size: 61,033 logic cells against the planned 32,000, because each complex
+  multiplier and the symbol contexts are about twice the plan's estimate
 - repeated helper functions (the finger numbering in `rake_regen` and `rake_smp_read`)
-  and near-identical SRAM wrappers, left as they are since the RTL is frozen
+  and near-identical SRAM wrappers
+- weaknesses of the new tests (`runs/rtl-4.rst`): the seedings of `seed_commit` meet the
+  load at one offset in the run list (two more by hand); no run lands a sample reset on a
+  tracker write of the active tap half, and the ring and core reset copies have no race
+  test of their own; the tracker-on long floods do not tie each restart stream to its
+  prefix
 
 ## Limitations
 
@@ -140,14 +163,14 @@ pattern, and the specification's Limitations section gives their derivation.
   cannot overlap, so a waiting symbol needs at least 120 or 144 cycles against the
   frame of 104 (and about 245 cycles of latency at five). The RTL elaborates at 3, 5
   and 6, but the bench, the reference model and every synthesis in the run table are
-  at 4. At 4 the `workload` run measures 103.82 cycles a codeword (`make test` in CI
-  at 4a56813).
+  at 4. At 4 the `workload` run measures 103.81 cycles a codeword (`make bench` at
+  b2b8d7c; 103.82 in the sign-off's bench).
 - After the largest finger delay falls by D chips, up to ceil((13 D - 16) / 6) + 1
   symbols exceed the latency bound of 240 cycles, 59 for a fall from 40 to 12 chips,
   because the first symbol under the new delays starts up to 13 cycles late a chip
   and the backlog drains by only about 7 cycles a frame. The `ring_update` run makes
-  that fall and counts 49 symbols over the bound against the 59 allowed (`make test`
-  in CI at 4a56813). No codeword is lost or repeated.
+  that fall and counts 49 symbols over the bound against the 59 allowed (`make bench`
+  at b2b8d7c). No codeword is lost or repeated.
 
 ## RTL freeze and outline
 
