@@ -332,5 +332,5 @@ A transfer at that edge is taken, and one before it must not be given.
 While a reset is low its port ignores its inputs (``smp_valid``, ``seed_valid``,
 ``ring_shift``, ``ring_update``) and ``dec_valid`` is low. ``smp_valid`` is ignored
 and ``dec_valid`` falls as soon as the pin falls. The seed and ring ports ignore
-their inputs from the third rising edge after the pin falls, or the fourth when the
+their inputs from the second rising edge after the pin falls, or the third when the
 first edge is missed, because their resets assert through the synchronizer.
