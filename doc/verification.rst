@@ -174,12 +174,15 @@ Runs
      - Gaps and overrun
      -
    * - ``seed_commit``
-     - during traffic with the tracker on, 2000 ``clk_core`` cycles with a seed write
-       to a random tap in about one cycle of four, then 400 cycles with one in every
-       cycle to bank 0, all without commit, then 196 free cycles and two seedings with
-       no free cycle between them, each of the 16 finger taps antenna by antenna with
-       a commit on its last write: those of ``seed_b.hex`` inverted, then as they are
-     - codewords, switch symbol within its bounds
+     - three packets, each from power-on. Before the samples, ``clk_core`` and
+       ``clk_mac`` stop and restart 10 ns and 3 ns after a ``clk_smp`` edge. During
+       traffic with the tracker on, 2000 ``clk_core`` cycles with a seed write to a
+       random tap in about one cycle of four, then 400 cycles with one in every cycle
+       to bank 0, all without commit, then 196, 197 or 198 free cycles and two
+       seedings with no free cycle between them, each of the 16 finger taps antenna
+       by antenna with a commit on its last write: those of ``seed_b.hex`` inverted,
+       then as they are
+     - in each packet, codewords and the switch symbol within its bounds
      - Seeding, Tap tracking, Seed traffic
      - tracker write over a new seed, commit rule
    * - ``ring_update``
@@ -285,14 +288,21 @@ offsets the symbol that falls behind waits for its snapshot load.
 The scattered writes of ``seed_commit`` go to the idle half and meet the tracker's
 read-modify-write of the active half in both its read and its write cycle, which
 must then wait without changing any codeword. The tracker update that the bank 0
-writes hold back, and the symbol start after it, run in the 196 free cycles, so the
-snapshot load of that symbol has read its first finger when the seedings begin.
-The first commit makes the other half active and the second makes the old one
-active again. The load must restart at both, and the updates of the two symbols
-before it, whose snapshots came before the commits, must be dropped. The number of
-free cycles is set for the clock phases of this run. With 197 the load has read two
-fingers. With 198 it has read three and completes in the free bank cycles of the
-first seeding, so that symbol keeps the old taps, which the candidates allow.
+writes hold back, and the symbol start after it, run in the free cycles, so the
+snapshot load of that symbol is under way when the seedings begin. The first
+commit makes the other half active and the second makes the old one active again.
+The load must restart at both, and the updates of the two symbols before it, whose
+snapshots came before the commits, must be dropped. The three packets place the
+seedings at three points of the load. After 196 free cycles the load has read its
+first finger when the seedings begin, and after 197 two. After 198 it has read
+three and completes in the free bank cycles of the first seeding, so that symbol
+keeps the old taps, which the candidates allow, and the first commit meets a
+tracker update in progress, which must be dropped. The point of the load that a
+number of free cycles reaches depends on the phases of the three clocks, so each
+packet restarts ``clk_core`` and ``clk_mac`` at the same points of a ``clk_smp``
+cycle. A probe copy of the RTL showed the same load state at the seedings in every
+packet and with other simulator seeds. ``+gap=N`` makes one packet with N free
+cycles.
 
 In the first scenario of ``reset_ring`` the core's copy of ``rst_ring_n`` asserts at
 the ``clk_core`` edge at which the request of the update reaches the second stage of

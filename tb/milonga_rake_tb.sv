@@ -23,6 +23,8 @@ module milonga_rake_tb;
   localparam realtime LONG_RING_RESET = 4000.0;
   localparam realtime FAST_MAC_PERIOD = 1.9;
   localparam realtime QUIET = 6000.0;
+  localparam realtime CORE_ALIGN = 10.0;
+  localparam realtime MAC_ALIGN = 3.0;
 
   localparam real LATENCY_LIMIT = 240.0;
   localparam real RATE_LIMIT = 104.0;
@@ -30,6 +32,7 @@ module milonga_rake_tb;
   localparam int OVERRUN_CYCLES = 2200;
   localparam int SCATTER_CYCLES = 2000;
   localparam int SEED_GAP = 196;
+  localparam int SEED_OFFSETS = 3;
   localparam int FLOOD_AFTER = 8;
   localparam int ASSERT_EDGES = 2;
   localparam int CHECKED_SYMBOLS = 3;
@@ -837,11 +840,30 @@ module milonga_rake_tb;
     send_samples(1'b0, 2 * chips_a, gaps);
   endtask
 
-  task automatic run_seed_commit();
-    int gap;
-    gap = SEED_GAP;
-    void'($value$plusargs("gap=%d", gap));
+  // clk_core and clk_mac restart at fixed points of a clk_smp cycle, because the point of
+  // the load that a number of free cycles reaches depends on the phases of the three clocks
+  task automatic align_clocks();
+    core_running = 1'b0;
+    mac_running = 1'b0;
+    #(2 * MAC_PERIOD);
+    @(posedge clk_smp);
+    fork
+      begin
+        #(CORE_ALIGN);
+        core_running = 1'b1;
+      end
+      begin
+        #(MAC_ALIGN);
+        mac_running = 1'b1;
+      end
+    join
+    wait_edges(SMP, 1);
+    #1;
+  endtask
+
+  task automatic seed_commit_round(input int gap);
     setup();
+    align_clocks();
     fork
       send_samples(1'b0, 2 * chips_a, 1'b0);
       begin
@@ -855,8 +877,8 @@ module milonga_rake_tb;
         hammer_seed(400, 1'b0);
 
         // the held tracker update and the next symbol start run in the free cycles, so that
-        // the snapshot load has read its first finger when two seedings with no free cycle
-        // between them follow, the finger taps of seed_b inverted and then as they are.
+        // the snapshot load is under way when two seedings with no free cycle between them
+        // follow, the finger taps of seed_b inverted and then as they are.
         // The load must restart at both commits, and the tracker updates waiting for it must
         // be dropped although the second commit makes the half of their snapshots active again.
         if (gap > 0)
@@ -870,6 +892,22 @@ module milonga_rake_tb;
         narrow(commit_delivered, first_unready(commit_chips, delay_a));
       end
     join
+  endtask
+
+  // one packet for each offset of the seedings against the load, or only the one given
+  task automatic run_seed_commit();
+    int gap;
+    if ($value$plusargs("gap=%d", gap)) begin
+      seed_commit_round(gap);
+      return;
+    end
+    for (int round = 0; round < SEED_OFFSETS; round++) begin
+      if (round > 0) begin
+        close_scenario();
+        power_cycle();
+      end
+      seed_commit_round(SEED_GAP + round);
+    end
   endtask
 
   // candidate state as at the start of the run, for a run made of several packets
@@ -1589,6 +1627,8 @@ module milonga_rake_tb;
     // the overrun run is a series of seven scenarios
     if (test_name == "overrun")
       watchdog_ns = 8.0 * watchdog_ns;
+    if (test_name == "seed_commit")
+      watchdog_ns = SEED_OFFSETS * watchdog_ns;
 
     if (!failed) begin
       for (int c = 0; c < candidates_a; c++)
