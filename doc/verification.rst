@@ -97,8 +97,25 @@ number of codewords and go on with the restart stream of a symbol no lower than
 that number. With the tracker on, the taps at an overrun depend on the number ``p``
 of codewords that came before it, as they hold the updates of symbols up to
 ``p - 3``. The ``long_overrun_tracker`` case therefore holds a restart stream for
-each ``p`` from 7 to 12 and each restart symbol from 50 to 88. The bench lets any
-of them follow any prefix, so it does not hold ``p`` to the prefix. After a sample reset or a reset of all domains, the packet B stream
+each ``p`` from 7 to 12 and each restart symbol from 50 to 88. Each of these
+streams carries its ``p`` in the case file, and the bench lets it follow only a
+prefix of exactly ``p`` codewords of the full stream.
+
+The present RTL fails this rule in the first ``long_overrun_tracker`` scenario
+(offset 0), where the overrun run stops. Nine codewords come out before the skip,
+but the taps after it hold the update of symbol 7, so the codewords are those of
+the stream for ``p = 10``. Symbol 9 had its snapshot loaded and its interference
+written before the flood. In the RTL its pass 2 waits until the tracker's
+correlation set of its parity is released, which happens only when the update of
+symbol 7 ends, and the flood holds that update part way. Symbol 9 is then dropped
+at the skip. The specification names no such wait for pass 2, and the rule of the
+case that the taps hold the updates up to ``p - 3`` assumes that a symbol whose
+snapshot was loaded before the flood gives its codeword. Either the specification
+and the case must also allow the updates up to ``p - 2``, or pass 2 must not wait
+for the tracker. A copy of the bench that goes on after a failure shows the same at
+offset 12, and offset 80 passes.
+
+After a sample reset or a reset of all domains, the packet B stream
 follows a prefix of packet A. After a ``rst_mac_n`` pulse the next codeword may skip up
 to eight codewords forward, never back. In the stall run the number of dropped
 codewords is known, and the next codeword must be the one right after them.
@@ -262,7 +279,8 @@ Runs
        case with floods of 6500, 6400 and 6700 cycles that start 0, 40 and 80
        cycles after the eighth codeword, and the ``long_overrun_tracker`` case
        (tracker on at threshold 0) with 6500 cycles at 0, 6700 at 80 and 6500 at 12
-     - in each scenario a prefix, then one restart stream within its bounds
+     - in each scenario a prefix, then one restart stream within its bounds, with
+       the tracker on the stream of the prefix's length
      - Gaps and overrun, Tap tracking
      -
 

@@ -108,6 +108,7 @@ class Stream:
     event: int
     results: list
     updates: int
+    prefix: int = None
 
     @property
     def words(self):
@@ -168,7 +169,7 @@ def skip_family(packet, seed, config, delivered, events):
 
     A run from j after p codewords holds the tracker updates of symbols up to p-3 in
     its taps. Those of p-2 and p-1 wait for the snapshots of p and p+1, which the
-    overrun drops.
+    overrun drops. Each run may only follow the first p codewords of the full stream.
     """
     symbols = len(packet.data)
     states, streams = full_stream(packet, seed, config)
@@ -177,7 +178,7 @@ def skip_family(packet, seed, config, delivered, events):
         for event in events:
             branch = states[count + 1].copy()
             branch.restart(event)
-            streams.append(Stream(event, branch.run(config, symbols - event), branch.applied_updates))
+            streams.append(Stream(event, branch.run(config, symbols - event), branch.applied_updates, count))
     return streams
 
 
@@ -387,6 +388,8 @@ def expected_words(streams):
     words = []
     for stream in streams:
         words.append(0x20000 | (0xFFFF if stream.event is None else stream.event))
+        if stream.prefix is not None:
+            words.append(0x40000 | stream.prefix)
         words.extend(stream.words)
         words.append(0x10000)
     words.append(0x30000)

@@ -419,6 +419,9 @@ def read_expected(path):
         elif kind == 1:
             candidates.append(current)
             current = None
+        elif kind == 4:
+            # prefix length, which only the testbench uses
+            continue
         elif kind == 3:
             return candidates
     raise ValueError(f"{path}: no end marker")

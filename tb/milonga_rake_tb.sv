@@ -178,6 +178,7 @@ module milonga_rake_tb;
   int cand_first [MAX_CANDIDATES];
   int cand_length [MAX_CANDIDATES];
   int cand_event [MAX_CANDIDATES];
+  int cand_prefix [MAX_CANDIDATES];
   bit cand_in_b [MAX_CANDIDATES];
   int candidates;
   int candidates_a;
@@ -267,6 +268,7 @@ module milonga_rake_tb;
           cand_first[open] = stream_words;
           cand_length[open] = 0;
           cand_event[open] = word[15:0] == 16'hffff ? -1 : int'(word[15:0]);
+          cand_prefix[open] = -1;
           cand_in_b[open] = in_b;
           candidates++;
         end
@@ -278,6 +280,13 @@ module milonga_rake_tb;
           stream_word[stream_words] = word[15:0];
           stream_words++;
           cand_length[open]++;
+        end
+        4'h4: begin
+          if (open < 0 || cand_length[open] != 0) begin
+            fail($sformatf("expected stream damaged at word %0d", line - 1));
+            return;
+          end
+          cand_prefix[open] = word[15:0];
         end
         4'h1: begin
           if (open < 0) begin
@@ -413,7 +422,7 @@ module milonga_rake_tb;
       for (int i = 0; i < count; i++)
         if (cand_event[live_cand[i]] < 0 && !cand_in_b[live_cand[i]])
           for (int c = 0; c < candidates_a; c++)
-            if (cand_event[c] >= live_pos[i] && in_bounds(c))
+            if (cand_event[c] >= live_pos[i] && in_bounds(c) && (cand_prefix[c] < 0 || cand_prefix[c] == live_pos[i]))
               add_live(c, 0);
       if (restart_replace) begin
         keep_live(1'b1, 1'b0);
@@ -434,6 +443,8 @@ module milonga_rake_tb;
       return "packet B stream";
     if (cand_event[cand] < 0)
       return "full stream";
+    if (cand_prefix[cand] >= 0)
+      return $sformatf("candidate with event symbol %0d after %0d codewords", cand_event[cand], cand_prefix[cand]);
     return $sformatf("candidate with event symbol %0d", cand_event[cand]);
   endfunction
 
