@@ -281,7 +281,10 @@ Conflicts and their outcome
    * - ``ring_shift`` and ``ring_update`` high together
      - the ring shifts and the update is ignored
    * - ``ring_update`` while ``rst_core_n`` is low
-     - kept, and sent with the transfer at the reset's end
+     - kept, and sent with the transfer at the reset's end. Up to the second
+       ``clk_ring`` edge after the pin falls (the third when the first is missed)
+       the ring's handshake is not yet cleared, so an update there that meets an
+       earlier update's transfer in flight is ignored.
    * - finger-delay change that lowers the largest delay from ``D_old`` to ``D_new``
      - up to ``ceil((13 D - 16) / 6) + 1`` symbols exceed the latency bound while the
        backlog drains, for a fall of ``D`` chips, and no codeword is lost or repeated

@@ -18,7 +18,8 @@ its period from ``+period_ns``, which the sign-off appends to every run. ``scan_
 ``test_mode`` and ``scan_in`` are held low, except in the stall run, which stops
 ``clk_mac`` for a while and raises ``test_mode`` in one block, and in one scenario of
 ``reset_ring``, which stops ``clk_core`` and raises ``test_mode`` around a ring reset
-(see Runs).
+(see Runs). ``seed_commit`` stops ``clk_core`` and ``clk_mac`` before the samples of
+each packet and restarts them at fixed points of a ``clk_smp`` cycle.
 
 At the start all four reset pins fall 1 ns into the run, so that every
 asynchronous reset sees an edge, and stay low for 300 ns. Outputs are not judged
@@ -206,9 +207,12 @@ Runs
      - 18 short packets, each after a power-on reset: configuration line 1 shifted
        in without an update, a ``rst_core_n`` pulse of 120 ns falling and rising 1 ns
        or 39 ns after a ``clk_ring`` edge, and an update at the 0th to 8th ``clk_ring``
-       edge after the rise (0: while the pin is low). Then, after one more power-on
-       reset, line 1 shifted in, an update in mid-symbol, then a shift with an
-       update and an update in flight, both to be ignored
+       edge after the rise (0: while the pin is low). One more short packet with
+       line 1 shifted in and updated, one more bit shifted in, ``rst_core_n``
+       falling 1 ns after that shift and an update at the next ``clk_ring`` edge,
+       which meets the transfer of line 1 and must be ignored. Then, after one more
+       power-on reset, line 1 shifted in, an update in mid-symbol, then a shift with
+       an update and an update in flight, both to be ignored
      - the first three codewords of each short packet with line 1 from symbol 0,
        then codewords, ``ring_out`` read-back of line 0, symbols over the latency
        bound
@@ -250,19 +254,21 @@ Runs
      - Reset of clk_mac alone, Output
      -
    * - ``reset_ring``
-     - three scenarios, each from power-on. First, in mid-traffic, the ring reset
+     - four scenarios, each from power-on. First, in mid-traffic, the ring reset
        values shifted in and an update, and a ``rst_ring_n`` pulse of 12 frames
-       that falls just after the ``clk_ring`` edge of the update. Second, before
-       any sample and with the request toggle high and acknowledged, a pulse of
-       120 ns with ``test_mode`` high and ``clk_core`` stopped from before the fall
-       until the third ``clk_ring`` edge after the rise. Third, an update, then a
-       pulse of 4 us once that transfer has landed, then eight pulses of 120 ns, 0
-       to 7 cycles after an update, with shifts and an update while low, each
-       followed by a reload from the fourth edge
+       that falls just after the ``clk_ring`` edge of the update. Second, the same
+       with the pulse falling 1 ns after the second ``clk_core`` edge that follows
+       the update. Third, before any sample and with the request toggle high and
+       acknowledged, a pulse of 120 ns with ``test_mode`` high and ``clk_core``
+       stopped from before the fall until the third ``clk_ring`` edge after the
+       rise. Fourth, an update, then a pulse of 4 us once that transfer has landed,
+       then eight pulses of 120 ns, 0 to 7 cycles after an update, with shifts and
+       an update while low, each followed by a reload from the fourth edge
      - at least 11 codewords during the 12-frame pulse and the switch to the reset
-       values no earlier than its release, the first three codewords of the second
-       scenario with the reset values from symbol 0, then codewords, switch to the
-       ring reset values within its bounds, reset values on ``ring_out``
+       values no earlier than its release, in the second scenario the switch at the
+       first symbol start after the update's transfer, the first three codewords of
+       the third scenario with the reset values from symbol 0, then codewords, switch
+       to the ring reset values within its bounds, reset values on ``ring_out``
      - Reset of clk_ring alone
      - configuration after a reset
    * - ``reset_all,verilator+rand+reset+2,verilator+seed+10``
@@ -325,12 +331,22 @@ cycles.
 In the first scenario of ``reset_ring`` the core's copy of ``rst_ring_n`` asserts at
 the ``clk_core`` edge at which the request of the update reaches the second stage of
 its synchronizer. The core therefore never takes that transfer, and it must keep
-line 0 at its full rate until the transfer that follows the release. The second
-scenario starts with the request toggle high and acknowledged. With ``test_mode``
-high the pin clears the core side of the handshake at once. Only a stopped
-``clk_core`` can show this, because a running core side sees the request toggle fall
-during the reset and takes the transfer of the reset values that follows in any
-case.
+line 0 at its full rate until the transfer that follows the release. In the second
+scenario the pin falls two ``clk_core`` cycles later, so the core's copy clears the
+handshake only after the edge at which the core takes the transfer, and the reset
+values apply from the next symbol start. A copy that asserts at once drops that
+transfer and keeps line 0 in use through the 12 frames, which the scenario fails.
+The third scenario starts with the request toggle high and acknowledged. With
+``test_mode`` high the pin clears the core side of the handshake at once. Only a
+stopped ``clk_core`` can show this, because a running core side sees the request
+toggle fall during the reset and takes the transfer of the reset values that
+follows in any case.
+
+The ``ring_update`` packet with the extra shifted bit does the same for the
+``clk_ring`` copy of ``rst_core_n``. That copy clears the ring's handshake only after
+the second ``clk_ring`` edge from the fall, so the update at the first edge meets
+the transfer of line 1 and is ignored. A copy that asserts at once would let it
+through, and the core would take the shifted word after the reset.
 
 The samples of the stall run stop between blocks, so the chip count stands still
 while ``clk_mac`` is stopped and the core cannot overrun. With the FIFO full, four

@@ -987,6 +987,43 @@ module milonga_rake_tb;
     wait (delivered >= CHECKED_SYMBOLS);
   endtask
 
+  // Line 1 is shifted in and updated, one more bit is shifted in, and rst_core_n falls 1 ns
+  // after that shift. The clk_ring copy of rst_core_n asserts at the second clk_ring edge, so
+  // an update at the first edge still meets the transfer of line 1 and is ignored. The core
+  // must take line 1 with the transfer at the end of the reset, not the shifted word.
+  task automatic ring_update_at_core_reset_fall();
+    power_cycle();
+    wait_edges(RING, 1);
+    #1;
+    ring_load(config_words[1][RING_BITS-1:0], RING_RESET);
+    ring_update_pulse();
+    ring_shift = 1'b1;
+    ring_in = 1'b1;
+    wait_edges(RING, 1);
+    #1;
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(CORE_RESET_LENGTH);
+        rst_core_n = 1'b1;
+      end
+      ring_update_pulse();
+    join
+    $display("ring_update at the first clk_ring edge after rst_core_n fell, with a transfer in flight");
+    narrow(0, 0);
+    wait_edges(CORE, 4);
+    #1;
+    write_seed(1'b0, 256);
+    wait_edges(RING, 20);
+    wait_edges(SMP, 1);
+    #1;
+    start_packet();
+    send_samples(1'b0, 2 * (8 * (CHECKED_SYMBOLS + 1) + 7 + delay_b), 1'b0);
+    wait (delivered >= CHECKED_SYMBOLS);
+  endtask
+
   task automatic run_ring_update();
     int seen;
     int low;
@@ -994,6 +1031,7 @@ module milonga_rake_tb;
       ring_update_after_core_reset(edges, 1.0);
       ring_update_after_core_reset(edges, RING_PERIOD - 1.0);
     end
+    ring_update_at_core_reset_fall();
     power_cycle();
     setup();
     fork
@@ -1343,8 +1381,44 @@ module milonga_rake_tb;
     wait (delivered >= CHECKED_SYMBOLS);
   endtask
 
+  // The same update, with a long ring reset that falls 1 ns after the clk_core edge at which
+  // the request reaches the second stage of its synchronizer. The core's copy of rst_ring_n
+  // clears the handshake only after its second edge from the fall, so the core takes the
+  // transfer at the next edge and uses the reset values from the next symbol start.
+  task automatic ring_reset_after_request();
+    int low;
+    int high;
+    power_cycle();
+    setup();
+    fork
+      send_samples(1'b0, 2 * (8 * (RING_RESET_FRAMES + 12) + 7 + delay_a), 1'b0);
+      begin
+        wait (delivered >= 4);
+        wait_edges(RING, 1);
+        #1;
+        ring_load(RING_RESET, config_words[0][RING_BITS-1:0]);
+        low = delivered;
+        ring_update = 1'b1;
+        @(posedge clk_ring);
+        wait_edges(CORE, 2);
+        #1;
+        ring_update = 1'b0;
+        rst_ring_n = 1'b0;
+        wait_edges(CORE, 1);
+        #1;
+        high = first_unready(chips_sent, delay_a);
+        #(RING_RESET_FRAMES * FRAME);
+        rst_ring_n = 1'b1;
+        $display("ring reset 1 ns after the second clk_core edge that followed an update");
+        narrow(low, high);
+      end
+    join
+    wait (delivered >= RING_RESET_FRAMES + 8);
+  endtask
+
   task automatic run_reset_ring_series();
     ring_reset_in_stream();
+    ring_reset_after_request();
     ring_reset_in_test_mode();
     power_cycle();
     run_reset_ring();
