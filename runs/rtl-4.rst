@@ -114,19 +114,35 @@ simulation and mutant proofs pass.
 Not tested
 ----------
 
-- The two seedings of ``seed_commit`` meet the load at one offset in the run list (gap
-  196 cycles). Gaps 197 and 198 (``+gap=``) were run by hand at commit e53f62b and
-  passed, and both fail at codeword 50 with the tap controller of fd08fc8. The case
-  alone at three offsets, and the commit away and back with the core idle, were runs
-  of their own at commit 3b5363b (fail before the repair, pass after) and were folded
-  into ``seed_commit`` because the run list is full.
-- No run lands a sample reset on a tracker write of the active tap half, because no
-  port shows when the tracker writes. The repair (the ``clk_core`` copy of
-  ``rst_smp_n`` asserting on its clock) covers it by construction only. The
-  ``rst_ring_n`` copy against the core's configuration load and the ``clk_ring`` copy
-  of ``rst_core_n`` against the shadow's load enable have no race test either.
-- The tracker-on long floods check that the taps after the skip match one of the
-  restart streams offered, and do not tie each stream to its own prefix.
+- ``seed_commit`` makes its two seedings at three offsets against the snapshot load,
+  one packet each, with 196, 197 and 198 free cycles, where the load has read one,
+  two and three fingers when the seedings begin. Each packet fails at codeword 50
+  with the tap controller of fd08fc8 and passes at the present RTL. The packet at
+  198 cycles passes without the load restart at a commit, since its load ends before
+  the first commit. Other offsets are not run.
+- The tracker-on long floods enter a restart stream only after exactly the number
+  of codewords that the stream was computed for. The present RTL fails this at
+  offsets 0 and 12 (``long_overrun_tracker: codeword 9 is {quality, data} = 647a,
+  expected 6c96``), where symbol 9 waits for pass 2 behind the tracker update of
+  symbol 7 that the flood holds and is dropped at the skip. The specification
+  names no such wait. The overrun run stops at that failure, so its last two
+  scenarios are not judged.
+- The ``clk_core`` copy of ``rst_ring_n`` and the ``clk_ring`` copy of ``rst_core_n``
+  are tested at the ports with the pin's fall placed against the handshake. In
+  ``reset_ring`` a transfer whose request has reached the core's second synchronizer
+  stage before the fall is taken, and in ``ring_update`` an update at the first
+  ``clk_ring`` edge after ``rst_core_n`` falls meets the transfer in flight and is
+  ignored. Each scenario fails with its copy asserting at once (``reset_ring: no
+  candidate with its event symbol in 6 .. 8 matches the codewords so far`` and
+  ``ring_update: codeword 0 is {quality, data} = 00ef, expected 2b03``). They show
+  the two-stage assertion, not the hazard itself, a clear inside an edge's setup
+  and hold window, which shows only with delays. Verilator does not evaluate the
+  timing checks of the kit's SRAM models.
+- No run lands a sample reset on a tracker write of the active tap half. No port
+  shows when the tracker writes, and the reset stops the update at whatever bank
+  and finger it has reached, so the taps of the next packet have no single expected
+  value. The specification says only that a waiting update is dropped at a packet
+  start. The repair covers this case by construction only.
 - The bank output register takes the SRAM output in every cycle, and a finger whose
   banks are read in different cycles relies on the SRAM holding its output while it
   is written with ``A_REN`` low, as the kit's model does.

@@ -144,11 +144,14 @@ Open:
   multiplier and the symbol contexts are about twice the plan's estimate
 - repeated helper functions (the finger numbering in `rake_regen` and `rake_smp_read`)
   and near-identical SRAM wrappers
-- weaknesses of the new tests (`runs/rtl-4.rst`): the seedings of `seed_commit` meet the
-  load at one offset in the run list (two more by hand); no run lands a sample reset on a
-  tracker write of the active tap half, and the ring and core reset copies have no race
-  test of their own; the tracker-on long floods do not tie each restart stream to its
-  prefix
+- tests of the rtl-4 repairs (`runs/rtl-4.rst`): `seed_commit` seeds at three offsets
+  against the snapshot load, and no others; the tracker-on long floods tie each restart
+  stream to its prefix, and the present RTL fails that check in run `overrun`, where a
+  symbol waiting for pass 2 behind a held tracker update is dropped at the skip, a wait
+  that the specification does not name; the ring and core reset copies are tested for
+  their two-stage assertion, not for a clear inside an edge's window, which the
+  zero-delay bench cannot show; no run lands a sample reset on a tracker write of the
+  active tap half
 
 ## Limitations
 
