@@ -102,19 +102,20 @@ each ``p`` from 7 to 12 and each restart symbol from 50 to 88. Each of these
 streams carries its ``p`` in the case file, and the bench lets it follow only a
 prefix of exactly ``p`` codewords of the full stream.
 
-The present RTL fails this rule in the first ``long_overrun_tracker`` scenario
-(offset 0), where the overrun run stops. Nine codewords come out before the skip,
-but the taps after it hold the update of symbol 7, so the codewords are those of
-the stream for ``p = 10``. Symbol 9 had its snapshot loaded and its interference
-written before the flood. In the RTL its pass 2 waits until the tracker's
-correlation set of its parity is released, which happens only when the update of
-symbol 7 ends, and the flood holds that update part way. Symbol 9 is then dropped
-at the skip. The specification names no such wait for pass 2, and the rule of the
-case that the taps hold the updates up to ``p - 3`` assumes that a symbol whose
-snapshot was loaded before the flood gives its codeword. Either the specification
-and the case must also allow the updates up to ``p - 2``, or pass 2 must not wait
-for the tracker. A copy of the bench that goes on after a failure shows the same at
-offset 12, and offset 80 passes.
+The present RTL fails this rule in the ``long_overrun_tracker`` scenario at offset
+12, and with the clock phases of ``make bench`` also at offset 0, where that run
+stops. Nine codewords come out before the skip, but the taps after it hold the
+update of symbol 7, so the codewords are those of the stream for ``p = 10``. Symbol
+9 had its snapshot loaded and its interference written before the flood. In the
+RTL its pass 2 waits until the tracker's correlation set of its parity is released,
+which happens only when the update of symbol 7 ends, and the flood holds that
+update part way. Symbol 9 is then dropped at the skip. The specification names no
+such wait for pass 2, and the rule of the case that the taps hold the updates up to
+``p - 3`` assumes that a symbol whose snapshot was loaded before the flood gives its
+codeword. Either the specification and the case must also allow the updates up to
+``p - 2``, or pass 2 must not wait for the tracker. Offset 80 passes, and so does
+offset 0 with the sign-off's seed, where the skip follows nine codewords with the
+taps of ``p = 9``.
 
 After a sample reset or a reset of all domains, the packet B stream
 follows a prefix of packet A. After a ``rst_mac_n`` pulse the next codeword may skip up

@@ -122,11 +122,12 @@ Not tested
   the first commit. Other offsets are not run.
 - The tracker-on long floods enter a restart stream only after exactly the number
   of codewords that the stream was computed for. The present RTL fails this at
-  offsets 0 and 12 (``long_overrun_tracker: codeword 9 is {quality, data} = 647a,
-  expected 6c96``), where symbol 9 waits for pass 2 behind the tracker update of
-  symbol 7 that the flood holds and is dropped at the skip. The specification
-  names no such wait. The overrun run stops at that failure, so its last two
-  scenarios are not judged.
+  offset 12, and with the clock phases of ``make bench`` also at offset 0
+  (``long_overrun_tracker: codeword 9 is {quality, data} = 647a, expected 6c96``).
+  Symbol 9 waits for pass 2 behind the tracker update of symbol 7 that the flood
+  holds and is dropped at the skip. The specification names no such wait. In
+  ``make bench`` the overrun run stops at offset 0, so its last two scenarios are
+  not judged there.
 - The ``clk_core`` copy of ``rst_ring_n`` and the ``clk_ring`` copy of ``rst_core_n``
   are tested at the ports with the pin's fall placed against the handshake. In
   ``reset_ring`` a transfer whose request has reached the core's second synchronizer
