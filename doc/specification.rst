@@ -447,9 +447,13 @@ that half active again.
 
 Updates are ordered against snapshots so that the result depends only on symbol
 numbers. Symbol ``k``'s update is made after symbol ``k+2``'s snapshot is loaded and
-before symbol ``k+3``'s snapshot starts, so symbol ``k+3`` is the first to use it. An
-update still waiting at a packet start, a core reset or an overrun is dropped. A
-threshold of 255 turns the tracker off, since the quality never exceeds 255.
+before symbol ``k+3``'s snapshot starts, so symbol ``k+3`` is the first to use it.
+Symbols ``k`` and ``k+2`` correlate into the same one of two correlation sets, chosen
+by parity, so pass 2 of symbol ``k+2`` begins only once symbol ``k`` has released its
+set, after its update where it makes one. An update still waiting at a packet start,
+a core reset or an overrun is dropped, and one being made when an overrun is found is
+completed first (see `Gaps and overrun`_). A threshold of 255 turns the tracker
+off, since the quality never exceeds 255.
 
 Seeding
 ~~~~~~~

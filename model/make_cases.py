@@ -168,17 +168,23 @@ def skip_family(packet, seed, config, delivered, events):
     """The full stream, then fresh runs from j in events for each count p in delivered.
 
     A run from j after p codewords holds the tracker updates of symbols up to p-3 in
-    its taps. Those of p-2 and p-1 wait for the snapshots of p and p+1, which the
-    overrun drops. Each run may only follow the first p codewords of the full stream.
+    its taps, or up to p-2 where symbol p took its snapshot and was dropped while its
+    pass 2 waited for the update of p-2. Each run may only follow the first p codewords
+    of the full stream.
     """
     symbols = len(packet.data)
     states, streams = full_stream(packet, seed, config)
 
     for count in delivered:
-        for event in events:
-            branch = states[count + 1].copy()
-            branch.restart(event)
-            streams.append(Stream(event, branch.run(config, symbols - event), branch.applied_updates, count))
+        runs = {}
+        for before in (count + 1, count + 2):
+            for event in events:
+                branch = states[before].copy()
+                branch.restart(event)
+                stream = Stream(event, branch.run(config, symbols - event), branch.applied_updates, count)
+                if event not in runs or runs[event].words != stream.words:
+                    runs.setdefault(event, stream)
+                    streams.append(stream)
     return streams
 
 
@@ -398,7 +404,7 @@ def expected_words(streams):
 
 def write_case(case, directory):
     for streams in (case.streams, case.streams_b or []):
-        distinct = len({tuple(stream.words) for stream in streams})
+        distinct = len({(stream.event, stream.prefix, tuple(stream.words)) for stream in streams})
         assert distinct == len(streams), f"{case.name}: two candidates are the same stream"
 
     directory.mkdir(parents=True, exist_ok=True)

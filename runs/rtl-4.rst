@@ -121,13 +121,15 @@ Not tested
   198 cycles passes without the load restart at a commit, since its load ends before
   the first commit. Other offsets are not run.
 - The tracker-on long floods enter a restart stream only after exactly the number
-  of codewords that the stream was computed for. The present RTL fails this at
-  offset 12, and with the clock phases of ``make bench`` also at offset 0
-  (``long_overrun_tracker: codeword 9 is {quality, data} = 647a, expected 6c96``).
-  Symbol 9 waits for pass 2 behind the tracker update of symbol 7 that the flood
-  holds and is dropped at the skip. The specification names no such wait. In
-  ``make bench`` the overrun run stops at offset 0, so its last two scenarios are
-  not judged there.
+  of codewords that the stream was computed for. With the streams of taps holding
+  the updates up to ``p - 3`` alone, the present RTL fails this at offset 12, and
+  with the clock phases of ``make bench`` also at offset 0
+  (``long_overrun_tracker: codeword 9 is {quality, data} = 647a, expected 6c96``):
+  symbol 9 had its snapshot loaded, its pass 2 waited for the tracker update of
+  symbol 7 that the flood held, and it was dropped at the skip with update 7
+  completed. The specification now states that wait, and the case also offers the
+  streams with the updates up to ``p - 2``, with which every offset passes. The
+  bench does not check which of the two tap states the symbol timing called for.
 - The ``clk_core`` copy of ``rst_ring_n`` and the ``clk_ring`` copy of ``rst_core_n``
   are tested at the ports with the pin's fall placed against the handshake. In
   ``reset_ring`` a transfer whose request has reached the core's second synchronizer

@@ -146,12 +146,11 @@ Open:
   and near-identical SRAM wrappers
 - tests of the rtl-4 repairs (`runs/rtl-4.rst`): `seed_commit` seeds at three offsets
   against the snapshot load, and no others; the tracker-on long floods tie each restart
-  stream to its prefix, and the present RTL fails that check in run `overrun`, where a
-  symbol waiting for pass 2 behind a held tracker update is dropped at the skip, a wait
-  that the specification does not name; the ring and core reset copies are tested for
-  their two-stage assertion, not for a clear inside an edge's window, which the
-  zero-delay bench cannot show; no run lands a sample reset on a tracker write of the
-  active tap half
+  stream to its prefix, with either of the two tap states that a skip can leave, and
+  do not check which of them the symbol timing called for; the ring and core reset
+  copies are tested for their two-stage assertion, not for a clear inside an edge's
+  window, which the zero-delay bench cannot show; no run lands a sample reset on a
+  tracker write of the active tap half
 
 ## Limitations
 
