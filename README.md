@@ -90,6 +90,15 @@ Closed:
   of decoding overwritten samples; a ring update that meets the ring's own transfer after
   a reset is held and sent after it; the cross-domain reset copies that feed state their
   reset does not clear assert on their clock
+- further bench coverage of those repairs: `seed_commit` seeds at three offsets against
+  the snapshot load, each failing with the former tap controller; the tracker-on long
+  floods tie each restart stream to its prefix (the specification now states that pass 2
+  of a symbol waits for the tracker update of the symbol two before it, which a skip
+  completes); a ring reset and a core reset each fall against the ring handshake, and
+  each scenario fails with its reset copy asserting at once
+- the interface's first access after each reset: the seed and ring ports ignore their
+  inputs from the second edge after the pin falls, as the specification's assertion
+  through the synchronizer gives
 - the specification's closest codeword spacing (57 `clk_core` cycles), the first symbol
   after all four resets, a ring update during a core reset, the ring clock across a core
   reset, and the decision outputs across a reset
