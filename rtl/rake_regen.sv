@@ -99,8 +99,9 @@ module rake_regen #(
   logic [1:0]                             code_slot;
   logic [5:0]                             code_step;
   logic [3:0][FINGERS-1:0][1:0]           code;
-  logic [3:0][FINGERS-1:0][2:0]           code_select;
+  logic [3:0][FINGERS-1:0][23:0]          code_taps;
   logic [3:0][FINGERS-1:0][2:0]           lookup_select;
+  logic [3:0][FINGERS-1:0][23:0]          lookup_taps;
   logic                                   pair_valid;
   logic                                   pair_stream;
   logic [1:0]                             pair_slot;
@@ -130,7 +131,6 @@ module rake_regen #(
   logic [FINGERS-1:0][5:0]                write_delays;
   logic [3:0][FINGERS-1:0][1:0]           lookup_code;
   logic [3:0][FINGERS-1:0]                lookup_enable;
-  logic [3:0][FINGERS-1:0][23:0]          code_taps;
   logic [3:0][11:0]                       shifted_i;
   logic [3:0][11:0]                       shifted_q;
   logic [7:0]                             stored_address;
@@ -312,7 +312,7 @@ module rake_regen #(
       index_slot <= '0;
       index_step <= '0;
       code <= '0;
-      code_select <= '0;
+      code_taps <= '0;
       code_stream <= 1'b0;
       code_slot <= '0;
       code_step <= '0;
@@ -335,7 +335,7 @@ module rake_regen #(
       index_step <= step_of(issue_chip, issue_sub);
 
       code <= lookup_code;
-      code_select <= lookup_select;
+      code_taps <= lookup_taps;
       code_stream <= index_stream;
       code_slot <= index_slot;
       code_step <= index_step;
@@ -367,19 +367,21 @@ module rake_regen #(
       for (genvar slot = 0; slot < 3; slot++) begin : u_slot
         assign lookup_select[antenna][finger][slot] = lookup_enable[antenna][finger] & (index_slot == 2'(slot));
       end
+
+      // A slot's taps are taken one stage before they are summed, so that the long wires from
+      // the context registers end at a register. They cannot change in between, because a slot
+      // is loaded again only after its symbol has been released.
+      assign lookup_taps[antenna][finger] = ({24{lookup_select[antenna][finger][0]}} & context_taps[0][antenna][finger])
+                                          | ({24{lookup_select[antenna][finger][1]}} & context_taps[1][antenna][finger])
+                                          | ({24{lookup_select[antenna][finger][2]}} & context_taps[2][antenna][finger]);
     end
   end
 
   // rotated taps, summed in pairs
-  // every term has its own registered slot select, gated by its enable, so that no select drives more than one tap
   for (genvar antenna = 0; antenna < 4; antenna++) begin : u_sum
     logic [FINGERS-1:0][25:0] term;
 
     for (genvar finger = 0; finger < FINGERS; finger++) begin : u_term
-      assign code_taps[antenna][finger] = ({24{code_select[antenna][finger][0]}} & context_taps[0][antenna][finger])
-                                        | ({24{code_select[antenna][finger][1]}} & context_taps[1][antenna][finger])
-                                        | ({24{code_select[antenna][finger][2]}} & context_taps[2][antenna][finger]);
-
       assign term[finger] = rotate(code_taps[antenna][finger], code[antenna][finger]);
     end
 
