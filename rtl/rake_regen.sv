@@ -377,6 +377,17 @@ module rake_regen #(
     end
   end
 
+  // a slot taken at the code stage must not be loaded again before its taps are summed
+  always @(posedge clock) begin
+    if (reset_n && code_valid && code_slot != 2'd3) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        for (int finger = 0; finger < FINGERS; finger++) begin
+          assert (code_taps[antenna][finger] == '0 || code_taps[antenna][finger] == context_taps[code_slot][antenna][finger]);
+        end
+      end
+    end
+  end
+
   // rotated taps, summed in pairs
   for (genvar antenna = 0; antenna < 4; antenna++) begin : u_sum
     logic [FINGERS-1:0][25:0] term;
