@@ -143,32 +143,56 @@ standard cells (651 ``sg13g2_dlygate4sd3_1``, 65 ``sd2``, 11 ``sd1`` and 35 ``sg
 Sign-off with the ECO round (signoff-21)
 ----------------------------------------
 
-``make signoff`` with the ECO round went on in the first clone from the routed stages
-(``flow/eco.tcl`` of commit 24b1cdb: database written before the extraction, new buffers
-``sg13g2_buf_8``, every signal net routed again). The stage's own figures
-(``5_4_eco.log``)::
+``make signoff FLOW_THREADS=8`` in the first clone, at commit 706d639 (flow inputs as at
+e53f62b, so every stage up to detailed routing was kept), ran the ECO round, fill, GDS,
+the own checks and the sign-off. The first start of this round, at 12 threads, had
+stopped in its detailed route (70 violations after its 12th pass). The ECO stage's own
+figures (``5_4_eco.log``)::
 
    ECO before: setup worst -2.156 ns, 45 endpoints; hold worst 0.006 ns, 0 endpoints; slew 13, capacitance 3
-   ECO: 32 buffers added by repair_design made sg13g2_buf_8
-   ECO SRAM clocks: 0 delay buffers taken out
-   ECO: 41 pins, 0 not found; 21 nets miss a slew or capacitance limit within the margin; ... 21 get a strong buffer at their driver
-   ECO: 9 cells on the worst setup paths made one size larger
-   ECO shift hold repaired, estimated: setup worst -1.541 ns, 17 endpoints; hold worst 0.006 ns, 0 endpoints; slew 12, capacitance 2
+   ECO: 21 nets miss a slew or capacitance limit within the margin; ... 21 get a strong buffer at their driver
+   ECO setup repaired, estimated: setup worst -1.542 ns, 17 endpoints; hold worst 0.006 ns, 0 endpoints; slew 12, capacitance 2
    ECO: 477 nets changed by the repair get new guides; 80 nets break an antenna rule on the routed wires; 77212 signal nets lose their wires and are routed again
+   ECO antenna round 1: 58 nets break an antenna rule
+   ECO antenna round 2: 2 nets break an antenna rule
+   ECO after the antenna rounds: 0 nets break an antenna rule
+   ECO result, func: setup worst -1.721 ns, 56 endpoints; hold worst -0.016 ns, 1 endpoints; slew 7, capacitance 2
 
-Its extraction before the repairs reads the same setup figure as the sign-off of
-signoff-21n (-2.156 ns, 45 endpoints) and the same slew and capacitance counts. The
-repairs cannot close the worst path, whose single-strength gate has no larger size.
-The route of every net (up to 40 passes) stood at 70 violations after its 12th pass when
-this record was written, before its antenna rounds; no verdict of this run is recorded::
+The route of every net ended with no violation after 13 passes (8,026 s at 8 threads),
+and each antenna round's route ended clean as well (611 s for the first)::
 
-   pass        0      1      2      3     4    5    6    7    8   9   10  11
-   violations  48779  29082  27334  3046  762  385  219  161  95  74  70  70
+   pass        0      1      2      3     4    5    6    7    8   9   10  11  12
+   violations  48779  29082  27334  3046  762  385  219  161  95  74  70  70  0
 
-Trial eco-6 (not committed) ran the same stage at low priority on a third copy of the
-routed stages with one change to ``flow/eco.tcl``: every clock net that the repair did
-not change kept its wires, except those on SRAM pins and delay chains, where run eco-5
-had stopped on DRT-1010. 2,273 clock nets kept their wires and 74,939 nets were routed
-again. The first pass of its route ended with 96,444 violations, against 48,779 with
-every net routed again, and its second pass with 68,167; it had not ended when this
-record was written.
+The estimate after the repairs (-1.542 ns, all of its misses behind the two
+``sg13g2_a221oi_1`` gates that had just received strong buffers, whose input nets kept their
+extracted wires in the estimate) did not foresee the result: once routed, other paths of the
+same stage of ``u_regen`` missed by as much.
+
+Own checks on the final database: four-state, floorplan (41.61% of the free core), clock
+tree (``clk_core`` 2.344 ns insertion and 0.523 ns skew at slow maximum RC, 1.487 and 0.339
+at typical, 1.032 and 0.249 at fast minimum RC), hold cells (817 cells, 1.04% of the
+standard-cell area) and scan shift (eight chains of 969 and 970 flops) pass.
+
+The sign-off in the same make run still held the pending rows of signoff-21n, so antenna,
+routing and LVS failed only because nothing failed under their rows. Those rows were
+removed (commit a9c4983), and the database was signed off again from a clean clone at that
+commit, whose RTL, constraints and flow are those of e53f62b (``signoff run
+signoff/milonga_rake.toml --record``, run ``signoff-21r``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - open: setup -1.721 ns at slow in func, 56 of 16,319 endpoints, every worst path in
+       the pair stage of ``u_regen`` (``u_regen.code_select[9]`` to ``pair_i[25]``,
+       ``u_smp_read.context_taps[350]`` to ``pair_q[108]``); hold -0.016 ns at fast in
+       both modes at ``u_tap_bank[1]`` ``A_DIN[51]`` (from ``u_tracker.delta_q[49]``)
+   * - electrical
+     - open: 7 slew misses at slow (worst ``place28038/A`` 3.247 ns, driven by
+       ``_125824_`` over a long wire) and 2 capacitance misses (worst
+       ``u_smp_read.context_taps[849]`` Q 315.3 fF)
+   * - routing, antenna, lvs, clocks
+     - pass
