@@ -378,11 +378,20 @@ module rake_regen #(
   end
 
   // a slot taken at the code stage must not be loaded again before its taps are summed
-  always @(posedge clock) begin
-    if (reset_n && code_valid && code_slot != 2'd3) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        for (int finger = 0; finger < FINGERS; finger++) begin
-          assert (code_taps[antenna][finger] == '0 || code_taps[antenna][finger] == context_taps[code_slot][antenna][finger]);
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : u_taken
+    for (genvar finger = 0; finger < FINGERS; finger++) begin : u_finger
+      logic [23:0] taken;
+
+      assign taken = code_taps[antenna][finger];
+
+      always @(posedge clock) begin
+        if (reset_n && code_valid) begin
+          case (code_slot)
+            2'd0: assert (taken == '0 || taken == context_taps[0][antenna][finger]);
+            2'd1: assert (taken == '0 || taken == context_taps[1][antenna][finger]);
+            2'd2: assert (taken == '0 || taken == context_taps[2][antenna][finger]);
+            default: assert (taken == '0);
+          endcase
         end
       end
     end
