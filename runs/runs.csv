@@ -80,6 +80,9 @@ signoff-20,"3022a85, 5af39ce, d966bee in a clone (12 threads; stages up to detai
 handoff-2,"53f9169 on signoff-19's final database (2 threads)",make handoff-views and make handoff-check,4,,,,,,,,,,"GDS, LEF, netlist, SPEF slow and fast, SDC func and shift (standalone), Liberty at three corners (fast an estimate); handoff-check PASS at slow, typical and fast (132 signal bits with arcs, 4 clocks, 17 listed exceptions); the database is not signed off"
 eco-5,"a4e1eac with the clock nets' wires kept (uncommitted; 8 threads)",ECO stage to its detailed route (stopped),4,60506,,,0.153,0.082,,"DRT-1010 on stored clock wires at SRAM clock pins, one to three nets an attempt (5 nets in four attempts); no pass ended",,,"trial for signoff-19's clock slew miss; not committed"
 rtl-4,"3b5363b to e53f62b (bench and scratch copies, 4 threads)",bench runs on the repaired RTL and on copies with one repair taken back,4,,,,,,,not run,,,"seed_commit, overrun, ring_update and reset_smp fail on the RTL before each repair (codeword 50 5284 for 5884; codeword 6 6f4e for 6ec0; long_overrun codeword 9 702d for 7954; ring_update codeword 0 4103 for 2b03; reset_smp codeword 24 4079 for 36e9) and pass after; make test passes (103.81 cycles a codeword, 222 cycles)"
-signoff-21,"e53f62b in a clean clone (12 threads)",synthesis to detailed routing; ECO round in its detailed route at the landing,4,61033,-2.156,-31.91,-1.542,0.006,0 at every global route,"44 after 14 passes (48,870 after the first); ECO route 70 after its 12th pass of up to 40",1238341,53.62,"tree stage -0.907 ns; global routing stage -1.327 ns, TNS -17.45 ns; worst u_regen.code_select to pair_q through sg13g2_a221oi_1 on 113 fF; ECO before -2.156 ns (45 endpoints) as the sign-off, repaired -1.542 ns estimated (17 endpoints), 477 nets changed, 77,212 nets routed again"
+signoff-21,"e53f62b in a clean clone (12 threads to detailed routing); ECO round, fill, GDS, own checks and sign-off at 706d639 (8 threads)",synthesis to detailed routing; ECO round; fill and GDS; own checks; full sign-off,4,61033,-1.721,-36.52,-1.542,-0.016,0 at every global route,"44 after 14 passes of the routing stage; ECO route 0 after 13 passes (48,779 after the first), antenna rounds 0",1241800,53.62,"tree stage -0.907 ns; global routing stage -1.333 ns; ECO before -2.156 ns (45 endpoints), estimated -1.542 ns after its repairs, routed -1.721 ns (56 endpoints, worst u_regen.code_select[9] to pair_i[25] through sg13g2_a221oi_1 on 166 fF); 80 antenna nets on the routed wires, 58 and 2 in the antenna rounds, 0 after; sign-off in the same make run FAIL only on the stale pending rows of antenna, routing, lvs and drc; own checks pass (clk_core 2.344/0.523 ns at slow max RC, hold cells 1.04%)"
 signoff-21n,"e53f62b, a copy of signoff-21's routed stages (12 threads)",fill and GDS without the ECO round; own checks; full sign-off,4,61033,-2.156,-31.91,,0.006,,"router 44; sign-off: 8 Metal2 spacing, 33 Metal2 shorts, 7 shorts; DRC 4 M2.b",1238341,53.62,"SIGNOFF FAIL: lvs (5 shorts), clocks (stale pending row only); open: routing, antenna (67 nets), drc (4 M2.b), slack (-2.156 ns, 45 endpoints), electrical (13 slew, 3 capacitance); 21 pass; own checks pass (clk_core 2.349/0.524 ns at slow max RC, hold cells 0.97%, chains 969/970)"
-eco-6,"e53f62b with the clock nets' wires kept in the ECO route (uncommitted; 12 threads at low priority)",ECO stage on signoff-21's routed stages (in its detailed route at the landing),4,61033,-2.156,-31.91,-1.542,0.006,,"96,444 after the first pass of the ECO route (68,167 after the second), against 48,779 with every net routed again",,,"trial for signoff-19's clock slew miss: 2,273 clock nets kept their wires, 74,939 nets routed again; clock nets on SRAM pins and delay chains routed again to avoid DRT-1010"
+eco-6,e53f62b with the clock nets' wires kept in the ECO route (uncommitted; 12 threads at low priority),ECO stage on signoff-21's routed stages (stopped in its detailed route),4,61033,-2.156,-31.91,-1.542,0.006,,"96,444 after the first pass of the ECO route (68,167 after the second), against 48,779 with every net routed again",,,"trial for signoff-19's clock slew miss: 2,273 clock nets kept their wires, 74,939 nets routed again; clock nets on SRAM pins and delay chains routed again to avoid DRT-1010; stopped at the end of its session in the second pass of its route (65,492 violations at 80%), not run again"
+signoff-21r,"a9c4983 in a clean clone (RTL, constraints and flow as e53f62b), on signoff-21's final database",full sign-off,4,61033,-1.721,-36.52,,-0.016,,clean (sign-off drc and routing),1241800,53.62,"SIGNOFF OPEN: 26 pass; open slack (setup -1.721 ns, 56 endpoints; hold -0.016 ns at fast, 1 endpoint) and electrical (7 slew, 2 capacitance); routing, antenna, lvs, drc, clocks (clock slew 140.8 ps at typical), ir (0.134% VDD), power 72.55 mW pass; runs/signoff.csv from its --record"
+place-6,706d639 with one site of cell padding in placement and at global routing (uncommitted; 6 threads),synthesis to detailed routing (stopped in its 11th pass),4,,-0.997,-115.84,,0.053,0,"152 after 10 passes (46,352 after the first)",,53.63,"tree stage -0.642 ns (TNS -36.64); global routing stage -0.997 ns, TNS -115.84 ns against -1.333 and -17.90 in signoff-21; the detailed route converged no faster; padding not adopted"
+signoff-22,"f2a4bff (first start, 6 threads, stopped in detailed routing); 1b1ebf8 (second start, 6 threads)","synthesis to global routing (first start); synthesis to detailed routing (second start, running at the landing)",4,,-0.218,-1.85,,0.079,0,,,54.39,"first start: tree stage -0.161 ns (TNS -0.95), first global routes -0.647 ns, global routing stage -0.218 ns (TNS -1.85); classes on 5_1_grt.odb: u_comb1.clean_interference_q to finger_q -0.173 ns, u_fwht1 -0.163, tracker tap_held -0.157, no u_regen path"

@@ -194,5 +194,22 @@ signoff/milonga_rake.toml --record``, run ``signoff-21r``).
      - open: 7 slew misses at slow (worst ``place28038/A`` 3.247 ns, driven by
        ``_125824_`` over a long wire) and 2 capacitance misses (worst
        ``u_smp_read.context_taps[849]`` Q 315.3 fF)
-   * - routing, antenna, lvs, clocks
+   * - routing, antenna, lvs, drc (2,908 s), clocks (clock slew 140.8 ps at typical), ir
+       (0.134% on VDD, 0.096% on VSS), power (72.55 mW), and 19 more
      - pass
+
+Verdict (49 minutes)::
+
+   SIGNOFF OPEN milonga_rake (not signed off): 26 passed; open: slack, electrical; not
+   applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's own folder; ``signoff
+run signoff/milonga_rake.toml --only lock`` in the project's checkout passes. The figures
+are in ``runs/signoff.csv`` (``--record``). The worst setup path runs through
+``_125824_``, an ``sg13g2_a221oi_1`` driving 166 fF (2.79 ns, slew 3.245 ns), which is
+also the second worst slew miss. The ECO round's strong buffers went to the nets that
+missed a limit on the extraction before its route, and this net did not.
+
+Trial eco-6 (the ECO route keeping the clock nets' wires) was stopped at the end of its
+session in the second pass of its route (65,492 violations at 80% of it) and was not run
+again: with every net routed again the clock slew of this run passes.

@@ -10,70 +10,68 @@ side clocks and a scan-shift mode.
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run `signoff-21n` (commit e53f62b), drawn by
-`scripts/gds_picture.py` (`make picture-final`).
+The picture is the final GDS of run `signoff-21` (RTL of commit e53f62b, with the ECO
+round), drawn by `scripts/gds_picture.py` (`make picture-final`).
 
 ## Status
 
 **Not signed off; release 1.0 is not marked.** The project's sign-off is the machine's
 `signoff` command, and only its SIGNOFF PASS signs the block off.
 
-The RTL repairs of run `rtl-4` (merged at commit e53f62b) were laid out anew from
-synthesis in a clean build (run record `runs/signoff-21.rst`). Their sign-off without the
-ECO round, run `signoff-21n` (`make signoff FLOW_ECO=0`), ended **SIGNOFF FAIL**. LVS fails
-on 5 shorts that the detailed router left (44 violations after its 14 passes), and DRC (4
-Metal2 spacing errors at the same places), routing, setup (-2.156 ns at slow, 45
-endpoints), slew and capacitance (13 and 3 misses) and 67 antenna nets are open, each with
-its row in `signoff/pending`. The clocks check failed only because its pending row, the
-clock slew of run `signoff-19`, found nothing to fail; every clock item passed and the row
-is gone. The other 21 checks pass, among them the bench, coverage, mutants, equivalence,
-gate-level simulation, crossings, static IR drop and power. The own checks pass on its
-final database. In the run the floorplan check failed on its former utilization band
-(53.62% against 52 +- 1.5%); its present form (commit b3369d8), run by hand on the same
-databases, passes.
+The layout of the RTL of commit e53f62b, with the ECO round (run `signoff-21`, record
+`runs/signoff-21.rst`), ends **SIGNOFF OPEN**: setup and hold (`slack`) and slew and
+capacitance (`electrical`) are open under their rows in `signoff/pending`, and every other
+check passes, routing, antennas, LVS and DRC among them (run `signoff-21r`, the sign-off
+of that database from a clean clone at commit a9c4983). The ECO round's route of every net
+ended with no violation and its antenna rounds left no antenna. Setup misses by 1.721 ns
+at slow at 56 endpoints, every worst path in the pair stage of `u_regen`, where the slot
+select fed a 3:1 AND-OR of the context registers of `u_smp_read`, placed several hundred
+um away, through a single-strength `sg13g2_a221oi_1` (the worst drives 166 fF with 2.79 ns
+of delay and is also the worst slew miss). One endpoint misses hold by 16 ps at fast, and
+7 slew and 2 capacitance misses remain at slow.
 
-`make signoff` with the ECO round (run `signoff-21`, from the same routed stages) had
-not reached its verdict when these figures were written: its ECO stage extracted the same
-setup figure as the sign-off above (-2.156 ns), estimated -1.542 ns after its repairs, and
-its route of every net stood at 70 violations after 12 of its up to 40 passes (48,779
-after the first).
+The RTL now registers the selected taps at the code stage of `u_regen` (commit e1dc7ad,
+384 flops in place of 48 slot-select flops), so those long wires end at a register, and
+the pair stage holds only the rotation and the adder. Its layout (run `signoff-22`, record
+`runs/signoff-22.rst`) ended global routing at -0.218 ns (signoff-21: -1.333 ns), with no
+path of `u_regen` among the failing ones. Its detailed routing was still running when
+these figures were written. **The RTL at the head of the repository is therefore not the
+RTL of the database that the figures below describe**: they come from the layout of
+e53f62b, and the layout of the present RTL has not been through an ECO round or a
+sign-off.
 
-The layout lost setup against run `signoff-17` (the frozen RTL's last routed layout:
--0.133 ns at the end of global routing, now -1.327 ns), though its worst paths lie in
-units that the repairs did not change. The worst, in `u_regen`, runs through a
-single-strength `sg13g2_a221oi_1` (the kit's only size) that drives 113 fF with 1.80 ns
-of delay. No layout was made to test a fix. The run records are in `runs/` (table
-`runs/runs.csv`, the history up to run `signoff-17` in `runs/history.rst`).
+The run records are in `runs/` (table `runs/runs.csv`, the history up to run `signoff-17`
+in `runs/history.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-21n` (commit e53f62b, `make signoff FLOW_ECO=0`: own checks and
-the full sign-off on its final database, `runs/signoff.csv`), unless another run is
-named. Bench, coverage and mutant figures of the landing commit's testbench come from
-`make signoff-ci` at commit b2b8d7c (RTL as at e53f62b).
+Figures from run `signoff-21` (RTL of commit e53f62b, `make signoff` with the ECO round:
+own checks) and its sign-off `signoff-21r` (`runs/signoff.csv`), unless another run is
+named. Bench, coverage and mutant figures of the present RTL and testbench come from
+`make signoff-ci` at commit CI_COMMIT.
 
 | target | specification | result | source |
 |---|---|---|---|
-| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-21n` |
-| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-21n` |
-| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-21n` |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off coverage, `signoff-21n` and b2b8d7c |
-| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%); 26 and 17 with the testbench of e53f62b | sign-off mutants, `make signoff-ci` at b2b8d7c; `signoff-21n` |
-| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-21n` |
-| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,033 logic cells, buffers and ties aside; 7,758 registers | sign-off size check, `signoff-21n` |
-| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 53.62% filled at the floorplan | frozen at 18f0c08; sign-off goals, `signoff-21n` |
-| setup, slow corner | met | **-2.156 ns**, 45 of 16,319 endpoints, in func | sign-off slack, `signoff-21n` |
-| hold, slow and fast corners | clean | met in both modes at every corner, worst +0.006 ns | sign-off slack, `signoff-21n` |
-| slew, capacitance, fanout | within the library's limits | **13 slew and 3 capacitance misses** at slow; fanout met | sign-off electrical, `signoff-21n` |
-| clock insertion, per domain | at most 2.7 ns | clk_core 2.349, 1.501, 1.034 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes | own check `clock-tree`, `signoff-21n` |
-| clock skew, per domain | at most 0.6 ns | clk_core 0.524, 0.351, 0.250 ns; every domain passes | own check `clock-tree`, `signoff-21n` |
-| clock slew at sign-off | at most 150 ps | 134.2 ps worst, at typical | sign-off clocks, `signoff-21n` |
-| hold cells | at most 8% of cell area | 0.97% (762 hold repair and delay cells, 35 of them sized down to `sg13g2_buf_1`) | own check `hold-cells` (`make hold-cells`), `signoff-21n` |
-| static IR drop | at most 3% per rail | 0.133% VDD, 0.096% VSS at 72.40 mW (workload activity, typical corner) | sign-off ir and power, `signoff-21n` |
-| LVS | clean | **5 shorts** from the router's violations (SRAMs as black boxes) | sign-off lvs, `signoff-21n` |
-| DRC | clean | **4 Metal2 spacing errors** (M2.b) at two of the router's violation places | sign-off drc, `signoff-21n` |
-| antennas | none | **67 nets** (worst ratio 881 against 200); the detailed routing stage repairs none | sign-off antenna, `signoff-21n` |
-| scan | every chain shifts | 8 chains of 969 and 970 flops shift their patterns out | own check `scan-shift`, `signoff-21n` |
+| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-21r` and the present RTL |
+| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-21r` and the present RTL |
+| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-21r` and the present RTL |
+| coverage | 90% of lines and branches | 100% of lines (1,060), 100% of branches (357) on the layout's RTL; PRESENT_COVERAGE | sign-off coverage, `signoff-21r` and the present RTL |
+| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%) on the layout's RTL; PRESENT_MUTANTS | sign-off mutants, `signoff-21r` and the present RTL |
+| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-21` and `make test` |
+| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,033 logic cells, buffers and ties aside; 7,758 registers (about 8,100 with the present RTL) | sign-off size check, `signoff-21r` |
+| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 53.62% filled at the floorplan (54.39% with the present RTL, run `signoff-22`) | frozen at 18f0c08; sign-off goals, `signoff-21r` |
+| setup, slow corner | met | **-1.721 ns**, 56 of 16,319 endpoints, in func | sign-off slack, `signoff-21r` |
+| hold, slow and fast corners | clean | **-0.016 ns** at fast at one endpoint (an SRAM data input), in both modes; met at slow and typical | sign-off slack, `signoff-21r` |
+| slew, capacitance, fanout | within the library's limits | **7 slew and 2 capacitance misses** at slow; fanout met | sign-off electrical, `signoff-21r` |
+| clock insertion, per domain | at most 2.7 ns | clk_core 2.344, 1.487, 1.032 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes | own check `clock-tree`, `signoff-21` |
+| clock skew, per domain | at most 0.6 ns | clk_core 0.523, 0.339, 0.249 ns; every domain passes | own check `clock-tree`, `signoff-21` |
+| clock slew at sign-off | at most 150 ps | 140.8 ps worst, at typical | sign-off clocks, `signoff-21r` |
+| hold cells | at most 8% of cell area | 1.04% (817 hold repair and delay cells, 35 of them sized down to `sg13g2_buf_1`) | own check `hold-cells` (`make hold-cells`), `signoff-21` |
+| static IR drop | at most 3% per rail | 0.134% VDD, 0.096% VSS at 72.55 mW (workload activity, typical corner) | sign-off ir and power, `signoff-21r` |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, `signoff-21r` |
+| DRC | clean | clean (SRAMs as black boxes; density not checked) | sign-off drc, `signoff-21r` |
+| antennas | none | none, after the ECO round's two antenna rounds (80 nets on the routed wires before them) | sign-off antenna, `signoff-21r` |
+| scan | every chain shifts | 8 chains of 969 and 970 flops shift their patterns out | own check `scan-shift`, `signoff-21` |
 
 ## Closed and open
 
@@ -115,38 +113,46 @@ Closed:
   frozen, global routes without overflow (runs `floorplan-2`, `signoff-17`, `signoff-21`)
 - hold repairs off the near-critical setup paths and delay cells before the SRAM inputs
   (run `hold-1`)
-- an ECO stage that reaches GDS (run `signoff-19`): its detailed route ended clean and its
-  antenna rounds took 80 nets to 1
-- on the final database of run `signoff-21n`: the bench, coverage, mutants, equivalence,
-  gate-level simulation, crossings, clocks' slew and port skew, static IR drop, power and
-  13 more sign-off checks pass, and so do the own checks (four-state, floorplan, clock
-  tree, hold cells, scan shift)
+- the ECO round on the routed database (run `signoff-21`): its route of every net ended
+  with no violation after 13 passes, its two antenna rounds left no antenna, and the
+  database was written before the extraction, so routing, antenna, LVS and DRC pass
+- on the final database of run `signoff-21`: 26 sign-off checks pass (run `signoff-21r`,
+  SIGNOFF OPEN), and so do the own checks (four-state, floorplan, clock tree, hold cells,
+  scan shift)
+- the regeneration's pair stage off the long wires from the context registers (commit
+  e1dc7ad), with an assertion that the slot's taps hold between the code and pair stages,
+  seen to fail on a wrong slot; global routing of its layout at -0.218 ns (run `signoff-22`)
 - hand-off view targets (`make handoff`, `make handoff-check`), seen to fail on faulty
   views (run `handoff-1`); views of run `signoff-19`'s final database passed
   `make handoff-check` at all three corners (run `handoff-2`); no views were written from
-  run `signoff-21n`
+  run `signoff-21`
 - the limitations on the finger count and on latency after a delay fall, stated with
   their reasons (Limitations below)
 
 Open:
-- sign-off of the present RTL (run `signoff-21n`, SIGNOFF FAIL): DRC and LVS fail, and
-  setup, slew and capacitance, antennas and routing are open, with the causes above; the
-  layout lost 1.2 ns of setup at global routing against run `signoff-17`, and the worst
-  path's weak driver has no larger size in the kit
-- the ECO round on this layout (run `signoff-21`) had not reached its verdict at the
-  landing, so the ECO fixes of commit 24b1cdb (database written before the extraction,
-  strong ECO buffers) have still not been through a sign-off; a trial of the ECO route
-  that keeps the clock nets' wires (run `eco-6`, for the clock slew miss of run
-  `signoff-19`) had not ended either
-- the ECO stage routes every signal net again (about 1 h 07 min); an incremental route on
-  the stored wires did not work (run `signoff-20`)
+- setup, hold, slew and capacitance of run `signoff-21` (SIGNOFF OPEN, rows in
+  `signoff/pending`), with the causes above
+- the layout of the present RTL (run `signoff-22`): detailed routing, the ECO round and
+  the sign-off; its global routing leaves -0.173 ns in `u_comb1` (clean interference to
+  finger register), `u_fwht1` and the tracker's tap hold
+- the ECO round buffers weak drivers only on nets that miss a limit before its route;
+  `_125824_` of signoff-21 (an `sg13g2_a221oi_1` on 166 fF) was not one of them, and it
+  set the worst setup path and slew after the route
+- the hold miss of 16 ps at an SRAM data input, whose driver the ECO round found to be a
+  buffer and not a delay cell, so its input trade left it alone
+- the trial of an ECO route that keeps the clock nets' wires (run `eco-6`) was stopped in
+  its second pass (65,492 violations at 80% of it) and not run again, since the clock
+  slew of signoff-21 passes with every net routed again
+- the ECO stage routes every signal net again (2 h 14 min at 8 threads in `signoff-21`);
+  an incremental route on the stored wires did not work (run `signoff-20`)
 - release 1.0: waits for a SIGNOFF PASS
 - the ECO stage's estimates do not foresee the routed result (+0.153 ns by its estimate,
   -3.637 ns after the route in `signoff-19`); a run with the ECO round is judged only
   after its route
 - run time: run `signoff-21` took 2 h 31 min from synthesis to the end of detailed routing
-  (1 h 54 min of it in the router, against 56 min in `signoff-17`), and the sign-off of
-  `signoff-21n` 27 min after its own checks; the ECO stage adds about 1 h 30 min
+  at 12 threads (1 h 54 min of it in the router, against 56 min in `signoff-17`); its ECO
+  round took about 2 h 40 min at 8 threads (2 h 14 min in its first route), and the
+  sign-off 49 min
 - the two limitations below, against the requirements' range of finger counts and their
   latency bound after a fall of the largest finger delay
 - size: 61,033 logic cells against the planned 32,000, because each complex
@@ -195,8 +201,10 @@ second combiner's operands for its setup miss at global routing (commit 56746be,
 bench run that failed before it: per-bank seed arbitration, a snapshot load restarted
 and a waiting tracker update dropped at every seed commit, the overrun lag tested in
 every cycle, a ring update that meets the ring's own transfer held and sent after it,
-and the cross-domain reset copies that feed uncleared state asserting on their clock.
-The outline below was fixed at the freeze.
+and the cross-domain reset copies that feed uncleared state asserting on their clock,
+and the selected taps registered at the code stage of `u_regen` for the setup miss of
+run `signoff-21` (commit e1dc7ad, run `signoff-22`). The outline below was fixed at the
+freeze.
 
 | item | value |
 |---|---|
