@@ -41,6 +41,15 @@ assertions added, all three runs failed at the tracker's assertion::
 
 The same build passed ``reset_all`` from seed 1 and ``workload``. The clock gates of
 commit b5666ab, which open while their registers are in reset, make all three pass.
+
+A further assertion in ``u_regen`` requires the taps that the code stage took for each
+antenna and finger to be zero or still the taps of the code stage's slot at the next
+edge, so that no slot is loaded again between the code and pair stages. Every bench
+run checks it. A copy that compares with the next slot instead stops ``workload`` at
+6,253 ns on it. The proof copies of ``u_regen`` (``m24.patch`` and ``m29.patch``)
+leave it out, since the slot protocol that it relies on lies outside the copy of
+mutant 30, whose context taps are free, and it kept the bounded search of mutants
+25 and 98 from ending within its time.
 The sign-off puts its own ``+verilator+seed+1`` ahead of the run's plusargs, and the
 later seed is the one used, which was checked by running the frozen build with the
 sign-off's command line.
