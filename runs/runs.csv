@@ -85,4 +85,4 @@ signoff-21n,"e53f62b, a copy of signoff-21's routed stages (12 threads)",fill an
 eco-6,e53f62b with the clock nets' wires kept in the ECO route (uncommitted; 12 threads at low priority),ECO stage on signoff-21's routed stages (stopped in its detailed route),4,61033,-2.156,-31.91,-1.542,0.006,,"96,444 after the first pass of the ECO route (68,167 after the second), against 48,779 with every net routed again",,,"trial for signoff-19's clock slew miss: 2,273 clock nets kept their wires, 74,939 nets routed again; clock nets on SRAM pins and delay chains routed again to avoid DRT-1010; stopped at the end of its session in the second pass of its route (65,492 violations at 80%), not run again"
 signoff-21r,"a9c4983 in a clean clone (RTL, constraints and flow as e53f62b), on signoff-21's final database",full sign-off,4,61033,-1.721,-36.52,,-0.016,,clean (sign-off drc and routing),1241800,53.62,"SIGNOFF OPEN: 26 pass; open slack (setup -1.721 ns, 56 endpoints; hold -0.016 ns at fast, 1 endpoint) and electrical (7 slew, 2 capacitance); routing, antenna, lvs, drc, clocks (clock slew 140.8 ps at typical), ir (0.134% VDD), power 72.55 mW pass; runs/signoff.csv from its --record"
 place-6,706d639 with one site of cell padding in placement and at global routing (uncommitted; 6 threads),synthesis to detailed routing (stopped in its 11th pass),4,,-0.997,-115.84,,0.053,0,"152 after 10 passes (46,352 after the first)",,53.63,"tree stage -0.642 ns (TNS -36.64); global routing stage -0.997 ns, TNS -115.84 ns against -1.333 and -17.90 in signoff-21; the detailed route converged no faster; padding not adopted"
-signoff-22,"f2a4bff (first start, 6 threads, stopped in detailed routing); 1b1ebf8 (second start, 6 threads)","synthesis to global routing (first start); synthesis to detailed routing (second start, running at the landing)",4,,-0.218,-1.85,,0.079,0,,,54.39,"first start: tree stage -0.161 ns (TNS -0.95), first global routes -0.647 ns, global routing stage -0.218 ns (TNS -1.85); classes on 5_1_grt.odb: u_comb1.clean_interference_q to finger_q -0.173 ns, u_fwht1 -0.163, tracker tap_held -0.157, no u_regen path"
+signoff-22,"f2a4bff (first start, 6 threads, stopped in detailed routing); 1b1ebf8 (second start, 6 threads)","synthesis to global routing (first start, stopped); synthesis to detailed routing (second start, in detailed routing at the landing)",4,,-0.261,-1.87,,0.076,0,,,54.31,"second start (1b1ebf8, the present RTL): tree stage -0.062 ns (TNS -0.14), first global routes -0.581 ns, global routing stage -0.261 ns (TNS -1.87); classes on 5_1_grt.odb: worst u_comb2 product to total -0.262 ns, 12 classes, none in the pair stage of u_regen; first start (f2a4bff): tree stage -0.161 ns, global routing stage -0.218 ns (TNS -1.85)"

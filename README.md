@@ -33,8 +33,8 @@ of delay and is also the worst slew miss). One endpoint misses hold by 16 ps at 
 The RTL now registers the selected taps at the code stage of `u_regen` (commit e1dc7ad,
 384 flops in place of 48 slot-select flops), so those long wires end at a register, and
 the pair stage holds only the rotation and the adder. Its layout (run `signoff-22`, record
-`runs/signoff-22.rst`) ended global routing at -0.218 ns (signoff-21: -1.333 ns), with no
-path of `u_regen` among the failing ones. Its detailed routing was still running when
+`runs/signoff-22.rst`, commit 1b1ebf8) ended global routing at -0.261 ns (signoff-21:
+-1.333 ns), with no path of the pair stage among the failing ones. Its detailed routing was still running when
 these figures were written. **The RTL at the head of the repository is therefore not the
 RTL of the database that the figures below describe**: they come from the layout of
 e53f62b, and the layout of the present RTL has not been through an ECO round or a
@@ -121,7 +121,7 @@ Closed:
   scan shift)
 - the regeneration's pair stage off the long wires from the context registers (commit
   e1dc7ad), with an assertion that the slot's taps hold between the code and pair stages,
-  seen to fail on a wrong slot; global routing of its layout at -0.218 ns (run `signoff-22`)
+  seen to fail on a wrong slot; global routing of its layout at -0.261 ns (run `signoff-22`)
 - hand-off view targets (`make handoff`, `make handoff-check`), seen to fail on faulty
   views (run `handoff-1`); views of run `signoff-19`'s final database passed
   `make handoff-check` at all three corners (run `handoff-2`); no views were written from
@@ -133,8 +133,8 @@ Open:
 - setup, hold, slew and capacitance of run `signoff-21` (SIGNOFF OPEN, rows in
   `signoff/pending`), with the causes above
 - the layout of the present RTL (run `signoff-22`): detailed routing, the ECO round and
-  the sign-off; its global routing leaves -0.173 ns in `u_comb1` (clean interference to
-  finger register), `u_fwht1` and the tracker's tap hold
+  the sign-off; its global routing leaves misses of up to 0.262 ns in 12 classes spread
+  over `u_comb2`, the sample buffer's SRAM paths, `u_fwht1`, `u_comb1` and the tracker
 - the ECO round buffers weak drivers only on nets that miss a limit before its route;
   `_125824_` of signoff-21 (an `sg13g2_a221oi_1` on 166 fF) was not one of them, and it
   set the worst setup path and slew after the route
