@@ -945,6 +945,19 @@ module milonga_rake_tb;
     release_in_random_order();
   endtask
 
+  // a seeding, the ring's transfer and a short packet whose first symbols are checked
+  task automatic short_packet_after_reset();
+    wait_edges(CORE, 4);
+    #1;
+    write_seed(1'b0, 256);
+    wait_edges(RING, 20);
+    wait_edges(SMP, 1);
+    #1;
+    start_packet();
+    send_samples(1'b0, 2 * (8 * (CHECKED_SYMBOLS + 1) + 7 + delay_b), 1'b0);
+    wait (delivered >= CHECKED_SYMBOLS);
+  endtask
+
   // configuration line 1 shifted in without an update, a core reset that falls and
   // rises the given time after a clk_ring edge, and an update at the given clk_ring edge
   // after the rise (0: while the pin is low). The first symbols must use line 1.
@@ -976,15 +989,7 @@ module milonga_rake_tb;
     $display("ring_update at clk_ring edge %0d after rst_core_n rose (0: while low), pin %0.0f ns after an edge",
              edges, phase);
     narrow(0, 0);
-    wait_edges(CORE, 4);
-    #1;
-    write_seed(1'b0, 256);
-    wait_edges(RING, 20);
-    wait_edges(SMP, 1);
-    #1;
-    start_packet();
-    send_samples(1'b0, 2 * (8 * (CHECKED_SYMBOLS + 1) + 7 + delay_b), 1'b0);
-    wait (delivered >= CHECKED_SYMBOLS);
+    short_packet_after_reset();
   endtask
 
   // Line 1 is shifted in and updated, one more bit is shifted in, and rst_core_n falls 1 ns
@@ -1013,15 +1018,7 @@ module milonga_rake_tb;
     join
     $display("ring_update at the first clk_ring edge after rst_core_n fell, with a transfer in flight");
     narrow(0, 0);
-    wait_edges(CORE, 4);
-    #1;
-    write_seed(1'b0, 256);
-    wait_edges(RING, 20);
-    wait_edges(SMP, 1);
-    #1;
-    start_packet();
-    send_samples(1'b0, 2 * (8 * (CHECKED_SYMBOLS + 1) + 7 + delay_b), 1'b0);
-    wait (delivered >= CHECKED_SYMBOLS);
+    short_packet_after_reset();
   endtask
 
   task automatic run_ring_update();
