@@ -48,17 +48,17 @@ in `runs/history.rst`).
 Figures from run `signoff-21` (RTL of commit e53f62b, `make signoff` with the ECO round:
 own checks) and its sign-off `signoff-21r` (`runs/signoff.csv`), unless another run is
 named. Bench, coverage and mutant figures of the present RTL and testbench come from
-`make signoff-ci` at commit CI_COMMIT.
+`make signoff-ci` at commit 3b93ebb.
 
 | target | specification | result | source |
 |---|---|---|---|
 | throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-21r` and the present RTL |
 | latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-21r` and the present RTL |
 | bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-21r` and the present RTL |
-| coverage | 90% of lines and branches | 100% of lines (1,060), 100% of branches (357) on the layout's RTL; PRESENT_COVERAGE | sign-off coverage, `signoff-21r` and the present RTL |
-| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%) on the layout's RTL; PRESENT_MUTANTS | sign-off mutants, `signoff-21r` and the present RTL |
+| coverage | 90% of lines and branches | 100% of lines (1,060), 100% of branches (357) on the layout's RTL; 99.9% of lines (1,066 of 1,067) and 99.7% of branches (362 of 363) with the present RTL, where the uncovered point is the assertion's arm for slot 3, which a valid code stage never has | sign-off coverage, `signoff-21r` and the present RTL |
+| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%) on the layout's RTL; 27 of 30 and 18 of 20 with the present RTL and testbench, the same five survivors | sign-off mutants, `signoff-21r` and the present RTL |
 | four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-21` and `make test` |
-| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,033 logic cells, buffers and ties aside; 7,758 registers (about 8,100 with the present RTL) | sign-off size check, `signoff-21r` |
+| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,033 logic cells, buffers and ties aside; 7,758 registers (8,094 in the synthesis of the present RTL, run `signoff-22`) | sign-off size check, `signoff-21r` |
 | outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 53.62% filled at the floorplan (54.39% with the present RTL, run `signoff-22`) | frozen at 18f0c08; sign-off goals, `signoff-21r` |
 | setup, slow corner | met | **-1.721 ns**, 56 of 16,319 endpoints, in func | sign-off slack, `signoff-21r` |
 | hold, slow and fast corners | clean | **-0.016 ns** at fast at one endpoint (an SRAM data input), in both modes; met at slow and typical | sign-off slack, `signoff-21r` |
