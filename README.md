@@ -103,7 +103,8 @@ Closed:
 - the clock-tree check reads the extraction at the sign-off's RC corners, and the
   hold-cell check counts every cell that a hold repair inserted, whatever its master
 - the floorplan check holds the cells under the placer's target density at the frozen
-  outline and reports the utilization against the 52% of the sizing (53.62% now)
+  outline and reports the utilization against the 52% of the sizing (53.62% in
+  `signoff-21`, 54.30% with the present RTL in the CI run of 83af6bd)
 - the four-state simulation in `make test`; CI (`.ci/run`) on a clean clone with an empty
   HOME
 - constraints for `func` and `shift`, crossings, inserted scan ports and lockup latches
