@@ -562,24 +562,161 @@ if {$reroute} {
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 }
 
-# Antenna repair, at most two rounds. The detailed routing stage repairs none
-# (flow/detail_route.mk), and each round costs another detailed route. Within this session the
-# router keeps the wires that it drew, so the second route reads none of them back.
+# Clock slew at the registers' clock pins, which the sign-off limits at the typical corner.
+# Routing every net again can lengthen clock leaves, and this session holds the slow and fast
+# corners only, so flow/clock_slew.tcl times the routed database at typical in a session of its
+# own, on an extraction with the kit's rules, and lists the clock nets with a register clock pin
+# over 140 ps. Each such net's driver takes the next larger buffer where there is one, the net
+# loses its wire, and the nets of any cell that changed get new guides; the detailed router then
+# draws them again in this session, which keeps every other wire.
+set ::eco_clock_slew_target 140
+proc eco_clock_slew {label} {
+    set odb $::env(RESULTS_DIR)/5_4_eco_clock.odb
+    set list $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt
+    file delete -force $list
+    write_db $odb
+    set ::env(SLEW_ODB) $odb
+    set ::env(SLEW_SDC) $::env(RESULTS_DIR)/5_1_grt.sdc
+    set ::env(SLEW_EXTRACT) 1
+    set ::env(SLEW_TARGET_PS) $::eco_clock_slew_target
+    set ::env(SLEW_LIST) $list
+    set ::env(SLEW_WORST) 10
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set status [catch {exec $openroad -exit -no_init -threads 1 $::env(FLOW_DIR)/clock_slew.tcl 2>@1} output]
+    array unset ::env SLEW_*
+    file delete -force $odb
+    puts $output
+    set summary [lindex [regexp -all -inline -line {^CLOCK SLEW .*$} $output] end]
+    if {$status != 0 || ![regexp {^CLOCK SLEW worst ([0-9.]+) ps} $summary -> worst] || ![file exists $list]} {
+        utl::warn FLW 966 "ECO clock slew ($label): the typical-corner timing did not run; no clock net is repaired"
+        return {}
+    }
+    set nets {}
+    set channel [open $list]
+    foreach line [split [read $channel] "\n"] {
+        set fields [split $line "\t"]
+        if {[llength $fields] == 3} {
+            dict set nets [lindex $fields 0] [lrange $fields 1 2]
+        } elseif {$line ne ""} {
+            error "ECO clock slew: unreadable line in $list: $line"
+        }
+    }
+    close $channel
+    utl::info FLW 966 [format "ECO clock slew (%s): worst %s ps at typical, %d clock nets over %d ps" \
+        $label $worst [dict size $nets] $::eco_clock_slew_target]
+    return $nets
+}
+
+proc eco_clock_slew_round {nets} {
+    set block [ord::get_db_block]
+    set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    log_cmd global_route -start_incremental
+    set resized 0
+    dict for {name text} $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::warn FLW 967 "ECO clock slew: net $name not found in the database"
+            continue
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set master [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}]
+        set action "wire drawn again"
+        if {[dict exists $larger $master]} {
+            replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */[dict get $larger $master]] 0]
+            set action "driver [$driver getName] $master made [dict get $larger $master], wire drawn again"
+            incr resized
+        }
+        utl::info FLW 967 "ECO clock slew: $name ([lindex $text 0] ps at [lindex $text 1]): $action"
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]] &&
+            [dict get $cells_before [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    if {$resized > 0} {
+        log_cmd detailed_placement
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    # the flagged nets and every net of a cell that changed lose their wires
+    set redraw [dict keys $nets]
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] ||
+            [dict get $cells_before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && !([[$iterm getNet] getSigType] in {POWER GROUND})} {
+                    lappend redraw [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    set destroyed 0
+    foreach name [lsort -unique $redraw] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    log_cmd global_route -end_incremental -congestion_iterations 10 -allow_congestion
+    utl::info FLW 967 "ECO clock slew: $resized drivers made larger, $destroyed nets drawn again"
+}
+
+# Antenna repair, up to five rounds while any net breaks a rule. The detailed routing stage
+# repairs none (flow/detail_route.mk); each round costs another detailed route, and a round's
+# route can leave a net that breaks a rule again. Within this session the router keeps the
+# wires that it drew, so a later route reads none of them back.
 # repair_antennas updates the global routes, and without -allow_congestion it marks the guides
 # congested where the ECO's global route left overflow, and the detailed router then refuses
 # them: run signoff-18 stopped so (DRT-0352, "Input route guides are congested") after its
 # first detailed route had ended with no violation. The margin is the global routing stage's.
-for {set round 1} {$reroute && $round <= 2} {incr round} {
-    set antenna_nets [check_antennas]
-    utl::info FLW 965 "ECO antenna round $round: $antenna_nets nets break an antenna rule"
-    if {$antenna_nets == 0} {
-        break
+set ::eco_antenna_rounds 5
+proc eco_antenna_rounds {route_args} {
+    for {set round 1} {$round <= $::eco_antenna_rounds} {incr round} {
+        set antenna_nets [check_antennas]
+        utl::info FLW 965 "ECO antenna round $round: $antenna_nets nets break an antenna rule"
+        if {$antenna_nets == 0} {
+            return 0
+        }
+        if {$antenna_nets <= 10} {
+            check_antennas -report_violating_nets
+        }
+        repair_antennas -ratio_margin 30 -allow_congestion
+        eco_detailed_route $route_args
     }
-    repair_antennas -ratio_margin 30 -allow_congestion
-    eco_detailed_route $route_args
+    set left [check_antennas -report_violating_nets]
+    utl::info FLW 965 "ECO after $::eco_antenna_rounds antenna rounds: $left nets break an antenna rule"
+    return $left
 }
-if {$round > 2} {
-    utl::info FLW 965 "ECO after the antenna rounds: [check_antennas] nets break an antenna rule"
+
+if {$reroute} {
+    # at most two clock rounds, each followed by the antenna rounds that its routes need
+    eco_antenna_rounds $route_args
+    for {set clock_round 1} {$clock_round <= 2} {incr clock_round} {
+        set clock_nets [eco_clock_slew "clock round $clock_round"]
+        if {[dict size $clock_nets] == 0} {
+            break
+        }
+        eco_clock_slew_round $clock_nets
+        eco_detailed_route $route_args
+        eco_antenna_rounds $route_args
+    }
+    if {$clock_round > 2} {
+        eco_clock_slew "after the clock rounds"
+    }
 }
 
 log_cmd filler_placement $::env(FILL_CELLS)

@@ -11,6 +11,8 @@ source $::env(FLOW_DIR)/clock_geometry.tcl
 source $::env(FLOW_DIR)/clock_sides.tcl
 # and no tree buffer drives more than the Liberty fanout limit of 8
 source $::env(FLOW_DIR)/clock_fanout.tcl
+# and registers that the tree left at the far end of a branch net get a buffer of their own
+source $::env(FLOW_DIR)/clock_stray_sinks.tcl
 detailed_placement
 
 estimate_parasitics -placement

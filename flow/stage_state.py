@@ -29,14 +29,14 @@ STAGES = [
      ["flow/scan_stitch.tcl", "flow/straddle_move.tcl", "flow/connect_supplies.tcl", "flow/parasitics.tcl"]),
     ("4_cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
      ["flow/backend.mk", "flow/clock_geometry.tcl", "flow/clock_gate_clone.tcl", "flow/post_cts.tcl", "flow/serial_buffers.tcl", "flow/hold_guard.tcl",
-      "flow/clock_sides.tcl", "flow/clock_fanout.tcl", "flow/stage_summary.tcl"]),
+      "flow/clock_sides.tcl", "flow/clock_fanout.tcl", "flow/clock_stray_sinks.tcl", "flow/stage_summary.tcl"]),
     ("5_1_grt", ["5_1_grt_repaired.odb", "5_1_grt.odb", "5_1_grt.sdc", "route.guide"],
      ["flow/route.mk", "flow/pre_global_route.tcl", "flow/post_global_route.tcl"]),
     ("5_route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
      ["flow/detail_route.mk"]),
     # the ECO round reads 5_2_route.odb and overwrites 5_route.odb, which goes with it
     ("5_eco", ["5_4_eco.odb", "5_route.odb"],
-     ["flow/eco.tcl", "flow/eco_report.tcl"]),
+     ["flow/eco.tcl", "flow/eco_report.tcl", "flow/clock_slew.tcl"]),
     # the flow's final report is a target of its own, its log (logs: counts from the logs folder), which
     # the final views depend on: it is dated between the fill and the final views, or every later make
     # target that depends on finish runs the report again
