@@ -1,9 +1,8 @@
 # Clock slew at the registers' clock pins at the typical corner (1.2 V, 25 C), where the
 # sign-off judges it (at most 150 ps), with the worst pins and the geometry of their clock nets:
-# the driving tree cell, its distance to the pin, the net's fanout, pin span and routed wire
-# length. Run standalone (openroad -exit -no_init), since the flow's sessions hold the slow and
-# fast corners only; the ECO round (flow/eco.tcl) runs it on its routed database and repairs the
-# nets that it lists.
+# the driving tree cell, its distance to the pin, the net's fanout and pin span. Run standalone
+# (openroad -exit -no_init), since the flow's sessions hold the slow and fast corners only; the
+# ECO round (flow/eco.tcl) runs it on its routed database and repairs the nets that it lists.
 #   SLEW_ODB       database to read
 #   SLEW_SDC       constraints
 #   SLEW_EXTRACT   1: extract the routed wires with the kit's rules, as the ECO round does;
@@ -55,10 +54,17 @@ if {[catch {read_sdc $::env(SLEW_SDC)} message]} {
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SLEW_EXTRACT)] && $::env(SLEW_EXTRACT) eq "1"} {
+    # the extraction reaches the timer only through a SPEF file, as in flow/parasitics.tcl
+    set spef [file rootname $::env(SLEW_ODB)]_clock_slew.spef
     define_process_corner -ext_model_index 0 X
     if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
         give_up "extraction: $message"
     }
+    write_spef $spef
+    if {[catch {read_spef $spef} message]} {
+        give_up "parasitics $spef: $message"
+    }
+    file delete $spef
     set parasitics "extracted with the kit's rules"
 } else {
     estimate_parasitics -placement
@@ -111,10 +117,6 @@ foreach row [lrange $rows 0 [expr {$worst_count - 1}]] {
     set sink_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set db_net [sta::sta_to_db_net $net]
     set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
-    set wire_um 0.0
-    if {[$db_net getWire] ne "NULL"} {
-        set wire_um [expr {[[$db_net getWire] getLength] / double($units)}]
-    }
     set box [$db_net getTermBBox]
     set span [format "%.0fx%.0f um" [expr {[$box dx] / double($units)}] [expr {[$box dy] / double($units)}]]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -128,8 +130,8 @@ foreach row [lrange $rows 0 [expr {$worst_count - 1}]] {
         set driver_text [format "driver %s %s (slew %.1f ps)" [$driver_inst getName] [[$driver_inst getMaster] getName] \
             [expr {1e3 * [pin_slew $driver]}]]
     }
-    puts [format "%6.1f ps %s (%s) net %s fanout %d span %s wire %.0f um; %s, %.0f um from the pin" \
-        [expr {$slew * 1e3}] $name [[$sink_inst getMaster] getName] [get_full_name $net] $fanout $span $wire_um \
+    puts [format "%6.1f ps %s (%s) net %s fanout %d span %s; %s, %.0f um from the pin" \
+        [expr {$slew * 1e3}] $name [[$sink_inst getMaster] getName] [get_full_name $net] $fanout $span \
         $driver_text $distance]
 }
 if {[info exists ::env(SLEW_LIST)] && $::env(SLEW_LIST) ne ""} {
