@@ -18,27 +18,37 @@ round), drawn by `scripts/gds_picture.py` (`make picture-final`).
 **Not signed off; release 1.0 is not marked.** The project's sign-off is the machine's
 `signoff` command, and only its SIGNOFF PASS signs the block off.
 
-The layout of the RTL of commit e53f62b, with the ECO round (run `signoff-21`, record
-`runs/signoff-21.rst`), ends **SIGNOFF OPEN**: setup and hold (`slack`) and slew and
-capacitance (`electrical`) are open under their rows in `signoff/pending`, and every other
-check passes, routing, antennas, LVS and DRC among them (run `signoff-21r`, the sign-off
-of that database from a clean clone at commit a9c4983). The ECO round's route of every net
-ended with no violation and its antenna rounds left no antenna. Setup misses by 1.721 ns
-at slow at 56 endpoints, every worst path in the pair stage of `u_regen`, where the slot
-select fed a 3:1 AND-OR of the context registers of `u_smp_read`, placed several hundred
-um away, through a single-strength `sg13g2_a221oi_1` (the worst drives 166 fF with 2.79 ns
-of delay and is also the worst slew miss). One endpoint misses hold by 16 ps at fast, and
-7 slew and 2 capacitance misses remain at slow.
+**The present RTL and flow have no complete sign-off.** Their layout is run `signoff-23`
+(record `runs/signoff-23.rst`: `make signoff` at its default of 12 threads, flow of commit
+618eb8e, RTL as at the head): detailed routing ended with no violation; the ECO round's
+antenna rounds took the antenna nets from 70 to 9, 1 and none, and its result reads
+setup -0.553 ns at one endpoint, hold -0.003 ns at one endpoint (an SRAM data input),
+no slew miss and one capacitance miss (the flow's extraction, func constraints), and
+113.4 ps of clock slew at worst at typical. Its own checks and sign-off had not ended
+when these figures were written; `signoff run --only` on its final database passes
+antenna and clocks (clock slew 113.4 ps at typical) and leaves slack (setup -0.553 ns,
+hold -0.003 ns, one endpoint each) and electrical (one capacitance miss) open under their
+rows in `signoff/pending`. The other checks have not run on it.
 
-The RTL now registers the selected taps at the code stage of `u_regen` (commit e1dc7ad,
-384 flops in place of 48 slot-select flops), so those long wires end at a register, and
-the pair stage holds only the rotation and the adder. Its layout (run `signoff-22`, record
-`runs/signoff-22.rst`, commit 1b1ebf8) ended global routing at -0.261 ns (signoff-21:
--1.333 ns), with no path of the pair stage among the failing ones. Its detailed routing was still running when
-these figures were written. **The RTL at the head of the repository is therefore not the
-RTL of the database that the figures below describe**: they come from the layout of
-e53f62b, and the layout of the present RTL has not been through an ECO round or a
-sign-off.
+`make signoff` of the present RTL with the flow before commit 618eb8e ends SIGNOFF FAIL on
+two items that `signoff/pending` does not list: the clock slew at
+`u_regen.older_valid[1]` (222.81 ps at typical against 150) and one antenna net
+(`net25506` at `sram_hold_1435631/A`, ratio 319.05 against 200). The flow now has these
+steps for them:
+
+- the tree stage gives every register clock pin whose estimated slew exceeds 0.2 ns at slow
+  a buffer of the tree's cell beside it (`flow/clock_stray_sinks.tcl`); the tree builder
+  hangs a few registers straight on branch nets, `older_valid[1]` 683 um from its branch
+  buffer
+- the ECO round repeats its antenna repair while a net breaks a rule, up to five rounds
+- the ECO round times the clock slew at typical on its routed database
+  (`flow/clock_slew.tcl`) and routes again, with a larger driver where one exists, each
+  clock net with a register clock pin over 140 ps
+
+The last complete sign-off is of the layout of the RTL of commit e53f62b (runs `signoff-21`
+and `signoff-21r`): SIGNOFF OPEN, with setup and hold (`slack`) and slew and capacitance
+(`electrical`) open under their rows in `signoff/pending` and every other check passing.
+The table below gives its figures where no other run is named.
 
 The run records are in `runs/` (table `runs/runs.csv`, the history up to run `signoff-17`
 in `runs/history.rst`).
@@ -47,7 +57,8 @@ in `runs/history.rst`).
 
 Figures from run `signoff-21` (RTL of commit e53f62b, `make signoff` with the ECO round:
 own checks) and its sign-off `signoff-21r` (`runs/signoff.csv`), unless another run is
-named. Bench, coverage and mutant figures of the present RTL and testbench come from
+named. Rows naming `signoff-23` come from `signoff run --only antenna,clocks` and
+`--only slack,electrical` on that run's final database, in its clone at 618eb8e. Bench, coverage and mutant figures of the present RTL and testbench come from
 `make signoff-ci` at commit 3b93ebb.
 
 | target | specification | result | source |
@@ -60,17 +71,17 @@ named. Bench, coverage and mutant figures of the present RTL and testbench come 
 | four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-21` and `make test` |
 | cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,033 logic cells, buffers and ties aside; 7,758 registers (8,094 in the synthesis of the present RTL, run `signoff-22`) | sign-off size check, `signoff-21r` |
 | outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 53.62% filled at the floorplan (54.39% with the present RTL, run `signoff-22`) | frozen at 18f0c08; sign-off goals, `signoff-21r` |
-| setup, slow corner | met | **-1.721 ns**, 56 of 16,319 endpoints, in func | sign-off slack, `signoff-21r` |
-| hold, slow and fast corners | clean | **-0.016 ns** at fast at one endpoint (an SRAM data input), in both modes; met at slow and typical | sign-off slack, `signoff-21r` |
-| slew, capacitance, fanout | within the library's limits | **7 slew and 2 capacitance misses** at slow; fanout met | sign-off electrical, `signoff-21r` |
-| clock insertion, per domain | at most 2.7 ns | clk_core 2.344, 1.487, 1.032 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes | own check `clock-tree`, `signoff-21` |
-| clock skew, per domain | at most 0.6 ns | clk_core 0.523, 0.339, 0.249 ns; every domain passes | own check `clock-tree`, `signoff-21` |
-| clock slew at sign-off | at most 150 ps | 140.8 ps worst, at typical | sign-off clocks, `signoff-21r` |
+| setup, slow corner | met | **-0.553 ns** at one of 16,977 endpoints, in func (`signoff-21r`: -1.721 ns at 56 endpoints) | sign-off slack, `signoff-23` |
+| hold, slow and fast corners | clean | **-0.003 ns** at fast at one endpoint (an SRAM data input), in both modes; met at slow and typical (`signoff-21r`: -0.016 ns) | sign-off slack, `signoff-23` |
+| slew, capacitance, fanout | within the library's limits | **one capacitance miss** at slow (309.2 fF against 300); slew and fanout met (`signoff-21r`: 7 slew and 2 capacitance misses) | sign-off electrical, `signoff-23` |
+| clock insertion, per domain | at most 2.7 ns | clk_core 2.394, 1.544, 1.072 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes (`signoff-21`: clk_core 2.344 ns at slow) | own check `clock-tree`, `signoff-23` |
+| clock skew, per domain | at most 0.6 ns | **clk_core 0.653 ns at slow** (latest the clock pin `B_CLK` of `u_smp_buf[2]`, 2.394 ns; earliest a register of `u_comb1`, 1.741 ns), 0.435 ns at typical, 0.324 ns at fast; the other domains pass (`signoff-21`: clk_core 0.523 ns at slow) | own check `clock-tree`, `signoff-23` |
+| clock slew at sign-off | at most 150 ps | 113.4 ps worst, at typical; every clocks item passes (`signoff-21r`: 140.8 ps) | sign-off clocks, `signoff-23` |
 | hold cells | at most 8% of cell area | 1.04% (817 hold repair and delay cells, 35 of them sized down to `sg13g2_buf_1`) | own check `hold-cells` (`make hold-cells`), `signoff-21` |
 | static IR drop | at most 3% per rail | 0.134% VDD, 0.096% VSS at 72.55 mW (workload activity, typical corner) | sign-off ir and power, `signoff-21r` |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, `signoff-21r` |
 | DRC | clean | clean (SRAMs as black boxes; density not checked) | sign-off drc, `signoff-21r` |
-| antennas | none | none, after the ECO round's two antenna rounds (80 nets on the routed wires before them) | sign-off antenna, `signoff-21r` |
+| antennas | none | none, after the ECO round's four antenna rounds (70, 9, 1, then 0 nets) | sign-off antenna, `signoff-23` |
 | scan | every chain shifts | 8 chains of 969 and 970 flops shift their patterns out | own check `scan-shift`, `signoff-21` |
 
 ## Closed and open
@@ -115,8 +126,11 @@ Closed:
 - hold repairs off the near-critical setup paths and delay cells before the SRAM inputs
   (run `hold-1`)
 - the ECO round on the routed database (run `signoff-21`): its route of every net ended
-  with no violation after 13 passes, its two antenna rounds left no antenna, and the
+  with no violation after 13 passes, its antenna rounds left no antenna, and the
   database was written before the extraction, so routing, antenna, LVS and DRC pass
+- registers that the tree builder hangs straight on a branch net get a buffer beside them
+  at the tree stage (`flow/clock_stray_sinks.tcl`; two in run `signoff-23`, whose routed
+  database then reads 116.5 ps of clock slew at worst at typical before the ECO round)
 - on the final database of run `signoff-21`: 26 sign-off checks pass (run `signoff-21r`,
   SIGNOFF OPEN), and so do the own checks (four-state, floorplan, clock tree, hold cells,
   scan shift)
@@ -131,21 +145,29 @@ Closed:
   their reasons (Limitations below)
 
 Open:
-- setup, hold, slew and capacitance of run `signoff-21` (SIGNOFF OPEN, rows in
-  `signoff/pending`), with the causes above
-- the layout of the present RTL (run `signoff-22`): detailed routing, the ECO round and
-  the sign-off; its global routing leaves misses of up to 0.262 ns in 12 classes spread
-  over `u_comb2`, the sample buffer's SRAM paths, `u_fwht1`, `u_comb1` and the tracker
+- the clock skew of clk_core in run `signoff-23`: 0.653 ns at slow against the 0.6 ns of
+  the specification, set by the late clock pin `B_CLK` of the SRAM `u_smp_buf[2]`
+  (2.394 ns; the SRAM clock pins spread from 2.070 ns); the own check
+  `clock-tree` fails on it, so `make signoff` exits non-zero whatever the sign-off's verdict
+- setup, hold and capacitance of run `signoff-23` (rows in `signoff/pending`): setup
+  -0.553 ns at `u_regen.u_taken[0].u_finger[3].taken[8]`, hold -0.003 ns at
+  `u_tap_bank[1]` `A_DIN[53]`, 309.2 fF at `place32890/X`
+- the sign-off of the present RTL and flow (run `signoff-23`), and with it the verdict on
+  the clock slew and antenna items that failed `make signoff` before commit 618eb8e
+- the ECO round of run `signoff-23` ran the copy of `flow/clock_slew.tcl` from before
+  commit 42a4496, which timed the clock pins without the extraction and stopped; the
+  round warned and repaired no clock net. The head's copy reads the extraction: 113.4 ps at
+  worst on that round's database, under the round's 140 ps, so the round at the head
+  repairs nothing there and gives the same database
 - the ECO round buffers weak drivers only on nets that miss a limit before its route;
   `_125824_` of signoff-21 (an `sg13g2_a221oi_1` on 166 fF) was not one of them, and it
   set the worst setup path and slew after the route
-- the hold miss of 16 ps at an SRAM data input, whose driver the ECO round found to be a
-  buffer and not a delay cell, so its input trade left it alone
-- the trial of an ECO route that keeps the clock nets' wires (run `eco-6`) was stopped in
-  its second pass (65,492 violations at 80% of it) and not run again, since the clock
-  slew of signoff-21 passes with every net routed again
-- the ECO stage routes every signal net again (2 h 14 min at 8 threads in `signoff-21`);
-  an incremental route on the stored wires did not work (run `signoff-20`)
+- the hold miss of a few ps at an SRAM data input of `u_tap_bank[1]` (16 ps at `A_DIN[51]`
+  in `signoff-21`, 3 ps at `A_DIN[53]` in `signoff-23`)
+- the ECO stage routes every signal net again (2 h 14 min at 8 threads in `signoff-21`,
+  1 h 35 min at 12 threads in `signoff-23`), and each antenna round routes again (three
+  rounds of 10 to 24 minutes in `signoff-23`); an incremental route on the stored wires did not work
+  (run `signoff-20`)
 - release 1.0: waits for a SIGNOFF PASS
 - the ECO stage's estimates do not foresee the routed result (+0.153 ns by its estimate,
   -3.637 ns after the route in `signoff-19`); a run with the ECO round is judged only
