@@ -10,8 +10,8 @@ side clocks and a scan-shift mode.
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run `signoff-21` (RTL of commit e53f62b, with the ECO
-round), drawn by `scripts/gds_picture.py` (`make picture-final`).
+The picture is the final GDS of run `signoff-23` (the present RTL, flow of commit 618eb8e,
+with the ECO round), drawn by `scripts/gds_picture.py` (`make picture-final`).
 
 ## Status
 
