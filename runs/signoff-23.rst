@@ -135,7 +135,12 @@ and passes; clk_smp, clk_mac and clk_ring pass at every corner. The latest pin i
 clock pin that the ECO round did not advance (it took delay buffers out of ``u_smp_buf[1]``
 and ``u_smp_buf[3]`` only). The cause was not traced further.
 
-The sign-off of ``make signoff`` had not ended when this record was written. Two runs of
+The sign-off of ``make signoff`` had not ended when this record was written. By then it had
+passed design, bench, placement, size, structure, antenna, grid, coverage, crossings,
+equiv, macros, mutants, parasitics, corners, gatesim, constrained, clocks, exceptions, sdc,
+power, rtl, routing, ir and lvs, with slack and electrical open under the pending rows of
+618eb8e (the same items) and lock, frozen and rebuilt not applicable in the clone; drc,
+levels, goals, faults and record were still running. Two runs of
 ``signoff run --only`` on the run's final database in its clone, each with its own
 ``--out``, gave::
 

@@ -28,7 +28,12 @@ no slew miss and one capacitance miss (the flow's extraction, func constraints),
 when these figures were written; `signoff run --only` on its final database passes
 antenna and clocks (clock slew 113.4 ps at typical) and leaves slack (setup -0.553 ns,
 hold -0.003 ns, one endpoint each) and electrical (one capacitance miss) open under their
-rows in `signoff/pending`. The other checks have not run on it.
+rows in `signoff/pending`. The sign-off of `make signoff` itself, still running when these
+figures were written (in the run's clone, where lock, frozen and rebuilt are not
+applicable), had passed design, bench, placement, size, structure, antenna, grid,
+coverage, crossings, equiv, macros, mutants, parasitics, corners, gatesim, constrained,
+clocks, exceptions, sdc, power, rtl, routing, ir and lvs, with slack and electrical open
+under their rows; drc, levels, goals, faults and record had not ended.
 
 `make signoff` of the present RTL with the flow before commit 618eb8e ends SIGNOFF FAIL on
 two items that `signoff/pending` does not list: the clock slew at
