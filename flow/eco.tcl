@@ -355,6 +355,9 @@ proc eco_strengthen_new_buffers {before_cells} {
 eco_strengthen_new_buffers $before_cells
 eco_figures "new buffers strengthened, estimated"
 eco_advance_sram_clocks
+# the SRAM clock pins to the registers' median, and each clock's sinks within 0.5 ns at slow
+source $::env(FLOW_DIR)/eco_clock_balance.tcl
+eco_clock_balance::run
 eco_trade_sram_input_delay
 eco_figures "SRAM clocks, estimated"
 eco_buffer_weak_drivers
@@ -719,6 +722,95 @@ if {$reroute} {
     }
 }
 
+# Hold at the SRAM inputs and setup after the last route. The repairs above time the nets that
+# they change on estimates, and the routes drawn afterwards moved the hold of one SRAM input by
+# 0.083 ns in run signoff-23 (u_tap_bank[1] A_DIN[53], +0.081 ns estimated, -0.003 ns at the
+# sign-off) and one setup endpoint by 0.68 ns. On an extraction of the routes of this session,
+# each SRAM input under the flow's hold margin gets delay cells right at the pin, whatever drives
+# it, as long as its setup slack stays at ::eco_late_setup_floor or more (repair_sram_input_hold,
+# flow/hold_guard.tcl), and each cell on a path that misses setup is tried one size larger
+# (eco_upsize_worst_paths). Only new and resized cells move, their nets are drawn again, and the
+# antenna rounds follow. Nothing is done where nothing misses.
+set ::eco_late_setup_floor 0.1
+proc eco_timing_after_route {route_args} {
+    set block [ord::get_db_block]
+    eco_extract late
+    eco_figures "routed, shift-mode hold"
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set short 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+                     -filter "direction == input && is_clock == 0"] {
+        set hold [get_property $pin slack_min]
+        if {[string is double -strict $hold] && $hold < $margin} {
+            utl::info FLW 975 [format "ECO after the route: SRAM input %s hold %.3f ns, setup %.3f ns" \
+                [get_full_name $pin] $hold [get_property $pin slack_max]]
+            incr short
+        }
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    utl::info FLW 975 [format "ECO after the route: %d SRAM inputs under %.3f ns of hold slack; setup worst %.3f ns" $short $margin $setup]
+    if {$short == 0 && $setup >= 0} {
+        return 0
+    }
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    log_cmd global_route -start_incremental
+    if {$short > 0} {
+        set guard $::env(HOLD_SETUP_GUARD)
+        set ::env(HOLD_SETUP_GUARD) $::eco_late_setup_floor
+        repair_sram_input_hold
+        set ::env(HOLD_SETUP_GUARD) $guard
+    }
+    if {$setup < 0} {
+        eco_upsize_worst_paths 0.0
+    }
+    eco_figures "after the route, repaired, estimated"
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]] &&
+            [dict get $cells_before [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    log_cmd detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set redraw {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]] ||
+            [dict get $cells_before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && !([[$iterm getNet] getSigType] in {POWER GROUND})} {
+                    dict set redraw [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $redraw] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    log_cmd global_route -end_incremental -congestion_iterations 10 -allow_congestion
+    utl::info FLW 975 "ECO after the route: [dict size $redraw] nets of new or changed cells drawn again ($destroyed had wires)"
+    if {[dict size $redraw] == 0} {
+        return 0
+    }
+    eco_detailed_route $route_args
+    eco_antenna_rounds $route_args
+    return [dict size $redraw]
+}
+if {$reroute} {
+    eco_timing_after_route $route_args
+}
+
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -730,3 +822,4 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 eco_extract after
 eco_figures "after, shift-mode hold"
+eco_clock_balance::report "after, extracted"

@@ -36,7 +36,7 @@ STAGES = [
      ["flow/detail_route.mk"]),
     # the ECO round reads 5_2_route.odb and overwrites 5_route.odb, which goes with it
     ("5_eco", ["5_4_eco.odb", "5_route.odb"],
-     ["flow/eco.tcl", "flow/eco_report.tcl", "flow/clock_slew.tcl"]),
+     ["flow/eco.tcl", "flow/eco_clock_balance.tcl", "flow/eco_report.tcl", "flow/clock_slew.tcl"]),
     # the flow's final report is a target of its own, its log (logs: counts from the logs folder), which
     # the final views depend on: it is dated between the fill and the final views, or every later make
     # target that depends on finish runs the report again
