@@ -237,10 +237,9 @@ clock arrival at the block's registers, so the chip balances its own registers o
 those interfaces to the insertion delay that the timing views give. Inside the block
 each tree has at most 2.7 ns of insertion delay and 0.6 ns of skew.
 
-The trees as built, on the final database of run signoff-21n (``make signoff FLOW_ECO=0``
-at commit e53f62b, without the ECO round; not signed off), measured by ``make clock-tree``
-on the flow's extraction read at the sign-off's RC corners (slow with maximum RC, fast with
-minimum RC), in ns:
+The trees as built, on the final database of run signoff-24 (``make signoff`` at commit
+addf674, with the ECO round), measured by ``make clock-tree`` on the flow's extraction read
+at the sign-off's RC corners (slow with maximum RC, fast with minimum RC), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -253,43 +252,44 @@ minimum RC), in ns:
      - insertion, fast
      - skew, fast
    * - ``clk_core``
-     - 2.349
-     - 0.524
-     - 1.501
-     - 0.351
-     - 1.034
-     - 0.250
+     - 2.373
+     - 0.572
+     - 1.572
+     - 0.433
+     - 1.101
+     - 0.328
    * - ``clk_smp``
-     - 1.427
-     - 0.419
-     - 0.941
-     - 0.306
-     - 0.658
-     - 0.232
+     - 1.124
+     - 0.199
+     - 0.727
+     - 0.135
+     - 0.504
+     - 0.104
    * - ``clk_mac``
-     - 0.389
-     - 0.018
-     - 0.244
-     - 0.015
-     - 0.163
-     - 0.014
+     - 0.357
+     - 0.008
+     - 0.225
+     - 0.007
+     - 0.151
+     - 0.007
    * - ``clk_ring``
-     - 0.610
-     - 0.013
-     - 0.383
-     - 0.010
-     - 0.252
-     - 0.009
+     - 0.601
+     - 0.011
+     - 0.378
+     - 0.011
+     - 0.250
+     - 0.012
 
 Insertion is the latest arrival at a register or SRAM clock pin, and skew the spread
-between the earliest and the latest. The sign-off of the same run found every clock pin
-within its slew limit. These figures change with every layout and are replaced by those
-of the release run.
+between the earliest and the latest. The SRAM clock pins of ``clk_core`` arrive between
+1.998 and 2.332 ns at slow, against a median register of 2.025 ns; the latest is the
+read clock of ``u_smp_buf[0]``. These figures change with every layout and are replaced by
+those of the release run.
 
-Hold repair cells and delay cells take 0.97% of the standard-cell area on the same
-database (762 cells: 651 ``sg13g2_dlygate4sd3_1``, 65 ``sg13g2_dlygate4sd2_1``, 11
-``sg13g2_dlygate4sd1_1`` and 35 delay cells before SRAM inputs that the setup repairs sized
-down to ``sg13g2_buf_1``, among 77,648 standard cells), against a limit of 8%.
+Hold repair cells and delay cells take 0.89% of the standard-cell area on the same
+database (716 cells: 579 ``sg13g2_dlygate4sd3_1``, 71 ``sg13g2_dlygate4sd2_1``, 20
+``sg13g2_dlygate4sd1_1`` and 46 ``sg13g2_buf_1``, among 77,727 standard cells), against a
+limit of 8%.
 ``make hold-cells`` measures the share on the final database and counts every cell that
 a hold repair inserted, whatever its final master.
 

@@ -87,4 +87,6 @@ signoff-21r,"a9c4983 in a clean clone (RTL, constraints and flow as e53f62b), on
 place-6,706d639 with one site of cell padding in placement and at global routing (uncommitted; 6 threads),synthesis to detailed routing (stopped in its 11th pass),4,,-0.997,-115.84,,0.053,0,"152 after 10 passes (46,352 after the first)",,53.63,"tree stage -0.642 ns (TNS -36.64); global routing stage -0.997 ns, TNS -115.84 ns against -1.333 and -17.90 in signoff-21; the detailed route converged no faster; padding not adopted"
 signoff-22,"f2a4bff (first start, 6 threads, stopped in detailed routing); 1b1ebf8 (second start, 6 threads)","synthesis to global routing (first start, stopped); synthesis to detailed routing (second start, in detailed routing at the landing)",4,,-0.261,-1.87,,0.076,0,,,54.31,"second start (1b1ebf8, the present RTL): tree stage -0.062 ns (TNS -0.14), first global routes -0.581 ns, global routing stage -0.261 ns (TNS -1.87); classes on 5_1_grt.odb: worst u_comb2 product to total -0.262 ns, 12 classes, none in the pair stage of u_regen; first start (f2a4bff): tree stage -0.161 ns, global routing stage -0.218 ns (TNS -1.85)"
 signoff-23a,17badac in a clean clone (12 threads),synthesis to the tree stage (stopped in the global routing stage),4,,,,,,,,,54.31,"make signoff of 17badac repeated to the tree stage: u_regen.older_valid[1] hangs on the branch net clknet_4_1_0_clk_core_regs 683 um from its buffer, 380.8 ps estimated at typical on 4_cts.odb (flow/clock_slew.tcl); its synthesis, floorplan and placement serve run signoff-23"
-signoff-23,618eb8e in a clean clone (12 threads; stages to placement from signoff-23a),tree stage to GDS with the ECO round; own checks and sign-off (not ended at the landing),4,,-0.553,,0.123,-0.003,0 at every global route,"routing stage 0 after 10 passes (47,248 after the first); ECO route 0 after 13 passes (46,927 after the first); antenna rounds 70, 9, 1, then 0 nets",,54.31,"tree stage: 2 clock pins buffered (flow/clock_stray_sinks.tcl), -0.062 ns TNS -0.14 ns; global routing stage -0.375 ns TNS -2.32 ns; detailed routing 1 h 28 min; ECO before -0.265 ns (9 endpoints), estimated +0.123 ns after its repairs, result -0.553 ns at 1 endpoint (u_regen.u_taken[0].u_finger[3].taken[8]), hold -0.003 ns (u_tap_bank[1] A_DIN[53]), slew 0, capacitance 1 (flow's extraction, func); clock slew at typical 116.5 ps before the ECO round and 113.4 ps after it (flow/clock_slew.tcl at 42a4496); the ECO's own clock slew step ran the copy before 42a4496 and did not time"
+signoff-23,618eb8e in a clean clone (12 threads; stages to placement from signoff-23a),tree stage to GDS with the ECO round; own checks and sign-off (stopped after lvs),4,,-0.553,,0.123,-0.003,0 at every global route,"routing stage 0 after 10 passes (47,248 after the first); ECO route 0 after 13 passes (46,927 after the first); antenna rounds 70, 9, 1, then 0 nets",,54.31,"tree stage: 2 clock pins buffered (flow/clock_stray_sinks.tcl), -0.062 ns TNS -0.14 ns; global routing stage -0.375 ns TNS -2.32 ns; detailed routing 1 h 28 min; ECO before -0.265 ns (9 endpoints), estimated +0.123 ns after its repairs, result -0.553 ns at 1 endpoint (u_regen.u_taken[0].u_finger[3].taken[8]), hold -0.003 ns (u_tap_bank[1] A_DIN[53]), slew 0, capacitance 1 (flow's extraction, func); clock slew at typical 116.5 ps before the ECO round and 113.4 ps after it (flow/clock_slew.tcl at 42a4496); the ECO's own clock slew step ran the copy before 42a4496 and did not time"
+signoff-24,addf674 in a clean clone (12 threads; stages to detailed routing from signoff-23),ECO round to GDS; own checks; sign-off (stopped in its DRC check),4,,-0.249,,0.123,-0.006,0 at every global route,"ECO route 0 after 13 passes (47,155 after the first, 5,306 s); antenna rounds 85, 6, 2, then 0 nets; route after the last repair 0 (586 s)",,54.31,"clock sink balance (flow/eco_clock_balance.tcl): 9 SRAM clock moves, 9 gate clock moves, 3 new buffers, clk_core spread 0.686 to 0.461 ns in the ECO's terms before the route; routed -0.249 ns setup, -0.006 ns hold at u_tap_bank[1] A_DIN[53]; round after the last route: 5 SRAM input delay cells, 5 resizes, result +0.024 ns setup and +0.001 ns hold (flow's extraction, func); own checks pass, clk_core skew 0.572 ns at slow; its sign-off failed only on the stale slack row"
+signoff-24r,73cb8db in a clean clone (every stage kept from signoff-24),own checks and full sign-off,4,,0.024,,,0.001,,clean (sign-off drc and routing),1253350,54.31,"SIGNOFF OPEN: 27 pass; open electrical (1 capacitance miss, place32890/X 310.8 fF against 300); slack, clocks, antenna, routing, lvs, drc, ir (0.18% VDD) pass; power 74.06 mW; own checks pass; runs/signoff.csv from its --record"

@@ -133,14 +133,14 @@ hold-cells and scan-shift pass; clock-tree fails at slow::
 At typical and fast clk_core reads 1.544 / 0.435 ns and 1.072 / 0.324 ns (insertion / skew)
 and passes; clk_smp, clk_mac and clk_ring pass at every corner. The latest pin is an SRAM
 clock pin that the ECO round did not advance (it took delay buffers out of ``u_smp_buf[1]``
-and ``u_smp_buf[3]`` only). The cause was not traced further.
+and ``u_smp_buf[3]`` only). Run signoff-24 (``runs/signoff-24.rst``) traces the cause.
 
-The sign-off of ``make signoff`` had not ended when this record was written. By then it had
+The sign-off of ``make signoff`` was stopped with the session that ran it, after lvs: drc,
+levels, goals, faults and record did not end, and the run has no full verdict. It had
 passed design, bench, placement, size, structure, antenna, grid, coverage, crossings,
 equiv, macros, mutants, parasitics, corners, gatesim, constrained, clocks, exceptions, sdc,
 power, rtl, routing, ir and lvs, with slack and electrical open under the pending rows of
-618eb8e (the same items) and lock, frozen and rebuilt not applicable in the clone; drc,
-levels, goals, faults and record were still running. Two runs of
+618eb8e (the same items) and lock, frozen and rebuilt not applicable in the clone. Two runs of
 ``signoff run --only`` on the run's final database in its clone, each with its own
 ``--out``, gave::
 
@@ -161,5 +161,4 @@ levels, goals, faults and record were still running. Two runs of
 The clocks check's figures: clock slew 113.4 ps (``clock_slew_ps``, equal to
 ``flow/clock_slew.tcl``'s reading of ``5_4_eco.odb``), clk_core arrival 2.009 ns at slow,
 clock skew 0.618 ns, port skew 0.151 ns. The pending rows for slack and electrical now give
-these figures. The own checks, the other sign-off checks and the full verdict are not
-recorded here; ``runs/signoff.csv`` is still that of run signoff-21r.
+these figures.

@@ -10,7 +10,7 @@ side clocks and a scan-shift mode.
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run `signoff-23` (the present RTL, flow of commit 618eb8e,
+The picture is the final GDS of run `signoff-24` (the present RTL, flow of commit addf674,
 with the ECO round), drawn by `scripts/gds_picture.py` (`make picture-final`).
 
 ## Status
@@ -18,76 +18,66 @@ with the ECO round), drawn by `scripts/gds_picture.py` (`make picture-final`).
 **Not signed off; release 1.0 is not marked.** The project's sign-off is the machine's
 `signoff` command, and only its SIGNOFF PASS signs the block off.
 
-**The present RTL and flow have no complete sign-off.** Their layout is run `signoff-23`
-(record `runs/signoff-23.rst`: `make signoff` at its default of 12 threads, flow of commit
-618eb8e, RTL as at the head): detailed routing ended with no violation; the ECO round's
-antenna rounds took the antenna nets from 70 to 9, 1 and none, and its result reads
-setup -0.553 ns at one endpoint, hold -0.003 ns at one endpoint (an SRAM data input),
-no slew miss and one capacitance miss (the flow's extraction, func constraints), and
-113.4 ps of clock slew at worst at typical. Its own checks and sign-off had not ended
-when these figures were written; `signoff run --only` on its final database passes
-antenna and clocks (clock slew 113.4 ps at typical) and leaves slack (setup -0.553 ns,
-hold -0.003 ns, one endpoint each) and electrical (one capacitance miss) open under their
-rows in `signoff/pending`. The sign-off of `make signoff` itself, still running when these
-figures were written (in the run's clone, where lock, frozen and rebuilt are not
-applicable), had passed design, bench, placement, size, structure, antenna, grid,
-coverage, crossings, equiv, macros, mutants, parasitics, corners, gatesim, constrained,
-clocks, exceptions, sdc, power, rtl, routing, ir and lvs, with slack and electrical open
-under their rows; drc, levels, goals, faults and record had not ended.
+The layout of the present RTL and flow is run `signoff-24` (record `runs/signoff-24.rst`):
+`make signoff` at its default of 12 threads in a clean clone at commit addf674, with the
+stages up to detailed routing kept from run `signoff-23`, whose stage keys are the same, and
+the ECO stage and everything after it run at addf674. Its sign-off `signoff-24r` is
+`make signoff` in a clean clone at commit 73cb8db (the flow as addf674; the pending rows
+of the head), which kept every stage of `signoff-24` by their keys and ran the own checks
+and the whole sign-off with `--record` (`runs/signoff.csv`).
 
-`make signoff` of the present RTL with the flow before commit 618eb8e ends SIGNOFF FAIL on
-two items that `signoff/pending` does not list: the clock slew at
-`u_regen.older_valid[1]` (222.81 ps at typical against 150) and one antenna net
-(`net25506` at `sram_hold_1435631/A`, ratio 319.05 against 200). The flow now has these
-steps for them:
+**`signoff-24r` ends SIGNOFF OPEN**: 27 checks pass, electrical is open under its row in
+`signoff/pending` (one capacitance miss, `place32890/X` 310.8 fF against 300 at slow), and
+lock, frozen, rebuilt, levels, faults and record are not applicable in the clone (lock
+passes in the working tree at the head with `signoff run --only lock,design`). Its own checks
+(four-state, floorplan, clock tree, hold cells, scan shift) pass, and `make signoff` ended
+without an error.
+Setup and hold pass at every corner in both modes (+0.024 ns and +0.001 ns at worst), the
+clock skew of clk_core is 0.572 ns at slow against 0.6 (0.653 ns in run `signoff-23`), and
+the clock slew and antenna items that failed `make signoff` of commit 17badac pass.
 
-- the tree stage gives every register clock pin whose estimated slew exceeds 0.2 ns at slow
-  a buffer of the tree's cell beside it (`flow/clock_stray_sinks.tcl`); the tree builder
-  hangs a few registers straight on branch nets, `older_valid[1]` 683 um from its branch
-  buffer
-- the ECO round repeats its antenna repair while a net breaks a rule, up to five rounds
-- the ECO round times the clock slew at typical on its routed database
-  (`flow/clock_slew.tcl`) and routes again, with a larger driver where one exists, each
-  clock net with a register clock pin over 140 ps
-
-The last complete sign-off is of the layout of the RTL of commit e53f62b (runs `signoff-21`
-and `signoff-21r`): SIGNOFF OPEN, with setup and hold (`slack`) and slew and capacitance
-(`electrical`) open under their rows in `signoff/pending` and every other check passing.
-The table below gives its figures where no other run is named.
+The ECO round now balances the clock sinks before its repairs (`flow/eco_clock_balance.tcl`):
+each SRAM clock pin moves up its chain of delay buffers towards the median register of its
+clock, and while a clock's sinks spread over 0.5 ns at slow (the round's own terms, with the
+constraints' 5% late derate) the late groups of sinks move one tree buffer earlier and the
+early ones get one buffer more. After its last route it extracts its own routes and gives
+every SRAM input under the flow's hold margin delay cells at the pin, whatever drives it,
+and tries the cells of any setup path that misses one size larger, then routes those nets
+again in the same session.
 
 The run records are in `runs/` (table `runs/runs.csv`, the history up to run `signoff-17`
 in `runs/history.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-21` (RTL of commit e53f62b, `make signoff` with the ECO round:
-own checks) and its sign-off `signoff-21r` (`runs/signoff.csv`), unless another run is
-named. Rows naming `signoff-23` come from `signoff run --only antenna,clocks` and
-`--only slack,electrical` on that run's final database, in its clone at 618eb8e. Bench, coverage and mutant figures of the present RTL and testbench come from
-`make signoff-ci` at commit 3b93ebb.
+Figures from run `signoff-24` (the present RTL, `make signoff` at addf674: its ECO round and
+own checks) and its sign-off `signoff-24r` (`runs/signoff.csv`), unless another run is named.
+Line, branch and mutant counts of the present RTL and testbench come from `make signoff-ci`
+at commit 3b93ebb; the coverage and mutants checks of `signoff-24r` pass on the same RTL
+and testbench.
 
 | target | specification | result | source |
 |---|---|---|---|
-| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-21r` and the present RTL |
-| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-21r` and the present RTL |
-| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-21r` and the present RTL |
-| coverage | 90% of lines and branches | 100% of lines (1,060), 100% of branches (357) on the layout's RTL; 99.9% of lines (1,066 of 1,067) and 99.7% of branches (362 of 363) with the present RTL, where the uncovered point is the assertion's arm for slot 3, which a valid code stage never has | sign-off coverage, `signoff-21r` and the present RTL |
-| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%) on the layout's RTL; 27 of 30 and 18 of 20 with the present RTL and testbench, the same five survivors | sign-off mutants, `signoff-21r` and the present RTL |
-| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-21` and `make test` |
-| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,033 logic cells, buffers and ties aside; 7,758 registers (8,094 in the synthesis of the present RTL, run `signoff-22`) | sign-off size check, `signoff-21r` |
-| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 53.62% filled at the floorplan (54.39% with the present RTL, run `signoff-22`) | frozen at 18f0c08; sign-off goals, `signoff-21r` |
-| setup, slow corner | met | **-0.553 ns** at one of 16,977 endpoints, in func (`signoff-21r`: -1.721 ns at 56 endpoints) | sign-off slack, `signoff-23` |
-| hold, slow and fast corners | clean | **-0.003 ns** at fast at one endpoint (an SRAM data input), in both modes; met at slow and typical (`signoff-21r`: -0.016 ns) | sign-off slack, `signoff-23` |
-| slew, capacitance, fanout | within the library's limits | **one capacitance miss** at slow (309.2 fF against 300); slew and fanout met (`signoff-21r`: 7 slew and 2 capacitance misses) | sign-off electrical, `signoff-23` |
-| clock insertion, per domain | at most 2.7 ns | clk_core 2.394, 1.544, 1.072 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes (`signoff-21`: clk_core 2.344 ns at slow) | own check `clock-tree`, `signoff-23` |
-| clock skew, per domain | at most 0.6 ns | **clk_core 0.653 ns at slow** (latest the clock pin `B_CLK` of `u_smp_buf[2]`, 2.394 ns; earliest a register of `u_comb1`, 1.741 ns), 0.435 ns at typical, 0.324 ns at fast; the other domains pass (`signoff-21`: clk_core 0.523 ns at slow) | own check `clock-tree`, `signoff-23` |
-| clock slew at sign-off | at most 150 ps | 113.4 ps worst, at typical; every clocks item passes (`signoff-21r`: 140.8 ps) | sign-off clocks, `signoff-23` |
-| hold cells | at most 8% of cell area | 1.04% (817 hold repair and delay cells, 35 of them sized down to `sg13g2_buf_1`) | own check `hold-cells` (`make hold-cells`), `signoff-21` |
-| static IR drop | at most 3% per rail | 0.134% VDD, 0.096% VSS at 72.55 mW (workload activity, typical corner) | sign-off ir and power, `signoff-21r` |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, `signoff-21r` |
-| DRC | clean | clean (SRAMs as black boxes; density not checked) | sign-off drc, `signoff-21r` |
-| antennas | none | none, after the ECO round's four antenna rounds (70, 9, 1, then 0 nets) | sign-off antenna, `signoff-23` |
-| scan | every chain shifts | 8 chains of 969 and 970 flops shift their patterns out | own check `scan-shift`, `signoff-21` |
+| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-24r` |
+| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-24r` |
+| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-24r` |
+| coverage | 90% of lines and branches | 99.9% of lines (1,066 of 1,067) and 99.7% of branches (362 of 363), where the uncovered point is the assertion's arm for slot 3, which a valid code stage never has | `make signoff-ci` at 3b93ebb; sign-off coverage passes in `signoff-24r` |
+| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%), the same five survivors, each proved equivalent (`make mutant-proofs`) | `make signoff-ci` at 3b93ebb; sign-off mutants passes in `signoff-24r` |
+| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-24` and `make test` |
+| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,800 logic cells, buffers and ties aside; 8,094 registers | sign-off size check, `signoff-24r` |
+| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 54.39% filled at the floorplan (run `signoff-22`) | frozen at 18f0c08; sign-off goals, `signoff-24r` |
+| setup, slow corner | met | met: +0.024 ns at worst, in func at slow (`u_regen.older_valid[0]` to `u_regen.u_taken[0].u_finger[3].taken[8]`); `signoff-23`: -0.553 ns | sign-off slack, `signoff-24r` |
+| hold, slow and fast corners | clean | clean at all three corners in both modes: +0.001 ns at worst, at fast, register to register (`u_smp_read.context_taps[437]` to `[832]`); `signoff-23`: -0.003 ns at `u_tap_bank[1]` `A_DIN[53]` | sign-off slack, `signoff-24r` |
+| slew, capacitance, fanout | within the library's limits | **one capacitance miss** at slow in both modes, `place32890/X` (an `sg13g2_buf_1`) 310.8 fF against 300 (`signoff-23`: 309.2 fF at the same pin); slew and fanout met | sign-off electrical, `signoff-24r` |
+| clock insertion, per domain | at most 2.7 ns | clk_core 2.373, 1.572, 1.101 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes | own check `clock-tree`, `signoff-24` |
+| clock skew, per domain | at most 0.6 ns | clk_core 0.572, 0.433, 0.328 ns at slow, typical, fast (`signoff-23`: 0.653 ns at slow); clk_smp 0.199 ns at slow; every domain passes | own check `clock-tree`, `signoff-24` |
+| clock slew at sign-off | at most 150 ps | every clocks item passes; 113.2 ps worst at typical on the ECO round's extraction | sign-off clocks, `signoff-24r`; `flow/clock_slew.tcl` in the ECO round of `signoff-24` |
+| hold cells | at most 8% of cell area | 0.89% (716 hold repair and delay cells) | own check `hold-cells` (`make hold-cells`), `signoff-24` |
+| static IR drop | at most 3% per rail | 0.18% VDD, 0.12% VSS at 74.06 mW (workload activity, typical corner) | sign-off ir and power, `signoff-24r` |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, `signoff-24r` |
+| DRC | clean | clean (SRAMs as black boxes; density not checked) | sign-off drc, `signoff-24r` |
+| antennas | none | none, after the ECO round's antenna rounds (85, 6, 2, then 0 nets after its full route; none after its last route) | sign-off antenna, `signoff-24r` |
+| scan | every chain shifts | 8 chains of 1,011 and 1,012 flops shift their patterns out | own check `scan-shift`, `signoff-24` |
 
 ## Closed and open
 
@@ -130,15 +120,25 @@ Closed:
   frozen, global routes without overflow (runs `floorplan-2`, `signoff-17`, `signoff-21`)
 - hold repairs off the near-critical setup paths and delay cells before the SRAM inputs
   (run `hold-1`)
-- the ECO round on the routed database (run `signoff-21`): its route of every net ended
+- the ECO round on the routed database (run `signoff-24`): its route of every net ended
   with no violation after 13 passes, its antenna rounds left no antenna, and the
   database was written before the extraction, so routing, antenna, LVS and DRC pass
 - registers that the tree builder hangs straight on a branch net get a buffer beside them
   at the tree stage (`flow/clock_stray_sinks.tcl`; two in run `signoff-23`, whose routed
-  database then reads 116.5 ps of clock slew at worst at typical before the ECO round)
-- on the final database of run `signoff-21`: 26 sign-off checks pass (run `signoff-21r`,
-  SIGNOFF OPEN), and so do the own checks (four-state, floorplan, clock tree, hold cells,
-  scan shift)
+  database then reads 116.5 ps of clock slew at worst at typical before the ECO round); the
+  ECO round repeats its antenna repair while a net breaks a rule, up to five rounds, and
+  times the clock slew at typical on its routed database (`flow/clock_slew.tcl`, 113.2 ps
+  in `signoff-24`); the clocks and antenna checks pass in `signoff-24r`
+- the clock skew of clk_core: the ECO round's clock sink balance
+  (`flow/eco_clock_balance.tcl`) gives 0.572 ns at slow in `signoff-24`, against 0.653 ns in
+  `signoff-23`
+- setup and hold: the ECO round's repair after its last route (SRAM input hold at the pin,
+  resizes on failing setup paths) took the routed -0.249 ns of setup and -0.006 ns of hold
+  at `u_tap_bank[1]` `A_DIN[53]` in `signoff-24` to a slack check that passes at every corner
+  in both modes in `signoff-24r`
+- the sign-off of the present RTL and flow (run `signoff-24r`, `make signoff` to its end):
+  SIGNOFF OPEN, 27 checks passing and electrical open under its row; the own checks
+  (four-state, floorplan, clock tree, hold cells, scan shift) pass
 - the regeneration's pair stage off the long wires from the context registers (commit
   e1dc7ad), with an assertion that the slot's taps hold between the code and pair stages,
   seen to fail on a wrong slot; global routing of its layout at -0.261 ns (run `signoff-22`)
@@ -150,40 +150,38 @@ Closed:
   their reasons (Limitations below)
 
 Open:
-- the clock skew of clk_core in run `signoff-23`: 0.653 ns at slow against the 0.6 ns of
-  the specification, set by the late clock pin `B_CLK` of the SRAM `u_smp_buf[2]`
-  (2.394 ns; the SRAM clock pins spread from 2.070 ns); the own check
-  `clock-tree` fails on it, so `make signoff` exits non-zero whatever the sign-off's verdict
-- setup, hold and capacitance of run `signoff-23` (rows in `signoff/pending`): setup
-  -0.553 ns at `u_regen.u_taken[0].u_finger[3].taken[8]`, hold -0.003 ns at
-  `u_tap_bank[1]` `A_DIN[53]`, 309.2 fF at `place32890/X`
-- the sign-off of the present RTL and flow (run `signoff-23`), and with it the verdict on
-  the clock slew and antenna items that failed `make signoff` before commit 618eb8e
-- the ECO round of run `signoff-23` ran the copy of `flow/clock_slew.tcl` from before
-  commit 42a4496, which timed the clock pins without the extraction and stopped; the
-  round warned and repaired no clock net. The head's copy reads the extraction: 113.4 ps at
-  worst on that round's database, under the round's 140 ps, so the round at the head
-  repairs nothing there and gives the same database
-- the ECO round buffers weak drivers only on nets that miss a limit before its route;
-  `_125824_` of signoff-21 (an `sg13g2_a221oi_1` on 166 fF) was not one of them, and it
-  set the worst setup path and slew after the route
-- the hold miss of a few ps at an SRAM data input of `u_tap_bank[1]` (16 ps at `A_DIN[51]`
-  in `signoff-21`, 3 ps at `A_DIN[53]` in `signoff-23`)
-- the ECO stage routes every signal net again (2 h 14 min at 8 threads in `signoff-21`,
-  1 h 35 min at 12 threads in `signoff-23`), and each antenna round routes again (three
-  rounds of 10 to 24 minutes in `signoff-23`); an incremental route on the stored wires did not work
+- the capacitance miss of run `signoff-24` (row in `signoff/pending`): `place32890/X`, an
+  `sg13g2_buf_1` driving six loads, 310.8 fF against 300 at slow, 1.6 fF more than in
+  `signoff-23` (309.2 fF at the same pin); the ECO round buffers weak drivers only on nets
+  that miss a limit before its route, and its round after the last route repairs hold and
+  setup, not slew or capacitance
+- margins of `signoff-24`: setup +0.024 ns, hold +0.001 ns at fast (register to register in
+  `u_smp_read`), clk_core skew 0.572 ns against 0.6; the clock sink balance aims at 0.5 ns in
+  the ECO round's terms, read 0.461 ns on its estimate and 0.600 ns after the route
+- the SRAM clock pins of clk_core still spread over 0.335 ns at slow: the read clock of
+  `u_smp_buf[0]` (2.332 ns, against a median register of 2.025 ns) is left where it is,
+  since its last delay buffer lies beyond the balance's reach of 200 um
+- the clock slew repair round of the ECO (`eco_clock_slew_round`) has not run with a
+  detailed route: no clock net reached its 140 ps in `signoff-23` or `signoff-24`
+- repeated code: the lock-and-legalize and wire-destroy loops of `eco_timing_after_route`
+  and `eco_clock_slew_round` in `flow/eco.tcl`, and the slew helper of
+  `flow/clock_slew.tcl` and `flow/clock_stray_sinks.tcl`; left, since both files are
+  hashed inputs of the stages that `signoff-24` ran
+- the ECO stage routes every signal net again (1 h 28 min at 12 threads in `signoff-24`),
+  and each antenna round and the round after the last route route again (10 to 13 minutes
+  each in `signoff-24`); an incremental route on the stored wires did not work
   (run `signoff-20`)
 - release 1.0: waits for a SIGNOFF PASS
-- the ECO stage's estimates do not foresee the routed result (+0.153 ns by its estimate,
-  -3.637 ns after the route in `signoff-19`); a run with the ECO round is judged only
-  after its route
-- run time: run `signoff-21` took 2 h 31 min from synthesis to the end of detailed routing
-  at 12 threads (1 h 54 min of it in the router, against 56 min in `signoff-17`); its ECO
-  round took about 2 h 40 min at 8 threads (2 h 14 min in its first route), and the
-  sign-off 49 min
+- the ECO stage's estimates do not foresee the routed result (+0.123 ns of setup by its
+  estimate, -0.249 ns after its full route in `signoff-24`; +0.153 and -3.637 ns in
+  `signoff-19`); a run with the ECO round is judged only after its route
+- run time: run `signoff-23` took 2 h 16 min from synthesis to the end of detailed routing
+  at 12 threads (1 h 28 min of it in the router); the ECO round of `signoff-24` took 2 h 17
+  min; the sign-off of `signoff-24r` took 58 min (its DRC check ended last, at 3,482 s),
+  after 7 min of own checks
 - the two limitations below, against the requirements' range of finger counts and their
   latency bound after a fall of the largest finger delay
-- size: 61,033 logic cells against the planned 32,000, because each complex
+- size: 61,800 logic cells against the planned 32,000, because each complex
   multiplier and the symbol contexts are about twice the plan's estimate
 - repeated helper functions (the finger numbering in `rake_regen` and `rake_smp_read`)
   and near-identical SRAM wrappers
