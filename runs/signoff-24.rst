@@ -160,6 +160,13 @@ The worst paths of the sign-off: setup +0.0237 ns at slow in func,
 at fast in both modes, ``u_smp_read.context_taps[437]`` to ``u_smp_read.context_taps[832]``.
 Static IR drop 0.18% on VDD and 0.12% on VSS.
 
+The hold of the SRAM inputs on the final database, read in an OpenROAD session of its own
+(not a project check): fast Liberty (SRAMs at -55 C), ``constraints/func.sdc``, propagated
+clocks, ``6_final.spef`` with its capacitance times 0.88. All 2,208 SRAM data, address and
+control inputs keep the flow's hold margin of 0.08 ns; the least is
+``u_tap_bank[0]`` ``A_DIN[52]`` at +0.0856 ns, then ``u_tap_bank[1]`` ``A_BM[13]`` at
++0.0868 ns. The shift constraints were not read in that session.
+
 What is left
 ------------
 
