@@ -728,9 +728,11 @@ if {$reroute} {
 # sign-off) and one setup endpoint by 0.68 ns. On an extraction of the routes of this session,
 # each SRAM input under the flow's hold margin gets delay cells right at the pin, whatever drives
 # it, as long as its setup slack stays at ::eco_late_setup_floor or more (repair_sram_input_hold,
-# flow/hold_guard.tcl), and each cell on a path that misses setup is tried one size larger
-# (eco_upsize_worst_paths). Only new and resized cells move, their nets are drawn again, and the
-# antenna rounds follow. Nothing is done where nothing misses.
+# flow/hold_guard.tcl); each net that misses a slew or capacitance limit on these routes gets a
+# strong buffer at its weak driver (eco_buffer_weak_drivers), since a route drawn again can be
+# longer than the one that the repairs above judged; and each cell on a path that then misses
+# setup is tried one size larger (eco_upsize_worst_paths). Only new and resized cells move, their
+# nets are drawn again, and the antenna rounds follow. Nothing is done where nothing misses.
 set ::eco_late_setup_floor 0.1
 proc eco_timing_after_route {route_args} {
     set block [ord::get_db_block]
@@ -748,8 +750,11 @@ proc eco_timing_after_route {route_args} {
         }
     }
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    utl::info FLW 975 [format "ECO after the route: %d SRAM inputs under %.3f ns of hold slack; setup worst %.3f ns" $short $margin $setup]
-    if {$short == 0 && $setup >= 0} {
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    utl::info FLW 975 [format "ECO after the route: %d SRAM inputs under %.3f ns of hold slack; setup worst %.3f ns; %d slew and %d capacitance misses" \
+        $short $margin $setup $slew $capacitance]
+    if {$short == 0 && $setup >= 0 && $slew == 0 && $capacitance == 0} {
         return 0
     }
     set cells_before {}
@@ -762,6 +767,10 @@ proc eco_timing_after_route {route_args} {
         set ::env(HOLD_SETUP_GUARD) $::eco_late_setup_floor
         repair_sram_input_hold
         set ::env(HOLD_SETUP_GUARD) $guard
+    }
+    if {$slew > 0 || $capacitance > 0} {
+        eco_buffer_weak_drivers
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     }
     if {$setup < 0} {
         eco_upsize_worst_paths 0.0
