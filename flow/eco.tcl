@@ -586,7 +586,10 @@ proc eco_clock_slew {label} {
     set ::env(SLEW_WORST) 10
     set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
     set status [catch {exec $openroad -exit -no_init -threads 1 $::env(FLOW_DIR)/clock_slew.tcl 2>@1} output]
-    array unset ::env SLEW_*
+    # only the variables set above: the flow's own SLEW_MARGIN stays for the round after the route
+    foreach name {SLEW_ODB SLEW_SDC SLEW_EXTRACT SLEW_TARGET_PS SLEW_LIST SLEW_WORST} {
+        unset ::env($name)
+    }
     file delete -force $odb
     puts $output
     set summary [lindex [regexp -all -inline -line {^CLOCK SLEW .*$} $output] end]
