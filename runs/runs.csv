@@ -90,3 +90,4 @@ signoff-23a,17badac in a clean clone (12 threads),synthesis to the tree stage (s
 signoff-23,618eb8e in a clean clone (12 threads; stages to placement from signoff-23a),tree stage to GDS with the ECO round; own checks and sign-off (stopped after lvs),4,,-0.553,,0.123,-0.003,0 at every global route,"routing stage 0 after 10 passes (47,248 after the first); ECO route 0 after 13 passes (46,927 after the first); antenna rounds 70, 9, 1, then 0 nets",,54.31,"tree stage: 2 clock pins buffered (flow/clock_stray_sinks.tcl), -0.062 ns TNS -0.14 ns; global routing stage -0.375 ns TNS -2.32 ns; detailed routing 1 h 28 min; ECO before -0.265 ns (9 endpoints), estimated +0.123 ns after its repairs, result -0.553 ns at 1 endpoint (u_regen.u_taken[0].u_finger[3].taken[8]), hold -0.003 ns (u_tap_bank[1] A_DIN[53]), slew 0, capacitance 1 (flow's extraction, func); clock slew at typical 116.5 ps before the ECO round and 113.4 ps after it (flow/clock_slew.tcl at 42a4496); the ECO's own clock slew step ran the copy before 42a4496 and did not time"
 signoff-24,addf674 in a clean clone (12 threads; stages to detailed routing from signoff-23),ECO round to GDS; own checks; sign-off (stopped in its DRC check),4,,-0.249,,0.123,-0.006,0 at every global route,"ECO route 0 after 13 passes (47,155 after the first, 5,306 s); antenna rounds 85, 6, 2, then 0 nets; route after the last repair 0 (586 s)",,54.31,"clock sink balance (flow/eco_clock_balance.tcl): 9 SRAM clock moves, 9 gate clock moves, 3 new buffers, clk_core spread 0.686 to 0.461 ns in the ECO's terms before the route; routed -0.249 ns setup, -0.006 ns hold at u_tap_bank[1] A_DIN[53]; round after the last route: 5 SRAM input delay cells, 5 resizes, result +0.024 ns setup and +0.001 ns hold (flow's extraction, func); own checks pass, clk_core skew 0.572 ns at slow; its sign-off failed only on the stale slack row"
 signoff-24r,73cb8db in a clean clone (every stage kept from signoff-24),own checks and full sign-off,4,,0.024,,,0.001,,clean (sign-off drc and routing),1253350,54.31,"SIGNOFF OPEN: 27 pass; open electrical (1 capacitance miss, place32890/X 310.8 fF against 300); slack, clocks, antenna, routing, lvs, drc, ir (0.18% VDD) pass; power 74.06 mW; own checks pass; runs/signoff.csv from its --record"
+signoff-25,6fe36ab in a clean clone (12 threads; stages to detailed routing and fill from signoff-24r),ECO round (stopped in its round after the last route),4,,-0.249,,0.123,-0.006,0 at every global route,"ECO route 0 after 13 passes (47,155 after the first, 5,571 s); antenna rounds 85, 6, 2, then 0 nets",,,"same figures as signoff-24 up to the round after the last route, where 5 SRAM input delay cells went in and the weak-driver buffering stopped on an unset SLEW_MARGIN (cleared by the clock slew step's array unset SLEW_*); no database written"

@@ -42,8 +42,18 @@ clock, and while a clock's sinks spread over 0.5 ns at slow (the round's own ter
 constraints' 5% late derate) the late groups of sinks move one tree buffer earlier and the
 early ones get one buffer more. After its last route it extracts its own routes and gives
 every SRAM input under the flow's hold margin delay cells at the pin, whatever drives it,
-and tries the cells of any setup path that misses one size larger, then routes those nets
+gives each net over a slew or capacitance limit a strong buffer at its weak driver, and
+tries the cells of any setup path that misses one size larger, then routes those nets
 again in the same session.
+
+The flow at the head differs from addf674 in the ECO round's step after its last route
+only: each net that misses a slew or capacitance limit on that step's extraction now gets a
+strong buffer at its weak driver before the step's setup upsizing (6fe36ab), and the clock
+slew step no longer clears the flow's `SLEW_MARGIN` (5a1bbf6). Run `signoff-25` at 6fe36ab
+stopped in that step on the cleared variable (record `runs/signoff-25.rst`). Run
+`signoff-26`, `make signoff` at 5a1bbf6 in a clean clone with the stages up to detailed
+routing kept from `signoff-24r`, had not ended at this landing (see below); the figures of
+this README are those of `signoff-24` and `signoff-24r` until its record lands.
 
 The run records are in `runs/` (table `runs/runs.csv`, the history up to run `signoff-17`
 in `runs/history.rst`).
@@ -152,9 +162,10 @@ Closed:
 Open:
 - the capacitance miss of run `signoff-24` (row in `signoff/pending`): `place32890/X`, an
   `sg13g2_buf_1` driving six loads, 310.8 fF against 300 at slow, 1.6 fF more than in
-  `signoff-23` (309.2 fF at the same pin); the ECO round buffers weak drivers only on nets
-  that miss a limit before its route, and its round after the last route repairs hold and
-  setup, not slew or capacitance
+  `signoff-23` (309.2 fF at the same pin); the ECO round's full route drew that net longer
+  than the route it had judged (no capacitance miss before the round). The flow at the head
+  buffers such nets after the last route too; no layout of the head's flow has been signed
+  off yet (run `signoff-26`)
 - margins of `signoff-24`: setup +0.024 ns, hold +0.001 ns at fast (register to register in
   `u_smp_read`), clk_core skew 0.572 ns against 0.6; the clock sink balance aims at 0.5 ns in
   the ECO round's terms, read 0.461 ns on its estimate and 0.600 ns after the route
