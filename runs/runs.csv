@@ -91,3 +91,4 @@ signoff-23,618eb8e in a clean clone (12 threads; stages to placement from signof
 signoff-24,addf674 in a clean clone (12 threads; stages to detailed routing from signoff-23),ECO round to GDS; own checks; sign-off (stopped in its DRC check),4,,-0.249,,0.123,-0.006,0 at every global route,"ECO route 0 after 13 passes (47,155 after the first, 5,306 s); antenna rounds 85, 6, 2, then 0 nets; route after the last repair 0 (586 s)",,54.31,"clock sink balance (flow/eco_clock_balance.tcl): 9 SRAM clock moves, 9 gate clock moves, 3 new buffers, clk_core spread 0.686 to 0.461 ns in the ECO's terms before the route; routed -0.249 ns setup, -0.006 ns hold at u_tap_bank[1] A_DIN[53]; round after the last route: 5 SRAM input delay cells, 5 resizes, result +0.024 ns setup and +0.001 ns hold (flow's extraction, func); own checks pass, clk_core skew 0.572 ns at slow; its sign-off failed only on the stale slack row"
 signoff-24r,73cb8db in a clean clone (every stage kept from signoff-24),own checks and full sign-off,4,,0.024,,,0.001,,clean (sign-off drc and routing),1253350,54.31,"SIGNOFF OPEN: 27 pass; open electrical (1 capacitance miss, place32890/X 310.8 fF against 300); slack, clocks, antenna, routing, lvs, drc, ir (0.18% VDD) pass; power 74.06 mW; own checks pass; runs/signoff.csv from its --record"
 signoff-25,6fe36ab in a clean clone (12 threads; stages to detailed routing and fill from signoff-24r),ECO round (stopped in its round after the last route),4,,-0.249,,0.123,-0.006,0 at every global route,"ECO route 0 after 13 passes (47,155 after the first, 5,571 s); antenna rounds 85, 6, 2, then 0 nets",,,"same figures as signoff-24 up to the round after the last route, where 5 SRAM input delay cells went in and the weak-driver buffering stopped on an unset SLEW_MARGIN (cleared by the clock slew step's array unset SLEW_*); no database written"
+signoff-26,5a1bbf6 in a clean clone (12 threads; stages to detailed routing and fill from signoff-24r),ECO round to GDS; own checks; full sign-off with --record,4,,-0.249,,0.061,-0.006,0 at every global route,"ECO route 0 after 13 passes (5,210 s); antenna rounds 85, 6, 2, then 0 nets; route after the last repair 0 (788 s); sign-off routing, drc and lvs pass",1253390,54.31,"round after the last route: 5 SRAM input delay cells, 2 weak drivers buffered (place32890 among them), 5 resizes; result +0.061 ns setup, +0.001 ns hold, capacitance 0 (flow's extraction, func); own checks pass, clk_core skew 0.572 ns; SIGNOFF FAIL only on the stale electrical pending row (every electrical item passes); runs/signoff.csv from its --record"

@@ -10,7 +10,7 @@ side clocks and a scan-shift mode.
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run `signoff-24` (the present RTL, flow of commit addf674,
+The picture is the final GDS of run `signoff-26` (the present RTL, flow of commit 5a1bbf6,
 with the ECO round), drawn by `scripts/gds_picture.py` (`make picture-final`).
 
 ## Status
@@ -18,23 +18,24 @@ with the ECO round), drawn by `scripts/gds_picture.py` (`make picture-final`).
 **Not signed off; release 1.0 is not marked.** The project's sign-off is the machine's
 `signoff` command, and only its SIGNOFF PASS signs the block off.
 
-The layout of the present RTL and flow is run `signoff-24` (record `runs/signoff-24.rst`):
-`make signoff` at its default of 12 threads in a clean clone at commit addf674, with the
-stages up to detailed routing kept from run `signoff-23`, whose stage keys are the same, and
-the ECO stage and everything after it run at addf674. Its sign-off `signoff-24r` is
-`make signoff` in a clean clone at commit 73cb8db (the flow as addf674; the pending rows
-of the head), which kept every stage of `signoff-24` by their keys and ran the own checks
-and the whole sign-off with `--record` (`runs/signoff.csv`).
+The layout of the present RTL and flow is run `signoff-26` (record `runs/signoff-26.rst`):
+`make signoff` at its default of 12 threads in a clean clone at commit 5a1bbf6, with the
+stages up to detailed routing and fill kept from run `signoff-24r`, whose stage keys are the
+same, and the ECO stage and everything after it run at 5a1bbf6, with `--record`
+(`runs/signoff.csv`).
 
-**`signoff-24r` ends SIGNOFF OPEN**: 27 checks pass, electrical is open under its row in
-`signoff/pending` (one capacitance miss, `place32890/X` 310.8 fF against 300 at slow), and
-lock, frozen, rebuilt, levels, faults and record are not applicable in the clone (lock
-passes in the working tree at the head with `signoff run --only lock,design`). Its own checks
-(four-state, floorplan, clock tree, hold cells, scan shift) pass, and `make signoff` ended
-without an error.
-Setup and hold pass at every corner in both modes (+0.024 ns and +0.001 ns at worst), the
-clock skew of clk_core is 0.572 ns at slow against 0.6 (0.653 ns in run `signoff-23`), and
-the clock slew and antenna items that failed `make signoff` of commit 17badac pass.
+**`signoff-26` ends SIGNOFF FAIL on one item only**: electrical fails because nothing fails
+under its pending row any more (the capacitance miss of `signoff-24`); every electrical item
+of the layout passes, and 27 checks pass. The row is removed at the head, and
+`signoff run --only parasitics,electrical,slack` on the same layout with the head's empty
+`signoff/pending` passes all three. The whole sign-off has not been run again with the row
+removed, so SIGNOFF PASS is not yet on record. Lock, frozen, rebuilt, levels, faults and
+record are not applicable in the clone (lock passes in the working tree at the head with
+`signoff run --only lock,design`). The own checks (four-state, floorplan, clock tree, hold
+cells, scan shift) pass.
+Setup and hold pass at every corner in both modes (+0.061 ns and +0.001 ns at worst), the
+clock skew of clk_core is 0.572 ns at slow against 0.6, and the clock slew, antenna,
+routing, LVS and DRC checks pass.
 
 The ECO round now balances the clock sinks before its repairs (`flow/eco_clock_balance.tcl`):
 each SRAM clock pin moves up its chain of delay buffers towards the median register of its
@@ -46,48 +47,43 @@ gives each net over a slew or capacitance limit a strong buffer at its weak driv
 tries the cells of any setup path that misses one size larger, then routes those nets
 again in the same session.
 
-The flow at the head differs from addf674 in the ECO round's step after its last route
-only: each net that misses a slew or capacitance limit on that step's extraction now gets a
-strong buffer at its weak driver before the step's setup upsizing (6fe36ab), and the clock
-slew step no longer clears the flow's `SLEW_MARGIN` (5a1bbf6). Run `signoff-25` at 6fe36ab
-stopped in that step on the cleared variable (record `runs/signoff-25.rst`). Run
-`signoff-26`, `make signoff` at 5a1bbf6 in a clean clone with the stages up to detailed
-routing kept from `signoff-24r`, had not ended at this landing (see below); the figures of
-this README are those of `signoff-24` and `signoff-24r` until its record lands.
+Run `signoff-25` at 6fe36ab stopped in the ECO round's step after its last route, where the
+clock slew step had cleared the flow's `SLEW_MARGIN` (record `runs/signoff-25.rst`; mended in
+5a1bbf6).
 
 The run records are in `runs/` (table `runs/runs.csv`, the history up to run `signoff-17`
 in `runs/history.rst`).
 
 ## Targets and results
 
-Figures from run `signoff-24` (the present RTL, `make signoff` at addf674: its ECO round and
-own checks) and its sign-off `signoff-24r` (`runs/signoff.csv`), unless another run is named.
+Figures from run `signoff-26` (the present RTL, `make signoff` at 5a1bbf6: its ECO round,
+own checks and sign-off, `runs/signoff.csv`), unless another run is named.
 Line, branch and mutant counts of the present RTL and testbench come from `make signoff-ci`
-at commit 3b93ebb; the coverage and mutants checks of `signoff-24r` pass on the same RTL
+at commit 3b93ebb; the coverage and mutants checks of `signoff-26` pass on the same RTL
 and testbench.
 
 | target | specification | result | source |
 |---|---|---|---|
-| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-24r` |
-| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-24r` |
-| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-24r` |
-| coverage | 90% of lines and branches | 99.9% of lines (1,066 of 1,067) and 99.7% of branches (362 of 363), where the uncovered point is the assertion's arm for slot 3, which a valid code stage never has | `make signoff-ci` at 3b93ebb; sign-off coverage passes in `signoff-24r` |
-| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%), the same five survivors, each proved equivalent (`make mutant-proofs`) | `make signoff-ci` at 3b93ebb; sign-off mutants passes in `signoff-24r` |
-| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-24` and `make test` |
-| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,800 logic cells, buffers and ties aside; 8,094 registers | sign-off size check, `signoff-24r` |
-| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 54.39% filled at the floorplan (run `signoff-22`) | frozen at 18f0c08; sign-off goals, `signoff-24r` |
-| setup, slow corner | met | met: +0.024 ns at worst, in func at slow (`u_regen.older_valid[0]` to `u_regen.u_taken[0].u_finger[3].taken[8]`); `signoff-23`: -0.553 ns | sign-off slack, `signoff-24r` |
-| hold, slow and fast corners | clean | clean at all three corners in both modes: +0.001 ns at worst, at fast, register to register (`u_smp_read.context_taps[437]` to `[832]`); `signoff-23`: -0.003 ns at `u_tap_bank[1]` `A_DIN[53]` | sign-off slack, `signoff-24r` |
-| slew, capacitance, fanout | within the library's limits | **one capacitance miss** at slow in both modes, `place32890/X` (an `sg13g2_buf_1`) 310.8 fF against 300 (`signoff-23`: 309.2 fF at the same pin); slew and fanout met | sign-off electrical, `signoff-24r` |
-| clock insertion, per domain | at most 2.7 ns | clk_core 2.373, 1.572, 1.101 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes | own check `clock-tree`, `signoff-24` |
-| clock skew, per domain | at most 0.6 ns | clk_core 0.572, 0.433, 0.328 ns at slow, typical, fast (`signoff-23`: 0.653 ns at slow); clk_smp 0.199 ns at slow; every domain passes | own check `clock-tree`, `signoff-24` |
-| clock slew at sign-off | at most 150 ps | every clocks item passes; 113.2 ps worst at typical on the ECO round's extraction | sign-off clocks, `signoff-24r`; `flow/clock_slew.tcl` in the ECO round of `signoff-24` |
-| hold cells | at most 8% of cell area | 0.89% (716 hold repair and delay cells) | own check `hold-cells` (`make hold-cells`), `signoff-24` |
-| static IR drop | at most 3% per rail | 0.18% VDD, 0.12% VSS at 74.06 mW (workload activity, typical corner) | sign-off ir and power, `signoff-24r` |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, `signoff-24r` |
-| DRC | clean | clean (SRAMs as black boxes; density not checked) | sign-off drc, `signoff-24r` |
-| antennas | none | none, after the ECO round's antenna rounds (85, 6, 2, then 0 nets after its full route; none after its last route) | sign-off antenna, `signoff-24r` |
-| scan | every chain shifts | 8 chains of 1,011 and 1,012 flops shift their patterns out | own check `scan-shift`, `signoff-24` |
+| throughput, core cycles per codeword | at most 104 | 103.82 | sign-off bench run `workload`, `signoff-26` |
+| latency, core cycles | at most 240 | 223 | sign-off bench, `signoff-26` |
+| bench runs | all pass | 12 of 12, three of them from random starts | sign-off bench, `signoff-26` |
+| coverage | 90% of lines and branches | 99.9% of lines (1,066 of 1,067) and 99.7% of branches (362 of 363), where the uncovered point is the assertion's arm for slot 3, which a valid code stage never has | `make signoff-ci` at 3b93ebb; sign-off coverage passes in `signoff-26` |
+| mutants | at least 85% of 30 and 70% of 20 caught | 27 of 30 (90%) and 18 of 20 (90%), the same five survivors, each proved equivalent (`make mutant-proofs`) | `make signoff-ci` at 3b93ebb; sign-off mutants passes in `signoff-26` |
+| four-state simulation | no control output unknown after reset | passed | own check `fourstate`, `signoff-26` and `make test` |
+| cells | at most 96,000 at the size check, 64,000 planned there (the architecture's estimate: about 32,000) | 61,800 logic cells, buffers and ties aside; 8,094 registers | sign-off size check, `signoff-26` |
+| outline | 1 wide by 2 tall, fixed at RTL freeze | 1300.32 by 2600.64 um, 3,381,664 um2; 54.39% filled at the floorplan (run `signoff-22`) | frozen at 18f0c08; sign-off goals, `signoff-26` |
+| setup, slow corner | met | met: +0.061 ns at worst, in func at slow (`u_comb2.u_finger[2].u_unit.product_q[3]` to `u_comb2.total_q[11]`); `signoff-24r`: +0.024 ns | sign-off slack, `signoff-26` |
+| hold, slow and fast corners | clean | clean at all three corners in both modes: +0.001 ns at worst, at fast, register to register (`u_smp_read.context_taps[437]` to `[832]`); `signoff-23`: -0.003 ns at `u_tap_bank[1]` `A_DIN[53]` | sign-off slack, `signoff-26` |
+| slew, capacitance, fanout | within the library's limits | met at every corner in both modes; `signoff-24r` had one capacitance miss, `place32890/X` 310.8 fF against 300, which now drives only a new `sg13g2_buf_8` | every electrical item of sign-off electrical, `signoff-26` (the check itself fails there on the pending row, removed at the head); `signoff run --only parasitics,electrical,slack` on the same layout with the head's rows passes |
+| clock insertion, per domain | at most 2.7 ns | clk_core 2.373, 1.572, 1.101 ns at slow (maximum RC), typical, fast (minimum RC); every domain passes | own check `clock-tree`, `signoff-26` |
+| clock skew, per domain | at most 0.6 ns | clk_core 0.572, 0.433, 0.328 ns at slow, typical, fast (`signoff-23`: 0.653 ns at slow); clk_smp 0.199 ns at slow; every domain passes | own check `clock-tree`, `signoff-26` |
+| clock slew at sign-off | at most 150 ps | every clocks item passes; 113.2 ps worst at typical on the ECO round's extraction | sign-off clocks, `signoff-26`; `flow/clock_slew.tcl` in the ECO round of `signoff-26` |
+| hold cells | at most 8% of cell area | 0.89% (716 hold repair and delay cells) | own check `hold-cells` (`make hold-cells`), `signoff-26` |
+| static IR drop | at most 3% per rail | 0.18% VDD, 0.12% VSS at 74.06 mW (workload activity, typical corner) | sign-off ir and power, `signoff-26` |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, `signoff-26` |
+| DRC | clean | clean (SRAMs as black boxes; density not checked) | sign-off drc, `signoff-26` |
+| antennas | none | none, after the ECO round's antenna rounds (85, 6, 2, then 0 nets after its full route; none after its last route) | sign-off antenna, `signoff-26` |
+| scan | every chain shifts | 8 chains of 1,011 and 1,012 flops shift their patterns out | own check `scan-shift`, `signoff-26` |
 
 ## Closed and open
 
@@ -144,11 +140,14 @@ Closed:
   `signoff-23`
 - setup and hold: the ECO round's repair after its last route (SRAM input hold at the pin,
   resizes on failing setup paths) took the routed -0.249 ns of setup and -0.006 ns of hold
-  at `u_tap_bank[1]` `A_DIN[53]` in `signoff-24` to a slack check that passes at every corner
-  in both modes in `signoff-24r`
-- the sign-off of the present RTL and flow (run `signoff-24r`, `make signoff` to its end):
-  SIGNOFF OPEN, 27 checks passing and electrical open under its row; the own checks
-  (four-state, floorplan, clock tree, hold cells, scan shift) pass
+  at `u_tap_bank[1]` `A_DIN[53]` to a slack check that passes at every corner in both modes
+  (+0.061 ns and +0.001 ns in `signoff-26`)
+- slew and capacitance: the same step buffers the weak drivers of nets over a limit on its
+  extraction; `place32890/X` (310.8 fF against 300 in `signoff-24r`) drives only a new
+  `sg13g2_buf_8` in `signoff-26`, whose electrical items all pass
+- the sign-off of the present RTL and flow (run `signoff-26`, `make signoff` to its end):
+  27 checks pass and electrical fails only on its pending row, now stale, which the head
+  removes; the own checks (four-state, floorplan, clock tree, hold cells, scan shift) pass
 - the regeneration's pair stage off the long wires from the context registers (commit
   e1dc7ad), with an assertion that the slot's taps hold between the code and pair stages,
   seen to fail on a wrong slot; global routing of its layout at -0.261 ns (run `signoff-22`)
@@ -160,20 +159,19 @@ Closed:
   their reasons (Limitations below)
 
 Open:
-- the capacitance miss of run `signoff-24` (row in `signoff/pending`): `place32890/X`, an
-  `sg13g2_buf_1` driving six loads, 310.8 fF against 300 at slow, 1.6 fF more than in
-  `signoff-23` (309.2 fF at the same pin); the ECO round's full route drew that net longer
-  than the route it had judged (no capacitance miss before the round). The flow at the head
-  buffers such nets after the last route too; no layout of the head's flow has been signed
-  off yet (run `signoff-26`)
-- margins of `signoff-24`: setup +0.024 ns, hold +0.001 ns at fast (register to register in
+- SIGNOFF PASS is not on record: the whole sign-off of `signoff-26`'s layout has not been run
+  again with the electrical row removed (only parasitics, electrical and slack were, and
+  pass)
+- margins of `signoff-26`: setup +0.061 ns, hold +0.001 ns at fast (register to register in
   `u_smp_read`), clk_core skew 0.572 ns against 0.6; the clock sink balance aims at 0.5 ns in
-  the ECO round's terms, read 0.461 ns on its estimate and 0.600 ns after the route
+  the ECO round's terms, read 0.461 ns on its estimate and 0.600 ns after the route; the
+  round after the last route repairs SRAM input hold, slew, capacitance and setup, not the
+  hold of register paths
 - the SRAM clock pins of clk_core still spread over 0.335 ns at slow: the read clock of
   `u_smp_buf[0]` (2.332 ns, against a median register of 2.025 ns) is left where it is,
   since its last delay buffer lies beyond the balance's reach of 200 um
 - the clock slew repair round of the ECO (`eco_clock_slew_round`) has not run with a
-  detailed route: no clock net reached its 140 ps in `signoff-23` or `signoff-24`
+  detailed route: no clock net reached its 140 ps in `signoff-23`, `signoff-24` or `signoff-26`
 - repeated code: the lock-and-legalize and wire-destroy loops of `eco_timing_after_route`
   and `eco_clock_slew_round` in `flow/eco.tcl`, and the slew helper of
   `flow/clock_slew.tcl` and `flow/clock_stray_sinks.tcl`; left, since both files are
@@ -188,8 +186,8 @@ Open:
   `signoff-19`); a run with the ECO round is judged only after its route
 - run time: run `signoff-23` took 2 h 16 min from synthesis to the end of detailed routing
   at 12 threads (1 h 28 min of it in the router); the ECO round of `signoff-24` took 2 h 17
-  min; the sign-off of `signoff-24r` took 58 min (its DRC check ended last, at 3,482 s),
-  after 7 min of own checks
+  min, that of `signoff-26` 2 h 25 min; the sign-off of `signoff-26` took 56 min (its DRC
+  check ended last, at 3,308 s), after the own checks
 - the two limitations below, against the requirements' range of finger counts and their
   latency bound after a fall of the largest finger delay
 - size: 61,800 logic cells against the planned 32,000, because each complex
